@@ -1,0 +1,97 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst  Review findings against the plan and their cover
+.. ---------------------------------------------------------------------------
+
+==========================
+Ubrique-MDU design review
+==========================
+
+1. Scope
+========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. Each finding below is a
+case that breaks the plan, worked through step by step. Findings 16 to 20
+come from a second review of the plan, and finding 21 from the change of
+architecture that answered findings 18 and 20. Each row names the bench run
+(``tb/mdu_tb.sv``, specification section 10.2) or flow run that covers it.
+
+2. Findings
+===========
+
+The table lists every finding with its severity, the fix now in the
+specification and the run that covers it.
+
+==== ======================================= ======== ===================================== ========================
+No.  Failing case                            Severity Fix                                   Covered by
+==== ======================================= ======== ===================================== ========================
+1    ``dec_ready`` low for 12 cycles after   serious  One registered stall freezes the      test=stall,
+     an inter decision: unfrozen reads run            sequencer, read stages, lanes, loop,  test=random; stall net
+     past the frozen loop, unfrozen sums              sums and rate; frozen read ports get  report
+     add a held output again, and a free              their previous address again
+     SRAM read port loses one word
+2    Core reset with two decisions           serious  Decisions carry an 8-bit tag, reports test=core_reset
+     unreported: the outstanding count                echo it, and a report that is not for
+     underflows or later reports are                  the oldest outstanding decision is
+     charged to the wrong MB                          dropped and counted
+3    Core reset with candidate sets          serious  ``me_sof`` marks a frame's first set, test=core_reset
+     buffered: no frame marker on the ME              and both streams are dropped up to
+     stream, so MBs pair with other MBs'              their own start of frame
+     candidates
+4    Refresh column block 5 with its         serious  Availability follows H.264. In the    test=random seed=2
+     above-right pixels declared                      rightmost refresh column block 5 may  (refresh column beside
+     unavailable: encoder and decoder                 not use modes 3 and 7                 dirty MBs), model
+     predict modes 3 and 7 differently                                                      cases
+5    Core reset alone leaves the core        serious  Commit register; after its reset the  test=core_reset,
+     without a configuration, and a free              core requests the held set again      test=config
+     resend can capture half an update
+6    ``rst_n`` pulsed during a stall: gated  serious  The synchronized core reset is ORed   test=core_reset (reset
+     registers keep their state                       into every clock gate enable; resets  during a stall);
+                                                      last at least four cycles             four-state reset
+                                                                                            simulation
+7    Prices need the modes and coefficient   serious  The MB above counts as unavailable    model and bench agree on
+     counts of the MB above, which no                 for mode prediction and coefficient   every row of the small
+     memory holds                                     context; the prices are estimates     frame (test=random)
+8    Frame after a refresh wrap: the         serious  Superseded by finding 21: the check   test=random seed=2
+     lookahead reads the previous period's            of an MB runs in its own windows,
+     map before the decision side swaps               after the previous frame's last map
+                                                      write
+9    The shipped fakeram model ORs writes    serious  Own models for all three macro        every small-frame run
+     and drives X, so the line buffer and             types; configurable frame size, most  (several rows and
+     maps never work past row 0                       runs on a small frame                 frames)
+10   QP depends on which reports arrived     serious  QP of MB n uses the reports of MBs up test=random, test=stall
+     before the previous decision                     to n - K exactly, with a budget wait
+11   The vector predictor cannot follow      minor    The vector price is stated as an      none needed
+     this block's decision                            estimate
+12   First MB of a row needs words 0 and     minor    First MB reads two words, the last    every small-frame run
+     1; the last would read word 240; MB              none, the top-left pixel is kept
+     x-1 overwrites word x-1                          from two MBs earlier
+13   Repair cells push three lanes near      minor    Synthesize at two and three lanes,    trial synthesis record
+     60,000 cells before the outline is               add the expected repair cells, then   in runs/
+     fixed                                            fix the outline
+14   ``scan_out`` has no output delay in     minor    Output delay on the scan outputs in   CI unconstrained-endpoint
+     ``func``                                         ``func``                              check; signoff --early
+15   Stream pin totals miscounted            minor    330 west (with the frame numbers)     floorplan check script
+                                                      and 163 east
+16   Core reset with the source stream a     serious  2-bit frame numbers on both streams;  test=frame_skew
+     frame ahead of the candidates: the               after a core reset the older stream
+     streams pair frames k+2 and k+1 for              drops its frame until both stand at
+     ever                                             the same frame's start
+17   Reports applied as they arrive make     serious  Reports wait in the intake queue and  test=random, test=stall
+     the QP of MB n depend on report                  the report of MB m is applied exactly (random report delays
+     timing                                           at the start of MB m + K              against one model)
+18   The lookahead and the decision side     serious  The configuration is selected once,   test=config
+     switch configuration at different                at MB (0, 0) of each frame, and the
+     frame starts                                     refresh check runs inside the MB's
+                                                      own windows with that frame's set
+19   A core reset can load a half-written    serious  Software registers are separate from  test=config (reset
+     configuration                                    the held set; a commit copies them,   between partial writes
+                                                      waiting for any transfer in progress, and commit)
+                                                      and only the held set is resent
+20   The first check of a frame reads the    serious  The check of MB n runs in MB n's own  test=random seed=2
+     reference map before its last word is            setup and windows, after the last map (refresh period shorter
+     written                                          word of the previous frame            than the map word)
+21   Moving the refresh check into the MB's  minor    The check takes at most 81 map reads  test=workload
+     own windows must not cost throughput             plus latency, well inside the 384     (``mb_cycles``)
+                                                      window cycles before the decision
+==== ======================================= ======== ===================================== ========================

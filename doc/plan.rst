@@ -1,0 +1,547 @@
+.. ---------------------------------------------------------------------------
+.. plan.rst  Ubrique-MDU specification and implementation plan
+.. ---------------------------------------------------------------------------
+
+=====================================
+Ubrique-MDU mode decision unit
+=====================================
+
+1. Design
+=========
+
+Ubrique-MDU is the complete mode decision of an H.264 encoder for 3840x2160
+video at 60 frames per second. For every 16x16 luma macroblock (MB) it scores
+the four inter partition shapes offered by motion estimation, the four intra
+16x16 modes and the nine intra 4x4 modes by SATD plus a rate term, applies the
+intra refresh rules and sends one 128-bit decision record. The intra 4x4
+search runs inside the reconstruction loop, because each 4x4 block is
+predicted from the reconstructed pixels of the blocks before it.
+
+A 3840x2160 frame holds 240 x 135 = 32,400 MBs. At 60 frames per second and
+1.0 GHz this leaves 514 cycles per MB. The block is built for 480 cycles per
+MB, 7% faster than the video rate.
+
+The block is one flat level, ``mdu``, hardened as one ASAP7 macro with seven
+SRAMs. Flat timing across a hierarchy does not apply, because there is no
+lower level.
+
+The interface document (Ubrique-MDU interface, sections 2 to 6) gives every
+port, field and register. This document gives the function, the schedule
+and the physical plan.
+
+2. Clocks, resets and modes
+===========================
+
+The clocks are listed below.
+
+======== ====== ========================================== ========================================
+Clock    Port   Period                                     Domain
+======== ====== ========================================== ========================================
+Core     clk    1.0 ns at SS, 0.63 V, 100 C; hold also FF  everything except the APB register file
+APB      pclk   10 ns, asynchronous to clk                 APB slave, software and held registers
+======== ====== ========================================== ========================================
+
+Uncertainty is 30 ps for setup and 8 ps for hold on both clocks. On-chip
+variation is 5% early and late on cells and nets, and 10% on the SRAMs,
+whose Liberty is typical only.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
+clocks are scan clocks at 10 ns. No scan chain mixes clocks, so no lockup
+latch is needed.
+
+Both resets (``rst_n`` for the core, ``presetn`` for the APB side) are
+asynchronous and active low. ASAP7 has no scan flop with an asynchronous
+reset, so each reset is synchronized by two flops in its own domain and then
+applied synchronously. Each reset must be held for at least four cycles of its
+clock. The synchronized core reset is ORed into every clock gate enable, so
+that a reset during a stall reaches the gated registers. Registers that are
+always written before they are read have no reset.
+
+3. Processing of one MB
+=======================
+
+3.1 Order and pairing
+---------------------
+
+MBs are processed one at a time in stream order. MB number ``n`` counts the
+MBs started since the last core reset, from 0. An MB is started when all of
+the following hold:
+
+* its 16 source beats are in the source buffers,
+* its candidate set (64 beats) is in a predictor buffer,
+* the core holds a captured configuration,
+* the previous MB has finished,
+* the budget wait of section 6.3 is clear, and the global stall is low.
+
+The MB position (x, y) is counted in the core. The first MB after a core
+reset is MB (0, 0) of a frame. Each frame holds exactly W x H MBs of the
+configuration selected for it, and the MB after (W-1, H-1) is MB (0, 0) of the
+next frame. ``src_sof`` and ``me_sof`` are used only to find the first frame
+after a core reset (interface section 3.4) and are otherwise ignored.
+
+The configuration of a frame is the captured configuration at the moment its
+MB (0, 0) is started. It is held for every MB of that frame, so a capture in
+mid-frame takes effect at the next frame.
+
+3.2 Schedule
+------------
+
+Each MB takes a fixed 480 cycles when nothing stalls:
+
+========= ======= ============================================================
+Cycles    Phase   Work
+========= ======= ============================================================
+0-15      setup   QP and lambda, line buffer reads, neighbor registers,
+                  intra 16x16 plane parameters, refresh check starts
+16-399    windows 16 block windows of 24 cycles, blocks in decoding order
+400-479   tail    decision, final reconstruction of a non-intra-4x4 winner,
+                  line buffer write, map bit, rate charge, decision record
+========= ======= ============================================================
+
+In each window the block is read from both source buffers in one cycle and
+held in the broadcast register. The lanes then score it against the nine
+intra 4x4 predictions, the four intra 16x16 predictions and the four inter
+shapes, and the reconstruction loop closes on the intra 4x4 winner.
+
+The sizing parameter ``LANES`` (2 to 5) sets how the SATD work of a window is
+spread. Every value gives 480 cycles per MB, because the window length is set
+by the intra 4x4 loop and not by the lane count. More intra 4x4 lanes shorten
+the loop's issue phase and give it margin.
+
+====== ============== ============ ============ =============== ============
+LANES  intra 4x4      intra 16x16  inter        I4 issue cycles Cycles/MB
+====== ============== ============ ============ =============== ============
+2      lane 0         lane 1       lane 1       9               480
+3      lane 0         lane 1       lane 2       9               480
+4      lanes 0-1      lane 2       lane 3       5               480
+5      lanes 0-2      lane 3       lane 4       3               480
+====== ============== ============ ============ =============== ============
+
+With ``LANES`` = 2, lane 1 scores the four intra 16x16 modes and the four
+inter shapes in the same window, eight SATDs in 24 cycles. Intra 4x4 modes
+are dealt to the intra 4x4 lanes in mode order: mode m goes to lane
+m mod N at issue slot m div N, where N is the number of intra 4x4 lanes.
+
+3.3 Intra 4x4 loop budget
+-------------------------
+
+The loop runs from the cycle in which a block's reconstructed pixels are
+in the neighbor registers to the cycle in which the next block's are. It
+must close in 24 cycles, the window length. The budget below is for one
+intra 4x4 lane.
+
+============================================== ======
+Step                                           Cycles
+============================================== ======
+issue nine predictions (one a cycle)           9
+SATD latency after the last issue              4
+cost and minimum                               2
+forward transform of the winner                2
+quantization (16x14 multiply, then round)      2
+dequantization                                 1
+inverse transform, add and clip                2
+load the neighbor registers                    1
+Total                                          23
+============================================== ======
+
+The residual of every candidate is transformed as it issues, and the
+winner's coefficients are kept by the running minimum, so the forward
+transform of the winner costs no cycles after the minimum is known. That
+brings the loop to 21 cycles and leaves 3 cycles of margin. With four or five
+lanes the issue phase takes 5 or 3 cycles and the margin grows by 4 or 6.
+
+4. Neighbors and prediction
+===========================
+
+4.1 Availability
+----------------
+
+A slice holds ``S`` whole MB rows (configuration field ``slice_rows``), and
+slices start at row 0. For MB (x, y):
+
+============== ==============================================
+Neighbor MB    Available when
+============== ==============================================
+left (A)       x > 0
+above (B)      y mod S != 0
+above-right(C) B is available and x < W - 1
+above-left (D) B is available and x > 0
+============== ==============================================
+
+The rules of ITU-T Rec. H.264 (section 6.4.11) then decide the
+availability of neighbor blocks and pixels inside and across MBs. In
+particular, within the MB the 4x4 blocks 3, 7, 11, 13 and 15 (decoding order)
+have no above-right pixels, and block 5 takes its above-right pixels from MB
+C.
+
+4.2 Pixel sources
+-----------------
+
+The left MB column and the MB's own reconstructed pixels come from the
+core's neighbor registers. The above row comes from the line buffer, which
+holds one word (16 pixels) for each MB column: the bottom row of the last
+reconstructed MB in that column. MB x reads word x + 1 (for its above-right
+pixels and for MB x + 1) at its start, and has word x from the read of the
+MB before. The first MB of a row reads words 0 and 1, and the last MB of a
+row reads none. The above-left pixel of MB x is pixel 15 of word x - 1, kept
+from the read two MBs earlier, because MB x - 1 overwrites word x - 1 at its
+end. MB x writes word x in its tail.
+
+4.3 Intra 4x4
+-------------
+
+The nine predictions and their equations are those of ITU-T Rec. H.264
+section 8.3.1.2, including the substitution of p[3,-1] for unavailable
+above-right pixels. A mode is allowed when the pixels that its equations use
+are available: modes 0, 3 and 7 need the above pixels, modes 1 and 8 the left
+pixels, modes 4, 5 and 6 the above, left and above-left pixels, and mode 2 is
+always allowed.
+
+Refresh rule. In the rightmost column of the refresh column (x + 1 = c + R,
+section 7), block 5 may not use modes 3 and 7 when MB C is available. Their
+above-right pixels lie in a MB that is not refreshed.
+
+The most probable mode of a block is min(mode of block A, mode of block B)
+as in H.264 section 8.3.1.1, with these estimates: a neighbor block in the MB
+above counts as unavailable, so every block of the top row has most probable
+mode 2; a neighbor block in the left MB has its mode when that MB was coded
+intra 4x4, mode 2 when it was coded otherwise, and counts as unavailable
+(most probable mode 2) when MB A is unavailable.
+
+4.4 Intra 16x16
+---------------
+
+The four modes are 0 vertical, 1 horizontal, 2 DC and 3 plane, with the
+equations of H.264 section 8.3.3. Vertical needs MB B, horizontal MB A, and
+plane MBs A, B and D. DC is always allowed.
+
+5. Scores, prices and decision
+==============================
+
+5.1 SATD
+--------
+
+For a 4x4 block with residual d = source - prediction, T = H d H with
+H = [[1,1,1,1],[1,1,-1,-1],[1,-1,-1,1],[1,-1,1,-1]], and
+
+    satd = (sum of abs(T[i][j]) + 1) >> 1
+
+An intra 16x16 mode and an inter shape are scored by the sum of the 16
+block SATDs. No DC Hadamard enters the score.
+
+5.2 Lambda
+----------
+
+Lambda is taken from the QP of the MB by this table (QP 0 to 51, in rows of
+ten):
+
+==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+QP   +0   +1   +2   +3   +4   +5   +6   +7   +8   +9
+==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+0    1    1    1    1    1    1    1    1    1    1
+10   1    1    1    1    1    1    2    2    2    2
+20   3    3    3    4    4    4    5    6    6    7
+30   8    9    10   11   13   14   16   18   20   23
+40   25   29   32   36   40   45   51   57   64   72
+50   81   91
+==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+
+5.3 Mode prices
+---------------
+
+Prices are in bits. They enter the cost as lambda times the price, and the
+estimated bits of section 6.1.
+
+===================== =====
+Item                  Bits
+===================== =====
+P 16x16               1
+P 16x8, P 8x16        3
+P 8x8                 9
+intra 16x16           7
+intra 4x4 (MB)        5
+intra 4x4 block, most
+probable mode         1
+intra 4x4 block,
+other mode            4
+===================== =====
+
+The price of a motion vector difference d (one component, in quarter
+pixels, d = vector - predictor from ``me_desc``) is the length of its
+signed Exp-Golomb code: with k = 2d - 1 for d > 0 and k = -2d otherwise,
+bits = 2 floor(log2(k + 1)) + 1. Each partition pays for both components.
+The price is an estimate, because motion estimation cannot know this block's
+decision for the MB before.
+
+5.4 Costs
+---------
+
+All costs are unsigned 20-bit integers. Nothing saturates, because the
+largest cost is below 2^20.
+
+* intra 4x4 block with mode m: satd + lambda x (1 if m is the most probable
+  mode, else 4). The block's mode is the allowed mode of least cost, the
+  lower mode number on a tie.
+* intra 4x4 MB: sum of the 16 block costs + 5 lambda.
+* intra 16x16 mode m: sum of the 16 SATDs + 7 lambda. The MB's intra 16x16
+  mode is the allowed mode of least cost, the lower mode number on a tie.
+* inter shape s: sum of the 16 SATDs + lambda x (price of s + prices of the
+  vector differences of its partitions).
+
+5.5 Decision
+------------
+
+Candidates are the inter shapes that are allowed, the best intra 16x16 mode
+and intra 4x4. An inter shape is not allowed when the MB lies in the refresh
+column or when the refresh check (section 7.2) rejects it. The candidate of
+least cost wins. On equal cost the preference is inter before intra 16x16
+before intra 4x4, and the lower shape number among inter shapes.
+
+5.6 Transform and quantization
+------------------------------
+
+The winner's residual is coded with the H.264 4x4 integer transform and
+reconstructed as a decoder would, so the encoder's reconstruction matches the
+decoder's.
+
+Forward transform: W = Cf X Cf^T with Cf = [[1,1,1,1],[2,1,-1,-2],
+[1,-1,-1,1],[1,-2,2,-1]].
+
+Quantization: for QP = 6q + r and coefficient position (i, j),
+
+    qbits = 15 + q
+    level = sign(W) x ((abs(W) x MF[r][class] + f) >> qbits)
+
+with f = 2^qbits / 3 (integer division) for intra MBs and 2^qbits / 6 for
+inter MBs. The class is 0 where i and j are both even, 1 where both are odd
+and 2 otherwise.
+
+========= ===== ===== ===== ===== ===== =====
+r         0     1     2     3     4     5
+========= ===== ===== ===== ===== ===== =====
+MF class0 13107 11916 10082 9362  8192  7282
+MF class1 5243  4660  4194  3647  3355  2893
+MF class2 8066  7490  6554  5825  5243  4559
+V class0  10    11    13    14    16    18
+V class1  16    18    20    23    25    29
+V class2  13    14    16    18    20    23
+========= ===== ===== ===== ===== ===== =====
+
+Dequantization: d = (level x V[r][class]) << q, which equals H.264's
+scaling with flat matrices (section 8.5.12.1). The inverse transform is that
+of H.264 section 8.5.12.2, with the final (x + 32) >> 6, and the
+reconstruction is clip(prediction + residual, 0, 255).
+
+Intra 16x16 codes the 16 block DCs through the DC Hadamard:
+
+* forward: WD[i][j] = W[0][0] of block (column i, row j); YD = (H WD H) >> 1
+  (arithmetic shift), with H the SATD matrix;
+* quantization: levelD = sign(YD) x ((abs(YD) x MF[r][0] + 2f) >> (qbits + 1));
+* dequantization as H.264 section 8.5.10: c = H levelD H, then
+  dcY = (c x 16 V[r][0]) << (q - 6) for q >= 6, else
+  (c x 16 V[r][0] + 2^(5 - q)) >> (6 - q);
+* each block's AC levels are dequantized as above and dcY takes position
+  (0, 0) before the inverse transform.
+
+5.7 Estimated bits
+------------------
+
+The estimated bits of an MB are the sum of:
+
+* its mode price (section 5.3); for intra 4x4 also each block's 1 or 4;
+* for inter, the vector difference prices of the chosen shape's partitions;
+* the coefficient bits of its final levels: for each 4x4 block (and the DC
+  block of intra 16x16), 1 + the sum over its non-zero levels of
+  (1 + min(abs(level), 15)). An intra 16x16 block's position (0, 0) is not a
+  level of that block.
+
+The estimate saturates at 4095.
+
+6. Rate estimator
+=================
+
+6.1 Row budget
+--------------
+
+The configuration gives a target of T bits per MB. The estimator keeps a
+signed deficit D, which is set to 0 at the start of each MB row. When MB n is
+decided, D = D + est(n) - T.
+
+6.2 Report correction
+---------------------
+
+Each decision carries tag = n mod 256. The entropy coder reports the actual
+bits of each MB in decision order (interface section 3.6). At the start of
+MB n, every report of an MB m <= n - K that has not yet been applied is
+applied in order of m: D = D + act(m) - est(m) when m lies in the same row as
+MB n (n - m <= x), and nothing otherwise. K is the configured report lag, 2
+to 8. Reports that arrive earlier wait in the intake queue, so the QP
+sequence is the same whatever the timing of the reports.
+
+6.3 Budget wait
+---------------
+
+MB n is not started until the reports of all MBs m <= n - K have arrived.
+The wait always ends when the entropy coder reports.
+
+6.4 QP
+------
+
+At the start of MB n, after the correction:
+
+    QP = min(max(qp_init + (D >>> shift), qp_min), qp_max)
+
+where >>> is an arithmetic shift, and qp_min and qp_max are limited to 51.
+D has 26 bits, enough for 240 MBs of 16-bit differences.
+
+7. Intra refresh
+================
+
+7.1 Refresh column
+------------------
+
+Each frame has a refresh column position c. After a core reset c = 0 for
+the first frame. With R the refresh width and W the width of the frame just
+coded, the next frame has c' = c + R, or 0 when c + R >= W. R = 0 turns
+refresh off. For MB (x, y):
+
+* c <= x < c + R: the MB lies in the refresh column and is forced to intra;
+* x < c: the MB lies in the clean region and its inter shapes are checked;
+* MBs right of the column are not restricted.
+
+The refresh map of a frame holds 1 for every MB with x < c + R and 0 for
+the rest. The current map is written a word at a time from a 128-bit
+accumulator (word = MB index / 128, bit = MB index mod 128, MB index =
+y W + x). The word is written when its last bit is set, and at the last MB
+of the frame. The two maps swap at every frame start, so the map written in
+frame f is the reference map of frame f + 1. At core reset both maps are
+cleared by a 256-cycle sweep, during which the input streams are not ready.
+
+7.2 Reference check
+-------------------
+
+For each partition of each inter shape of a clean-region MB, the reference
+area is the partition moved by the integer part of its vector (floor of the
+quarter-pel value divided by 4), widened by 2 pixels before and 3 after in
+each direction whose vector has a fractional part, and clamped to the frame.
+Every MB that the area touches (up to 3 x 3) is looked up in the reference
+map. A zero bit rejects the whole shape.
+
+The check of MB n runs in MB n's own setup and windows and ends before its
+decision. The last map word of a frame is written in the tail of the frame's
+last MB, before the next frame's first MB starts, so the first check of a
+frame always reads a complete reference map.
+
+8. Stall
+========
+
+The global stall is one register, ``stall_q``, set from
+``dec_valid & ~dec_ready`` and from the budget wait. It freezes on the next
+cycle the sequencer, the SRAM read stages and every broadcast copy, the
+predictors, the lanes, the loop, the cost sums and the decision, and the rate
+estimator's QP and charge, through the enables of the clock gates. While
+``stall_q`` is 1, each frozen SRAM read port is given its previous address
+again, so the macro keeps presenting the word that the frozen stage needs.
+The input writers, the bit intake, the output handshake, APB and the
+crossings are not frozen.
+
+Decisions are at least 384 cycles apart, so the output register can never
+be overwritten in the cycle before the freeze takes effect. The decisions
+depend only on the data and the configuration, never on stall timing.
+
+The register sits near the east edge. ``dec_ready`` arrives 550 ps into the
+cycle, which leaves 420 ps after the 30 ps uncertainty. Its fan-out is the
+clock gate enables (a few hundred pins), buffered as a tree and reported on
+its own.
+
+9. Memories
+===========
+
+============== ==================== ======== ==================================
+Instance       Macro                Words    Use
+============== ==================== ======== ==================================
+u_line_buf     fakeram_256x128      256x128  bottom row of the MB above, per
+                                             MB column
+u_map0, u_map1 fakeram_256x128      256x128  refresh maps, current and
+                                             reference, swapped every frame
+u_src_buf0     fakeregfile_64x64    64x64    rows 0 and 1 of each source block
+u_src_buf1     fakeregfile_64x64    64x64    rows 2 and 3 of each source block
+u_pred_buf0,   fakeregfile_128x64   128x64   one candidate set each
+u_pred_buf1
+============== ==================== ======== ==================================
+
+The source buffers hold four MB slots of 16 blocks. Slot s, block b (raster
+order inside the MB) is at address 16s + b, so one read of both buffers gives
+a whole block. A predictor buffer holds four shapes of 16 blocks of two words:
+shape s, raster block b, half h (rows 0 and 1, or rows 2 and 3) is at address
+32s + 2b + h.
+
+Each macro sits behind a project wrapper (``mdu_sram_*``). The project writes
+its own simulation models for all three macro types, with the LEF's pins, a
+plain overwrite on write and a defined read-out on every cycle.
+
+10. Verification
+================
+
+10.1 Reference model
+--------------------
+
+``model/mdu_model.py`` is an untimed, bit-exact model of sections 3 to 7.
+``model/gen_cases.py`` writes the bench's stimulus and expected decisions into
+``tests/cases/``, and each generated file says so in its first line or in
+the case's ``README``. The stream data is shared by all cases:
+
+==================== ====================================================
+File                 Contents
+==================== ====================================================
+stream_src.hex       source beats, one 128-bit word a line, 16 a MB
+stream_me.hex        candidate beats, one 192-bit word a line
+                     ({me_desc, me_data}), 64 a MB
+==================== ====================================================
+
+Each case is a folder with these files:
+
+==================== ====================================================
+File                 Contents
+==================== ====================================================
+cfg.hex              32-bit words: FRAME, REFRESH, SLICE, QP, RATE
+                     register values; number of MBs N; index of the
+                     first stream MB; frame index F2 from which the second
+                     set applies (0 for none); second FRAME, REFRESH,
+                     SLICE, QP, RATE
+dec.hex              N expected 128-bit decision records
+act.hex              N 16-bit actual bit counts, reported for MB n
+==================== ====================================================
+
+The actual bit counts are drawn by the generator from the model's own
+estimates, so the QP sequence is exercised in both directions.
+
+10.2 Bench runs
+---------------
+
+The self-checking bench ``tb/mdu_tb.sv`` compares every decision with the
+model's, bit for bit, and has a watchdog. Most runs use a small frame, so
+that several rows, slices and frames fit in a short run.
+
+===================== ===================================================
+Run                   What it shows
+===================== ===================================================
+test=workload         96 MBs at 240x135 without back-pressure; prints
+                      ``FIGURE mb_cycles N``, the longest interval between
+                      consecutive decisions after the first
+test=random seed=1    96 MBs on a small frame with random back-pressure on
+                      every stream and random report delays: no decision
+                      lost or repeated
+test=random seed=2    refresh wrap on a narrow frame, vectors outside the
+                      frame, slices of two rows
+test=stall            ``dec_ready`` low at every window phase and in the
+                      tail, and budget waits from late reports
+test=core_reset       core reset in mid-traffic and during a stall, stale
+                      reports after it, an access in the first cycle
+                      after it ends
+test=apb_reset        APB reset alone in mid-traffic; the core goes on
+test=frame_skew       core reset with the source stream a frame ahead of
+                      the candidate stream
+test=config           configuration change in mid-frame, and a core reset
+                      between a partial write and its commit
+===================== ===================================================
