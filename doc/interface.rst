@@ -53,7 +53,7 @@ apb_pwdata      in  32    pclk    north   APB4 write data
 apb_pstrb       in  4     pclk    north   APB4 byte strobes
 apb_pprot       in  3     pclk    north   APB4 protection, ignored
 apb_prdata      out 32    pclk    north   APB4 read data
-apb_pready      out 1     pclk    north   always 1
+apb_pready      out 1     pclk    north   access complete
 apb_pslverr     out 1     pclk    north   error response
 scan_en         in  1             south   scan shift enable
 scan_in         in  8             south   scan chain inputs
@@ -183,8 +183,10 @@ never takes half an update. The core captures the held set on a synchronized
 request. The captured set is used from the next frame start (specification
 section 3.1).
 
-All registers are 32 bits. ``apb_pready`` is always 1, so every access takes
-two ``pclk`` cycles. ``apb_prdata`` and ``apb_pslverr`` are 0 outside the
+All registers are 32 bits. ``apb_pready`` is 1 except while the APB side is
+in reset, so every access takes two ``pclk`` cycles. From ``presetn`` low until
+at most four ``pclk`` cycles after it rises, ``apb_pready`` is 0 and an access
+waits. ``apb_prdata`` and ``apb_pslverr`` are 0 outside the
 access phase (``apb_psel`` and ``apb_penable`` both 1). An access to an address not listed returns ``apb_pslverr``
 = 1, reads 0 and writes nothing. Writes honour ``apb_pstrb``. Reserved bits
 read 0.

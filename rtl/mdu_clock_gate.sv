@@ -1,0 +1,19 @@
+// ----------------------------------------------------------------------------
+// mdu_clock_gate.sv  Integrated clock gate wrapper
+// ----------------------------------------------------------------------------
+
+module mdu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule

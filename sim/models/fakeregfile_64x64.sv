@@ -1,0 +1,42 @@
+// ----------------------------------------------------------------------------
+// fakeregfile_64x64.sv  Simulation model of the 64x64 register file macro
+// ----------------------------------------------------------------------------
+
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [64];
+
+  // Defined start
+  initial begin
+    for (int i = 0; i < 64; i++) begin
+      memory[i] = '0;
+    end
+    rdata_out = '0;
+  end
+
+  // Masked write, a mask bit of 1 writes its data bit
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // A read in the cycle of a write to the same word returns the old word.
+  // The read-out holds while no read is made.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
