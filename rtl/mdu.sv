@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module mdu #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
