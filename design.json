@@ -68,6 +68,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3 +case=lowqp",
       "+test=stall",
       "+test=core_reset",
       "+test=apb_reset",

@@ -38,6 +38,8 @@ CASES = [
     ("cfgchange", regs(width=8, height=4, qp_init=26, refresh=1, slice_rows=1, lag=4),
      regs(width=8, height=4, qp_init=34, refresh=3, slice_rows=2, lag=6, target=400), 2, 96, 0, 15),
     ("skew", SMALL, None, 0, 64, 192, 16),
+    ("lowqp", regs(width=8, height=4, refresh=2, slice_rows=2, qp_init=3, qp_min=0, qp_max=9,
+                   lag=2, target=2000, shift=8), None, 0, 64, 256, 17),
 ]
 
 # stream MBs of the wrap case carry mostly far vectors

@@ -41,10 +41,10 @@ module mdu_i4_pred #(
     // ------------------------------------------------------------------------
     // Edge sequence
     // ------------------------------------------------------------------------
-    // The thirteen neighbors are laid out as one line: left column from the
-    // bottom up (0..3), the corner (4), then the above and above-right row
-    // (5..12). Every directional mode reads this line with a 2-tap or 3-tap
-    // filter.
+    // The thirteen neighbors are laid out as one line, with the left column
+    // from the bottom up at 0..3, the corner at 4 and the above and
+    // above-right row at 5..12. Every directional mode reads this line
+    // through a 2-tap or 3-tap filter.
     localparam int CORNER = 4;
     localparam int TOP    = 5;
     localparam int LEFT   = 3;

@@ -279,8 +279,8 @@ module mdu_recon #(
     always_comb begin
         neighbor_load = (setup_phase && !win_start) || loop_close;
 
-        // pixels; the block written in this cycle comes straight from the
-        // inverse transform
+        // pixels, with the block written in this cycle taken straight from
+        // the inverse transform
         target_left        = left_from_new ? new_right : 32'd0;
         target_above       = above_from_new ? new_bottom : 32'd0;
         target_above_right = (above_right_from_mb ? above_right_px : 32'd0) | (above_right_from_new ? new_bottom : 32'd0);
@@ -323,7 +323,7 @@ module mdu_recon #(
         end
         target_no_diag        = target_is_block5 && no_diag_b5 && above_right_ok;
 
-        // most probable mode; blocks of the MB above count as unavailable
+        // most probable mode, blocks of the MB above count as unavailable
         if (target_left_ok && above_inside) begin
             target_mpm = mode_a < mode_b ? mode_a : mode_b;
         end else begin
@@ -482,7 +482,7 @@ module mdu_recon #(
             entry_cost[i] = entry_base[i] + 16'(entry_price[i]);
         end
 
-        // entry_below[j][i]: entry j costs less than entry i
+        // entry_below[j][i] is set when entry j costs less than entry i
         for (int i = 0; i < ENTRIES; i++) begin
             for (int j = 0; j < ENTRIES; j++) begin
                 difference = 18'(entry_base[j]) + 18'(entry_price[j]) - 18'(entry_base[i]) - 18'(entry_price[i]);
@@ -613,8 +613,8 @@ module mdu_recon #(
     // ========================================================================
     // DC Hadamard path
     // ========================================================================
-    // One register feeds the Hadamard both ways: it gathers the DC
-    // coefficients of pass 0, then takes the DC levels for the inverse.
+    // One register feeds the Hadamard both ways. It gathers the DC
+    // coefficients of pass 0 and then takes the DC levels for the inverse.
     logic [15:0][13:0] hadamard_source;
     logic [3:0]        gather_count;
     logic              dc_start;
@@ -690,7 +690,7 @@ module mdu_recon #(
     logic [1:0]        q1_kind;
     logic [3:0]        q1_blk;
     logic [3:0]        q2_blk;
-    logic [15:0][13:0] q2_scaled;
+    logic [15:0][14:0] q2_folded;
 
     always_comb begin
         q1_inject = block_done || tail_final || dc_forward_select;
@@ -712,16 +712,16 @@ module mdu_recon #(
 
     mdu_xform_quant u_quant (
         .clk,
-        .coefficient (q1_in),
-        .dc_mode     (dc_forward_select),
-        .intra       (q1_intra),
+        .coefficient   (q1_in),
+        .dc_mode       (dc_forward_select),
+        .intra         (q1_intra),
         .qp_div,
         .multiplier,
         .round_intra,
         .round_inter,
-        .magnitude        (q2_magnitude),
-        .scaled_magnitude (q2_scaled),
-        .negative         (q2_negative)
+        .magnitude     (q2_magnitude),
+        .scaled_folded (q2_folded),
+        .negative      (q2_negative)
     );
 
     always_ff @(posedge clk) begin
@@ -741,12 +741,13 @@ module mdu_recon #(
     // ========================================================================
     // Dequantization
     // ========================================================================
-    // A negative level is passed on inverted with its +1 as a carry, which
-    // the dequantizer adds inside its product.
+    // A negative level arrives inverted with its +1 as a carry, which the
+    // dequantizer adds inside its product. The DC path rounds after it.
     logic              dc_scaled_valid;
     logic [15:0][17:0] dq_in;
     logic [15:0]       dq_carry;
-    logic [15:0][19:0] dequantized;
+    logic [15:0][21:0] dequantized;
+    logic [2:0][4:0]   dq_scale;
     logic              dq_valid;
     logic              dq_dc;
     logic [1:0]        dq_kind;
@@ -759,7 +760,7 @@ module mdu_recon #(
                 dq_in[i]    = dc_scaled[i];
                 dq_carry[i] = 1'b0;
             end else begin
-                dq_in[i]    = 18'($signed({q2_negative[i], q2_scaled[i] ^ {14{q2_negative[i]}}}));
+                dq_in[i]    = 18'($signed(q2_folded[i]));
                 dq_carry[i] = q2_negative[i];
             end
         end
@@ -769,8 +770,7 @@ module mdu_recon #(
         .clk,
         .level       (dq_in),
         .level_carry (dq_carry),
-        .dc_mode     (dc_scaled_valid),
-        .scale,
+        .scale       (dq_scale),
         .coefficient (dequantized)
     );
 
@@ -787,8 +787,13 @@ module mdu_recon #(
         dq_kind  <= q2_kind;
         dq_blk   <= q2_blk;
         block_dc <= dc_value[q2_blk];
+        for (int c = 0; c < 3; c++) begin
+            dq_scale[c] <= dc_inverse_select ? scale[0] : scale[c];
+        end
         if (dq_dc) begin
-            dc_value <= dequantized;
+            for (int i = 0; i < 16; i++) begin
+                dc_value[i] <= 20'(($signed(dequantized[i]) + 22'sd2) >>> 2);
+            end
         end
     end
 
@@ -809,7 +814,9 @@ module mdu_recon #(
     logic [3:0]        store_blk;
 
     always_comb begin
-        inverse_in = dequantized;
+        for (int i = 0; i < 16; i++) begin
+            inverse_in[i] = 20'(dequantized[i]);
+        end
         if (dq_kind == KIND_I16) begin
             inverse_in[0] = block_dc;
         end
@@ -866,7 +873,7 @@ module mdu_recon #(
     logic             block_bits_i4;
     logic [3:0]       final_count;
 
-    // Each non-zero level costs 1 + min(|level|, 15); the DC position of an
+    // Each non-zero level costs 1 + min(|level|, 15). The DC position of an
     // intra 16x16 block is coded in the DC block instead.
     always_comb begin
         for (int i = 0; i < 16; i++) begin

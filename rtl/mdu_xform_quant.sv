@@ -12,7 +12,7 @@ module mdu_xform_quant (
     input  logic [21:0]       round_intra,
     input  logic [21:0]       round_inter,
     output logic [15:0][12:0] magnitude,
-    output logic [15:0][13:0] scaled_magnitude,
+    output logic [15:0][14:0] scaled_folded,
     output logic [15:0]       negative
 );
 
@@ -105,25 +105,28 @@ module mdu_xform_quant (
     // ------------------------------------------------------------------------
     // Stage 2: final add and shift
     // ------------------------------------------------------------------------
-    // Besides the level magnitude, an AC coefficient also leaves as level
-    // times 2^q, taken by masking instead of shifting twice, so the
-    // dequantizer needs no shifter.
+    // Besides the level magnitude, an AC level also leaves as level times
+    // 2^q, taken by masking instead of shifting twice, so the dequantizer
+    // needs no shifter. That copy is signed but inverted when negative
+    // (the +1 is left to the dequantizer).
     logic [15:0][28:0] product;
     logic [15:0][12:0] magnitude_next;
-    logic [15:0][13:0] scaled_next;
+    logic [15:0][13:0] scaled;
+    logic [15:0][14:0] folded_next;
 
     always_comb begin
         for (int i = 0; i < 16; i++) begin
             product[i]        = carry_save[i][0] + carry_save[i][1];
             magnitude_next[i] = 13'(product[i][28:15] >> shift);
-            scaled_next[i]    = product[i][28:15] & scale_mask;
+            scaled[i]         = product[i][28:15] & scale_mask;
+            folded_next[i]    = {negative_q[i], scaled[i] ^ {14{negative_q[i]}}};
         end
     end
 
     always_ff @(posedge clk) begin
-        magnitude        <= magnitude_next;
-        scaled_magnitude <= scaled_next;
-        negative         <= negative_q;
+        magnitude     <= magnitude_next;
+        scaled_folded <= folded_next;
+        negative      <= negative_q;
     end
 
 endmodule

@@ -1019,7 +1019,17 @@ module mdu_tb;
     // A fresh commit of the running set completes
     wait_decisions(case_n[0] / 2);
     configure(0);
-    finish_run(0);
+
+    // Reports with no decision outstanding saturate the drop count
+    wait_decisions(exp_count);
+    wait_reports();
+    idle_extra   = 70000;
+    cycle_budget = cycle_budget + 70000;
+    for (int i = 0; i < 65540; i++)
+      rep_q.push_back('{due: cycle + 10 + i, index: -1, data: {8'd0, 16'(i), 8'(i)}});
+    wait_reports();
+    wait_dropped(65535, "drop count saturated");
+    finish_run(65535);
   endtask
 
   task automatic run_frame_skew();
