@@ -127,28 +127,31 @@ m mod N at issue slot m div N, where N is the number of intra 4x4 lanes.
 
 The loop runs from the cycle in which a block's reconstructed pixels are
 in the neighbor registers to the cycle in which the next block's are. It
-must close in 24 cycles, the window length. The budget below is for one
-intra 4x4 lane.
+must close in 24 cycles, the window length. The residual of every candidate
+is transformed as it issues, and the running minimum keeps the winner's
+coefficients, so no forward transform follows the choice. The budget below is
+for one intra 4x4 lane, as built.
 
-============================================== ======
-Step                                           Cycles
-============================================== ======
-issue nine predictions (one a cycle)           9
-SATD latency after the last issue              4
-cost and minimum                               2
-forward transform of the winner                2
-quantization (16x14 multiply, then round)      2
-dequantization                                 1
-inverse transform, add and clip                2
-load the neighbor registers                    1
-Total                                          23
-============================================== ======
+============ =======================================================
+Cycle        Step
+============ =======================================================
+0-8          nine predictions issued, one a cycle
+9-12         SATD lane, with each candidate's forward transform
+             alongside
+13           cost (SATD plus lambda times the mode price) and running
+             minimum
+14-15        quantization: 16x14 multiply in carry-save form, then the
+             final add, rounding and shift
+16           dequantization
+17-20        inverse transform, prediction added in cycle 19
+21           clip, store and the next block's neighbor load
+22           next block's neighbors ready
+============ =======================================================
 
-The residual of every candidate is transformed as it issues, and the
-winner's coefficients are kept by the running minimum, so the forward
-transform of the winner costs no cycles after the minimum is known. That
-brings the loop to 21 cycles and leaves 3 cycles of margin. With four or five
-lanes the issue phase takes 5 or 3 cycles and the margin grows by 4 or 6.
+The loop closes in 22 cycles and leaves 2 cycles of margin. The 16x14
+multiply takes two stages, because a single stage was about 1.1 ns at SS in
+a mapped estimate. With four or five lanes the issue phase takes 5 or 3
+cycles and the loop 18 or 16.
 
 4. Neighbors and prediction
 ===========================
@@ -449,10 +452,17 @@ Decisions are at least 384 cycles apart, so the output register can never
 be overwritten in the cycle before the freeze takes effect. The decisions
 depend only on the data and the configuration, never on stall timing.
 
+The record is loaded in MB cycle 476, so a stall from ``dec_ready`` starts
+at the end of an MB's tail, and a budget wait before an MB starts. No port
+can start a stall inside a window. The freeze inside a window is still built. It
+was exercised once by forcing the stall at random in a scratch build, which
+is not one of the repository's benches, so the bench runs cover it only at
+the MB boundary.
+
 The register sits near the east edge. ``dec_ready`` arrives 550 ps into the
 cycle, which leaves 420 ps after the 30 ps uncertainty. Its fan-out is the
-clock gate enables (a few hundred pins), buffered as a tree and reported on
-its own.
+enables of the clock gates, one for each frozen group, and the hold muxes of
+the SRAM read ports. The net is buffered as a tree and reported on its own.
 
 9. Memories
 ===========
@@ -480,10 +490,82 @@ Each macro sits behind a project wrapper (``mdu_sram_*``). The project writes
 its own simulation models for all three macro types, with the LEF's pins, a
 plain overwrite on write and a defined read-out on every cycle.
 
-10. Verification
+10. Size
+========
+
+The sizing parameter ``LANES`` was chosen from cell counts of the full RTL,
+synthesized in the project flow at two and three lanes (run record "trial
+synthesis and LANES").
+
+====== ======== ======= ===========
+LANES  Cells    Flops   Area (um2)
+====== ======== ======= ===========
+2      117,579  14,906  15,377
+3      122,249  15,384  16,013
+====== ======== ======= ===========
+
+``LANES`` is 2, the count nearest to the planned 50,000 cells, at the same
+480 cycles per MB. The design is 2.2 times the plan's estimate, mostly in the
+reconstruction loop (82,000 cells against 20,000 estimated), whose sixteen
+quantization multipliers alone take 29,000. The placed size is an open item.
+
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+The core is sized in the floorplan script from the synthesized netlist,
+with every flop counted at the area of its scan twin:
+
+    core area = (cell area + macro area) / 0.53
+
+At ``LANES`` = 3 the cells took 17,130 um2 as scan cells and the macros
+5,243 um2, which gives a core of 145.3 x 290.8 um standing upright (2:1) and
+a die 2.16 um larger on each side. The outline is recomputed from the
+netlist at every synthesis.
+
+11.2 Macros and pins
+--------------------
+
+Every macro pin lies on the macro's left edge, so every macro is mirrored
+(MY) to face east into the logic. Each macro has a channel on its pin side
+wide enough for about five hold buffers on each input at half density, or
+for its wires at half use of M3, M5 and M7, whichever is wider (10.5 um for
+the 256x128 SRAMs, 8.7 um for the register files).
+
+================= =========================================================
+Macros            Place
+================= =========================================================
+u_line_buf,       side by side along the south edge from the west corner,
+u_map0, u_map1    flush with the core edge
+u_pred_buf0, 1    side by side at the west edge, in the lower half of the
+                  span above the SRAMs, beside the ``me_`` pins
+u_src_buf0, 1     side by side at the west edge, in the upper half, beside
+                  the ``src_`` pins
+================= =========================================================
+
+Pins are placed by edge: ``src_`` and ``me_`` on the west edge, ``dec_`` and
+``bits_`` on the east edge, ``apb_``, ``pclk``, the resets and ``clk`` on the
+north edge with ``clk`` next to the keep-out, and ``scan_`` on the south
+edge. The 30 x 30 um PLL keep-out at the northeast corner of the die has a
+hard placement blockage and routing obstructions on M1 to M5.
+
+11.3 Power grid
+---------------
+
+M1 and M2 rails follow the rows. Straps on M5 (5.4 um pitch), M6 (10.8 um),
+M7, M8 and M9 (21.6 um) form the mesh, and the M9 straps are the block's
+supply pins. The macros' own M4 straps meet the M5 straps. The vias between
+M6 and M7 and between M8 and M9 have their own cut pitch, because the default
+arrays break the kit's spacing rules. The static drop budget is 3% per rail
+with 1.5 mW in each SRAM. The design is one flat level, so the whole budget
+is the block's own.
+
+12. Verification
 ================
 
-10.1 Reference model
+12.1 Reference model
 --------------------
 
 ``model/mdu_model.py`` is an untimed, bit-exact model of sections 3 to 7.
@@ -516,7 +598,7 @@ act.hex              N 16-bit actual bit counts, reported for MB n
 The actual bit counts are drawn by the generator from the model's own
 estimates, so the QP sequence is exercised in both directions.
 
-10.2 Bench runs
+12.2 Bench runs
 ---------------
 
 The self-checking bench ``tb/mdu_tb.sv`` compares every decision with the
@@ -544,4 +626,9 @@ test=frame_skew       core reset with the source stream a frame ahead of
                       the candidate stream
 test=config           configuration change in mid-frame, and a core reset
                       between a partial write and its commit
+test=random seed=3    QP 0 to 9 on a small frame, where the dequantized
+case=lowqp            coefficients can be odd
 ===================== ===================================================
+
+The run ``test=apb_reset`` also ends with 65,540 reports for no outstanding
+decision, which must saturate ``STATUS.dropped`` at 65,535.

@@ -1,0 +1,154 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build, flow and test targets of mdu
+# ----------------------------------------------------------------------------
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -c
+.DEFAULT_GOAL := test
+
+FLOW_HOME     ?= /opt/orfs/flow
+LANES         ?= 2
+NUM_CORES     ?= 8
+FLOW_VARIANT  ?= base
+WORK          := build/flow
+OUT           := build/mdu$(if $(filter-out base,$(FLOW_VARIANT)),/$(FLOW_VARIANT))
+RESULTS       := $(WORK)/results/asap7/mdu/$(FLOW_VARIANT)
+SLVT_MAX      := 28
+export TMPDIR := /tmp
+
+# The platform overwrites DONT_USE_CELLS, so the full list goes on the
+# command line. DFFHQx4 has no scan twin.
+DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+         LANES=$(LANES) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+         $(if $(MDU_RTL),MDU_RTL='$(MDU_RTL)')
+
+.PHONY: synth floorplan gp place cts route final gds signoff sim test cells \
+        check-place check-floorplan check-vt early test-function test-layout
+
+# ============================================================================
+# Flow stages
+# ============================================================================
+
+# A constraint change restarts the flow where the SDC is first read, not
+# at synthesis.
+synth:
+	@mkdir -p $(OUT)
+	@if [ -f $(RESULTS)/1_2_yosys.sdc ] && { [ constraints/func.sdc -nt $(RESULTS)/1_2_yosys.sdc ] || \
+	    [ constraints/mdu_common.tcl -nt $(RESULTS)/1_2_yosys.sdc ]; }; then \
+	  cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc; fi
+	$(ORFS) synth
+	cp -p $(RESULTS)/1_2_yosys.v $(OUT)/synth.v
+
+floorplan: synth
+	$(ORFS) floorplan
+	cp -p $(RESULTS)/2_floorplan.odb $(OUT)/floorplan.odb
+
+gp: floorplan
+	$(ORFS) 3_3_place_gp
+	cp -p $(RESULTS)/3_3_place_gp.odb $(OUT)/place_gp.odb
+
+place: gp
+	$(ORFS) place
+	cp -p $(RESULTS)/3_place.odb $(OUT)/place.odb
+
+cts: place
+	$(ORFS) cts
+	cp -p $(RESULTS)/4_cts.odb $(OUT)/cts.odb
+
+route: cts
+	$(ORFS) route
+	cp -p $(RESULTS)/5_route.odb $(OUT)/route.odb
+
+final: route
+	$(ORFS) finish
+	cp -p $(RESULTS)/6_final.odb $(OUT)/final.odb
+	cp -p $(RESULTS)/6_final.v $(OUT)/final.v
+
+gds: final
+	cp -p $(RESULTS)/6_final.gds $(OUT)/final.gds
+
+# Cell counts at two and three lanes, same flow
+cells:
+	$(MAKE) synth LANES=2 FLOW_VARIANT=base
+	$(MAKE) synth LANES=3 FLOW_VARIANT=lanes3
+	@{ echo "# cells.txt  Synthesized cells by lane count, written by 'make cells'"; \
+	   printf "%-6s %8s %8s %12s %8s\n" LANES cells flops cell_um2 slvt_pct; \
+	   for variant in base:2 lanes3:3; do \
+	     awk -v lanes=$${variant##*:} '/_ASAP7_75t_/ {cells += $$1; area += $$2} \
+	       /_ASAP7_75t_SL$$/ {slvt += $$1} /(DFF|SDF)[A-Za-z0-9]*_ASAP7/ {flops += $$1} \
+	       END {printf "%-6s %8d %8d %12.1f %8.1f\n", lanes, cells, flops, area, 100 * slvt / cells}' \
+	       $(WORK)/reports/asap7/mdu/$${variant%%:*}/synth_stat.txt; \
+	   done; } > $(WORK)/cells.txt
+	cat $(WORK)/cells.txt
+
+# ============================================================================
+# Checks on the placed database
+# ============================================================================
+
+CHECK_ODB ?= $(OUT)/place.odb
+CHECK_LEGAL = $(if $(findstring place_gp,$(CHECK_ODB)),0,1)
+
+# Constraints that match nothing or leave endpoints free, illegal macros
+# and floating supplies. In shift the clock gates' test pins are held at
+# 1, which OpenSTA reads as a stopped clock, so only name matching is
+# checked there.
+check-place:
+	MDU_CHECK_ODB=$(CHECK_ODB) MDU_CHECK_SDC=constraints/func.sdc MDU_CHECK_SETUP=1 MDU_CHECK_LEGAL=$(CHECK_LEGAL) \
+	  $(ORFS) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_func
+	MDU_CHECK_ODB=$(CHECK_ODB) MDU_CHECK_SDC=constraints/shift.sdc MDU_CHECK_SETUP=0 MDU_CHECK_LEGAL=$(CHECK_LEGAL) \
+	  $(ORFS) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_shift
+
+check-floorplan:
+	MDU_FLOORPLAN_ODB=$(OUT)/floorplan.odb MDU_PLACED_ODB=$(CHECK_ODB) \
+	  $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	MDU_FLOORPLAN_ODB=$(OUT)/floorplan.odb MDU_PLACED_ODB=$(CHECK_ODB) MDU_SELFTEST=1 \
+	  $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_selftest
+
+check-vt:
+	MDU_VT_ODB=$(CHECK_ODB) MDU_SLVT_MAX=$(SLVT_MAX) openroad -no_init -exit scripts/vt_share.tcl
+
+early:
+	signoff run signoff/mdu.toml --early $(CHECK_ODB)
+
+# ============================================================================
+# Bench
+# ============================================================================
+
+BENCH_TOP  = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_RUNS = $(shell python3 -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+PERIOD_NS  = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+TIMESCALE  = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"].get("timescale") or "1ns/1ps")')
+
+# Each run of design.json's bench, from the project's root, passes on
+# BENCH PASS as its last line before Verilator's own report.
+sim:
+	@test -f design.json || { echo "sim: design.json is missing"; exit 1; }
+	verilator --binary --timing -Wno-fatal -j 4 --timescale $(TIMESCALE) --top-module $(BENCH_TOP) \
+	  -f sim/rtl.f tb/mdu_tb.sv --Mdir $(OUT)/sim -o $(BENCH_TOP)
+	@status=0; for run in $(BENCH_RUNS); do \
+	  args=$${run//,/ }; log=$(OUT)/sim/$$(echo $$run | tr -c 'a-z0-9\n' _ | sed 's/^_*//').log; \
+	  $(OUT)/sim/$(BENCH_TOP) $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ]; then echo "PASS $$args"; else echo "FAIL $$args: $$last"; status=1; fi; \
+	done; exit $$status
+
+# ============================================================================
+# Sign-off and CI
+# ============================================================================
+
+signoff: gds
+	$(MAKE) check-floorplan check-vt CHECK_ODB=$(OUT)/final.odb
+	signoff run signoff/mdu.toml
+
+test-function:
+	signoff run signoff/mdu.toml --only lock,design,bench,coverage,mutants
+
+test-layout: place
+	$(MAKE) check-place check-floorplan check-vt early
+
+# The bench and mutants run beside the flow, which takes NUM_CORES.
+test:
+	$(MAKE) -j2 test-function test-layout

@@ -1,0 +1,125 @@
+# ----------------------------------------------------------------------------
+# config.mk  ORFS settings for the mdu block on ASAP7
+# ----------------------------------------------------------------------------
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = mdu
+export DESIGN_NICKNAME  = mdu
+
+export YOSYS_EXE       ?= $(shell command -v yosys)
+export OPENROAD_EXE    ?= $(shell command -v openroad)
+export OPENSTA_EXE     ?= $(shell command -v sta)
+
+# Set by the Makefile. The work folder is relative, so these rules
+# name the stage results the way ORFS does.
+LANES                  ?= 2
+MDU_RESULTS             = $(WORK_HOME)/results/asap7/mdu/$(or $(FLOW_VARIANT),base)
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+# The first Vt gives the flops, ties, taps and hold buffers. SLVT is
+# left to the mapper and the repair for critical paths.
+export ASAP7_USE_VT     = LVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+
+MACRO_NAMES             = fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64
+MACRO_LIBS              = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export ADDITIONAL_LEFS  = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS  = $(MACRO_LIBS)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+MDU_RTL                ?= $(sort $(wildcard rtl/*.sv))
+export VERILOG_FILES    = $(MDU_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SDC_FILE         = constraints/func.sdc
+
+# The stock full-adder map and the area script of ABC both missed the
+# period on multiplier pipelines. ABC's speed script with no adder map
+# meets it at about a quarter more area.
+export ADDER_MAP_FILE   =
+export SYNTH_ARGS       = -noabc
+export ABC_AREA         = 0
+export SYNTH_REPEATABLE_BUILD = 1
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The outline is sized in floorplan.tcl from the synthesized cell area,
+# with every flop counted as its scan twin.
+export MDU_UTILIZATION  = 53
+export MDU_ASPECT       = 2
+export MDU_CORE_MARGIN  = 2.16
+export MDU_PLL_KEEPOUT  = 30
+export MDU_HOLD_BUFFERS = 5
+
+export PRE_FLOORPLAN_TCL    = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL   = flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = flow/macros.tcl
+export POST_MACRO_PLACE_TCL = flow/pins.tcl
+export TAPCELL_TCL          = flow/tapcell.tcl
+export PDN_TCL              = flow/pdn.tcl
+
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 1.08
+export MACRO_ROWS_HALO_Y    = 1.08
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+
+# Seven chains on clk and one on pclk. The resets are the asynchronous
+# ports whose first flops no chain may end on.
+export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
+export MDU_CORE_CHAINS        = 7
+export MDU_ASYNC_PORTS        = rst_n presetn
+
+export PRE_RESIZE_TCL         = flow/scan_enable.tcl
+
+# Cells added by repair get their supplies before each database is saved.
+export POST_DETAIL_PLACE_TCL  = flow/connect.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The port budgets follow the built tree, so the SDC is read again
+# after CTS and timing is repaired there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL         = flow/cts_pre.tcl
+export POST_CTS_TCL        = flow/cts_post.tcl
+export MDU_SDC             = constraints/func.sdc
+export HOLD_SLACK_MARGIN   = 20
+
+# ============================================================================
+# Routing and finishing
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl
+
+# ============================================================================
+# Stage dependencies on the project's own scripts
+# ============================================================================
+
+$(MDU_RESULTS)/2_1_floorplan.odb:       flow/floorplan.tcl flow/scan_swap.tcl
+$(MDU_RESULTS)/2_2_floorplan_macro.odb: flow/pins.tcl
+$(MDU_RESULTS)/3_3_place_gp.odb:        flow/scan_stitch.tcl
+$(MDU_RESULTS)/3_4_place_resized.odb:   flow/scan_enable.tcl
+$(MDU_RESULTS)/3_5_place_dp.odb:        flow/connect.tcl
+$(MDU_RESULTS)/4_1_cts.odb:             flow/cts_pre.tcl flow/cts_post.tcl constraints/func.sdc constraints/mdu_common.tcl
+$(WORK_HOME)/logs/asap7/mdu/$(or $(FLOW_VARIANT),base)/6_report.log: flow/final_rc.tcl
