@@ -20,7 +20,9 @@ export TMPDIR := /tmp
 # command line. DFFHQx4 has no scan twin.
 DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS writes some results as side effects of others, so its own make runs
+# one job at a time even under 'make -j'.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
          LANES=$(LANES) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
          $(if $(MDU_RTL),MDU_RTL='$(MDU_RTL)')
