@@ -17,7 +17,7 @@ Run                     Commit  Stage    LANES WNS     TNS    Hold WNS Ovfl DRC 
 trial synthesis 2       debce55 synth    2     n/a     n/a    n/a      n/a  n/a       117,579, 15,377
 trial synthesis 3       debce55 synth    3     n/a     n/a    n/a      n/a  n/a       122,249, 16,013
 placement lanes 3       debce55 place    3     -28.2   -2,568 n/a      n/a  not run   about 120,500
-placement lanes 2       debce55 place    2     -40.7   -184   -14.7    n/a  not run   115,850 (+5,888 taps)
+placement lanes 2       9f47ead place    2     -40.7   -184   -14.7    n/a  not run   115,850 (+5,888 taps)
 ======================= ======= ======== ===== ======= ====== ======== ==== ========= ====================
 
 Records:

@@ -10,7 +10,8 @@ Run record: placement at LANES = 2
 ======
 
 ``make place LANES=2 FLOW_VARIANT=lanes2 NUM_CORES=6`` on the RTL of commit
-debce55 and the flow scripts of the same landing: synthesis, the outline
+debce55, repeated from a clean clone of commit 9f47ead by the CI command
+(``make test``, 8 threads), which gave the same figures to the cell: synthesis, the outline
 sized from the scan netlist, macro placement by script, pins by edge, the
 PLL keep-out, taps, the power grid, scan flop replacement, global placement
 with scan stitching, repair of slew and capacitance, and detailed placement.

@@ -14,7 +14,7 @@ ASAP7 hard macro at 1.0 GHz with seven SRAMs.
 ![Placed mdu at two lanes: SRAMs along the south edge, register files on the west edge, PLL keep-out at the northeast corner](runs/place_lanes2.png)
 
 The picture is the placed database of run "placement lanes 2" (commit
-debce55), drawn by `scripts/layout_picture.py`.
+9f47ead), drawn by `scripts/layout_picture.py`.
 
 ## Targets and measured results
 
@@ -29,14 +29,14 @@ commit that made it.
 | Bit-exact decisions | every decision equals the model's | 9 of 9 bench runs pass | `signoff --only bench`, debce55 | closed |
 | Mutants | 85% of 30, 70% of 20 in control | passed | `signoff --only mutants`, debce55 | closed |
 | Coverage | 90% of lines and branches | passed | `signoff --only coverage`, debce55 | closed |
-| Placed cells | about 50,000; ceiling 100,000 | 115,850 placed, 117,579 synthesized | placement lanes 2, debce55 | open: 2.3 times the plan |
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | WNS -40.7 ps placed, ideal clocks | placement lanes 2, debce55 | open: within 5%, no tree yet |
+| Placed cells | about 50,000; ceiling 100,000 | 115,850 placed, 117,579 synthesized | placement lanes 2, 9f47ead | open: 2.3 times the plan |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | WNS -40.7 ps placed, ideal clocks | placement lanes 2, 9f47ead | open: within 5%, no tree yet |
 | Hold at FF | met | not measured | none | open |
-| Outline | 2:1 upright at 53% | 142.9 x 285.9 um at 53.0% | placement lanes 2, debce55 | closed at placement |
-| PLL keep-out | 30 x 30 um, no cells, no M1 to M5 | blockage and obstructions in place | floorplan check, debce55 | closed at placement |
-| Pin edges | streams west, decisions and bits east, APB north | placed by edge | floorplan check, debce55 | closed at placement |
+| Outline | 2:1 upright at 53% | 142.9 x 285.9 um at 53.0% | placement lanes 2, 9f47ead | closed at placement |
+| PLL keep-out | 30 x 30 um, no cells, no M1 to M5 | blockage and obstructions in place | floorplan check, 9f47ead | closed at placement |
+| Pin edges | streams west, decisions and bits east, APB north | placed by edge | floorplan check, 9f47ead | closed at placement |
 | Routing layers | M1 to M7 signals, M8 and M9 power | set in the flow | not routed | open |
-| SLVT share | at most 28% of cells | 5.1% | placement lanes 2, debce55 | closed at placement |
+| SLVT share | at most 28% of cells | 5.1% | placement lanes 2, 9f47ead | closed at placement |
 | IR drop | 3% static per rail | not measured | none | open |
 | Stall and broadcast nets | positive slack, both corners, every mode | not measured | none | open |
 | Sign-off | SIGNOFF PASS in both modes at both corners | `--only lock,design,bench,coverage,mutants` and `--early` pass | debce55 | open |
