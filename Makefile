@@ -149,7 +149,7 @@ test-function:
 	signoff run signoff/mdu.toml --only lock,design,bench,coverage,mutants
 
 test-layout: place
-	$(MAKE) check-place check-floorplan check-vt early
+	$(MAKE) -j4 check-place check-floorplan check-vt early
 
 # The bench and mutants run beside the flow, which takes NUM_CORES.
 test:

@@ -116,6 +116,15 @@ export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl
 # Stage dependencies on the project's own scripts
 # ============================================================================
 
+# ORFS does not see a parameter change, so each lane count leaves a stamp
+# that synthesis depends on.
+$(MDU_RESULTS)/lanes_$(LANES).stamp:
+	mkdir -p $(@D)
+	rm -f $(MDU_RESULTS)/lanes_*.stamp
+	touch $@
+
+$(MDU_RESULTS)/1_1_yosys_canonicalize.rtlil: $(MDU_RESULTS)/lanes_$(LANES).stamp
+
 $(MDU_RESULTS)/2_1_floorplan.odb:       flow/floorplan.tcl flow/scan_swap.tcl
 $(MDU_RESULTS)/2_2_floorplan_macro.odb: flow/pins.tcl
 $(MDU_RESULTS)/3_3_place_gp.odb:        flow/scan_stitch.tcl

@@ -33,8 +33,16 @@ proc net_driver {net} {
   return NULL
 }
 
-# Port that a net comes from, through buffers, inverters and clock gates
+# Port that a net comes from, through buffers, inverters and clock gates.
+# A clock net has thousands of pins, so each net is traced only once.
 proc source_port {net} {
+  if {![info exists ::source_ports($net)]} {
+    set ::source_ports($net) [trace_source $net]
+  }
+  return $::source_ports($net)
+}
+
+proc trace_source {net} {
   while {$net ne "NULL"} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {

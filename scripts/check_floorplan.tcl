@@ -51,8 +51,16 @@ proc net_driver {net} {
   return NULL
 }
 
-# Port that drives a net through buffers, inverters and clock gates
+# Port that drives a net through buffers, inverters and clock gates.
+# A clock net has thousands of pins, so each net is traced only once.
 proc source_port {net} {
+  if {![info exists ::source_ports($net)]} {
+    set ::source_ports($net) [trace_source $net]
+  }
+  return $::source_ports($net)
+}
+
+proc trace_source {net} {
   while {$net ne "NULL"} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
@@ -180,6 +188,33 @@ foreach layer {M1 M2 M3 M4 M5} {
 result [expr {$hard && $missing eq ""}] "keepout_blocked" \
   "hard placement blockage $hard, routing blockages missing on {$missing}"
 
+# Layer of a routed segment on M1 to M5 that enters the box, or ""
+proc wire_inside {wire x0 y0 x1 y1} {
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode != $::odb::dbWireDecoder_POINT && $opcode != $::odb::dbWireDecoder_POINT_EXT} {
+      set last {}
+      continue
+    }
+    set layer [$decoder getLayer]
+    set point [lrange [$decoder getPoint] 0 1]
+    if {$last ne "" && [$layer getRoutingLevel] <= 5} {
+      lassign $last lx ly
+      lassign $point px py
+      if {min($lx, $px) < $x1 && max($lx, $px) > $x0 && min($ly, $py) < $y1 && max($ly, $py) > $y0} {
+        return [$layer getName]
+      }
+    }
+    set last $point
+  }
+  return ""
+}
+
 set intruders {}
 foreach inst [$block getInsts] {
   if {[overlaps [$inst getBBox] $ko_x0 $ko_y0 [$die xMax] [$die yMax]]} {
@@ -206,12 +241,17 @@ foreach net [$block getNets] {
       if {[$box isVia]} continue
       if {[[$box getTechLayer] getRoutingLevel] <= 5 && [overlaps $box $ko_x0 $ko_y0 [$die xMax] [$die yMax]]} {
         lappend intruders "[$net getName] on [[$box getTechLayer] getName]"
+        break
       }
     }
   }
+  set layer [wire_inside [$net getWire] $ko_x0 $ko_y0 [$die xMax] [$die yMax]]
+  if {$layer ne ""} {
+    lappend intruders "[$net getName] on $layer"
+  }
 }
 result [expr {$intruders eq ""}] "keepout_empty" \
-  "[llength $intruders] cells, rows, pins or M1-M5 supply wires inside [lrange $intruders 0 4]"
+  "[llength $intruders] cells, rows, pins or M1-M5 wires inside [lrange $intruders 0 4]"
 
 # ============================================================================
 # Pin edges
@@ -333,12 +373,12 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top} {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_POINT && [[$decoder getLayer] getRoutingLevel] > $top} {
       lappend high [$net getName]
       break
     }
