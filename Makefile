@@ -28,7 +28,8 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
          $(if $(MDU_RTL),MDU_RTL='$(MDU_RTL)')
 
 .PHONY: synth floorplan gp place cts route final gds signoff sim test cells \
-        check-place check-floorplan check-vt early test-function test-layout
+        check-place check-floorplan check-vt early test-function test-layout \
+        scan-shift reset-x net-slack clock-report own-checks
 
 # ============================================================================
 # Flow stages
@@ -116,6 +117,40 @@ early:
 	signoff run signoff/mdu.toml --early $(CHECK_ODB)
 
 # ============================================================================
+# Own checks beside sign-off
+# ============================================================================
+
+# Each runs once on a broken copy, which must fail, and then on the design.
+FINAL_ODB  ?= $(OUT)/final.odb
+STITCH_LOG  = $(WORK)/logs/asap7/mdu/$(FLOW_VARIANT)/3_3_place_gp.log
+
+scan-shift:
+	python3 scripts/scan_shift.py $(FINAL_ODB) --log $(STITCH_LOG) --break
+	python3 scripts/scan_shift.py $(FINAL_ODB) --log $(STITCH_LOG)
+
+reset-x:
+	python3 scripts/reset_x.py --lanes $(LANES) --break
+	python3 scripts/reset_x.py --lanes $(LANES)
+
+net-slack:
+	@mkdir -p build/own_sta
+	MDU_STA_ODB=$(FINAL_ODB) MDU_STA_OUT=build/own_sta/net_slack MDU_NET_SLACK_SELFTEST=1 \
+	  openroad -no_init -no_splash -exit scripts/net_slack.tcl | tee build/own_sta/net_slack_selftest.log
+	MDU_STA_ODB=$(FINAL_ODB) MDU_STA_OUT=build/own_sta/net_slack \
+	  openroad -no_init -no_splash -exit scripts/net_slack.tcl | tee build/own_sta/net_slack.log
+
+clock-report:
+	@mkdir -p build/own_sta
+	MDU_STA_ODB=$(FINAL_ODB) MDU_CLOCK_PLACED_ODB=$(OUT)/place.odb MDU_STA_OUT=build/own_sta/clock_report \
+	  MDU_CLOCK_REPORT_SELFTEST=1 \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl | tee build/own_sta/clock_report_selftest.log
+	MDU_STA_ODB=$(FINAL_ODB) MDU_STA_OUT=build/own_sta/clock_report \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl | tee build/own_sta/clock_report.log
+
+own-checks:
+	$(MAKE) -k scan-shift reset-x net-slack clock-report check-floorplan check-vt CHECK_ODB=$(FINAL_ODB)
+
+# ============================================================================
 # Bench
 # ============================================================================
 
@@ -142,11 +177,12 @@ sim:
 # ============================================================================
 
 signoff: gds
-	$(MAKE) check-floorplan check-vt CHECK_ODB=$(OUT)/final.odb
+	$(MAKE) own-checks
 	signoff run signoff/mdu.toml
 
 test-function:
 	signoff run signoff/mdu.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) reset-x
 
 test-layout: place
 	$(MAKE) -j4 check-place check-floorplan check-vt early

@@ -101,6 +101,14 @@ export POST_DETAIL_PLACE_TCL  = flow/connect.tcl
 # The port budgets follow the built tree, so the SDC is read again
 # after CTS and timing is repaired there.
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Most flops sit behind the stall gates. Each gate is cloned for every
+# group of at most MDU_GATE_SINKS of its flops before the tree is built
+# (cts_pre.tcl).
+export MDU_GATE_SINKS      = 24
+export MDU_GATE_CELL       = ICGx4_ASAP7_75t_L
+export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets \
+                             -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export PRE_CTS_TCL         = flow/cts_pre.tcl
 export POST_CTS_TCL        = flow/cts_post.tcl
 export MDU_SDC             = constraints/func.sdc

@@ -1,6 +1,89 @@
 # ----------------------------------------------------------------------------
-# cts_post.tcl  Constraints on the built tree, then timing repair
+# cts_post.tcl  SRAM clocks, constraints on the built tree, timing repair
 # ----------------------------------------------------------------------------
+
+# ============================================================================
+# SRAM clock pins onto the register tree
+# ============================================================================
+
+# Leaf nets below a root net, through clock buffers and inverters but not
+# through clock gates, so that a macro stays on the free clock. A leaf net
+# drives at least one flop.
+proc clock_leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set is_leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      } elseif {[regexp {^(DFF|SDF|ASYNC_DFF)} $master]} {
+        set is_leaf 1
+      }
+    }
+    if {$is_leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {}
+}
+
+set block [ord::get_db_block]
+
+set moved 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name root_name
+  set inst  [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf [clock_leaf_nets [$block findNet $root_name]] {
+    set location [driver_location $leaf]
+    if {$location eq ""} {
+      continue
+    }
+    lassign $location x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 901 "no leaf of $root_name found for $inst_name/$pin_name"
+  }
+  $iterm connect $best
+  incr moved
+  puts "cts_post: $inst_name/$pin_name on [$best getName], driver [expr {$best_distance / 1000.0}] um away"
+}
+if {$moved != [llength $::sram_clock_pins]} {
+  utl::error FLW 902 "$moved of [llength $::sram_clock_pins] SRAM clock pins reconnected"
+}
+
+# ============================================================================
+# Constraints on the built tree
+# ============================================================================
 
 # The port budgets count from the mean clock arrival at the registers,
 # which exists only now. The SDC is read again with the tree marked as
@@ -8,7 +91,12 @@
 set ::clock_tree_built 1
 read_sdc $::env(MDU_SDC)
 
+# ============================================================================
+# Repair
+# ============================================================================
+
 estimate_parasitics -placement
+report_clock_skew
 repair_timing_helper
 detailed_placement
 check_placement -verbose
