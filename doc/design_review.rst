@@ -13,7 +13,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. Each finding below is a
 case that breaks the plan, worked through step by step. Findings 16 to 20
 come from a second review of the plan, and finding 21 from the change of
-architecture that answered findings 18 and 20. Each row names the bench run
+architecture that answered findings 18 and 20. Finding 22 was worked
+through when the loop's quantizer and dequantizer were shared over two
+cycles to bring the cell count under its ceiling. Each row names the bench run
 (``tb/mdu_tb.sv``, specification section 10.2) or flow run that covers it.
 
 2. Findings
@@ -94,4 +96,60 @@ No.  Failing case                            Severity Fix                       
 21   Moving the refresh check into the MB's  minor    The check takes at most 81 map reads  test=workload
      own windows must not cost throughput             plus latency, well inside the 384     (``mb_cycles``)
                                                       window cycles before the decision
+22   Quantizer and dequantizer shared over   serious  The DC block passes the shared        test=workload
+     two cycles: with pass 1 of an intra              quantizer and dequantizer, each block (``mb_cycles`` 480),
+     16x16 tail fed after the DC block is             adds its DC in the inverse's row      every run with intra
+     complete, the last block is stored in            stage, and pass 1 is released two     16x16 winners; stored
+     cycle 479 and the MB takes 487 cycles            gathers before the last, so the tail  edges compared with the
+                                                      ends in cycle 469                     RTL before the change
 ==== ======================================= ======== ===================================== ========================
+
+3. Worked case of finding 22
+============================
+
+The quantizer, the dequantizer and the inverse transform's row stages now
+take a block as two halves, rows 0-1 and rows 2-3, in consecutive cycles.
+In a window the block's rows 0-1 are quantized in cycle 14 and rows 2-3 in
+cycle 15, both halves are dequantized in cycles 16 and 17, the column
+stages run in cycles 20 and 21, and the block is stored in cycle 22. The
+next block's neighbors are ready in cycle 23, one cycle before the next
+window, against cycle 22 before the change.
+
+The tail is the harder case. A winner's final pass can now be fed only one
+block every two cycles. An inter winner already was, and its tail ends in
+cycle 449. For an intra 16x16 winner the table below follows the first
+arrangement tried, in which pass 1 starts once the inverse DC block is at
+the Hadamard output, and the arrangement built, in which pass 1 is
+released two gathers before the last. Both were measured in the bench's
+workload run, the first in a scratch build.
+
+=================================== ================= =================
+Step                                Released after DC Released early
+=================================== ================= =================
+decision                            402               402
+last pass-0 block fed               421               421
+last DC coefficient gathered        424               424
+DC block quantized                  427-428           427-428
+inverse DC at the Hadamard output   433               433
+pass 1 released                     434               423
+first pass-1 block fed              438               427
+first pass-1 block quantized        441               430
+first pass-1 block takes its DC     444               433
+last pass-1 block quantized         471               460
+last block stored                   479               468
+record ready                        482               471
+record loaded                       483               476
+MB length                           487               480
+=================================== ================= =================
+
+The release cannot move one gather earlier. The first pass-1 block would
+then read its DC in cycle 432, while the Hadamard output still mixes the
+dequantized rows 0-1 with the forward transform's rows 2-3. Built that way,
+every bench run still passes, because raster block 0 is never a neighbor
+of a later MB, but its stored edges differ from those of the RTL before the
+change. The bench therefore does not cover the release point alone. It was
+covered by comparing every block's stored edges, the tail bits and the
+intra 4x4 bits at each record against the RTL before the change, over the
+nine bench runs, in a scratch build that is not one of the repository's
+benches. The built design matched in all 897 records, and the variant
+released one gather earlier differed in 53.

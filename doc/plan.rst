@@ -122,6 +122,41 @@ inter shapes in the same window, eight SATDs in 24 cycles. Intra 4x4 modes
 are dealt to the intra 4x4 lanes in mode order: mode m goes to lane
 m mod N at issue slot m div N, where N is the number of intra 4x4 lanes.
 
+The tail starts with the decision in cycle 402. The loop's quantizer takes
+a block every two cycles (section 3.3), so the final pass of a
+non-intra-4x4 winner is fed at that rate. An inter winner is fed from cycle
+407 and its last block is stored in cycle 448. An intra 16x16 winner first
+feeds its 16 blocks at one a cycle to gather their DC coefficients
+(pass 0). The DC block then passes the forward DC Hadamard, the quantizer,
+the dequantizer and the inverse DC Hadamard, whose output holds every
+block's DC for the final pass (pass 1). Pass 1 is released before the DC
+block is complete, timed so that its first block adds its DC in the first
+cycle in which the inverse is at the Hadamard output. The intra 16x16 tail,
+the longer of the two, runs as follows:
+
+============ ==============================================================
+Cycle        Step
+============ ==============================================================
+402          decision
+406-421      pass 0 fed, one block a cycle, through the forward transform
+409-424      DC coefficients gathered
+423          pass 1 released, two gathers before the last
+424-426      forward DC Hadamard
+427-428      DC block quantized, rows 0-1 then rows 2-3
+429-430      DC levels dequantized into the Hadamard source
+430-432      inverse DC Hadamard, at the Hadamard output from 433
+427-457      pass 1 fed, one block every two cycles
+430-461      pass 1 quantized, two cycles a block
+433          first block of pass 1 takes its DC
+468          last block stored
+469          tail done
+471          record ready
+476          record loaded
+============ ==============================================================
+
+The record is loaded in cycle 476 whatever the winner, so the intra 16x16
+tail leaves 4 cycles of margin and the inter tail 24.
+
 3.3 Intra 4x4 loop budget
 -------------------------
 
@@ -140,18 +175,25 @@ Cycle        Step
              alongside
 13           cost (SATD plus lambda times the mode price) and running
              minimum
-14-15        quantization: 16x14 multiply in carry-save form, then the
-             final add, rounding and shift
-16           dequantization
-17-20        inverse transform, prediction added in cycle 19
-21           clip, store and the next block's neighbor load
-22           next block's neighbors ready
+14-15        quantization stage 1: 16x14 multiplies in carry-save
+             form, rows 0-1 then rows 2-3
+15-16        quantization stage 2: final add, rounding and shift
+16-17        dequantization
+17-19        inverse transform row stages, prediction pairs formed in
+             cycle 19
+20-21        inverse transform column stages, prediction added in
+             cycle 20
+22           clip, store and the next block's neighbor load
+23           next block's neighbors ready
 ============ =======================================================
 
-The loop closes in 22 cycles and leaves 2 cycles of margin. The 16x14
-multiply takes two stages, because a single stage was about 1.1 ns at SS in
-a mapped estimate. With four or five lanes the issue phase takes 5 or 3
-cycles and the loop 18 or 16.
+The quantizer, the dequantizer and the row stages of the inverse transform
+are eight coefficients wide. A block passes them as two halves, rows 0-1
+and then rows 2-3, one cycle apart, so each unit serves the block in two
+cycles at the cost of one cycle of the loop. The loop closes in 23 cycles
+and leaves 1 cycle of margin. The 16x14 multiply takes two stages, because
+a single stage was about 1.1 ns at SS in a mapped estimate. With four or
+five lanes the issue phase takes 5 or 3 cycles and the loop 19 or 17.
 
 4. Neighbors and prediction
 ===========================
@@ -495,19 +537,31 @@ plain overwrite on write and a defined read-out on every cycle.
 
 The sizing parameter ``LANES`` was chosen from cell counts of the full RTL,
 synthesized in the project flow at two and three lanes (run record "trial
-synthesis and LANES").
+synthesis and LANES"). ``LANES`` is 2, the count nearest to the planned
+50,000 cells, at the same 480 cycles per MB.
 
-====== ======== ======= ===========
-LANES  Cells    Flops   Area (um2)
-====== ======== ======= ===========
-2      117,579  14,906  15,377
-3      122,249  15,384  16,013
-====== ======== ======= ===========
+That first RTL was 2.2 times the plan's estimate, mostly in the
+reconstruction loop, whose sixteen quantization multipliers alone took
+29,000 cells. The loop now passes each block through an eight-lane
+quantizer, dequantizer and inverse row stage in two halves (section 3.3).
+Each quantizer lane builds its product from radix-4 rows, with three times
+MF taken from the constant tables, and the intra 16x16 DC block uses the
+same quantizer and dequantizer as the other blocks. The table below gives
+the standard cells synthesized in the project flow. Area excludes the seven
+macros.
 
-``LANES`` is 2, the count nearest to the planned 50,000 cells, at the same
-480 cycles per MB. The design is 2.2 times the plan's estimate, mostly in the
-reconstruction loop (82,000 cells against 20,000 estimated), whose sixteen
-quantization multipliers alone take 29,000. The placed size is an open item.
+=========================== ======== ======= ===========
+RTL                         Cells    Flops   Area (um2)
+=========================== ======== ======= ===========
+first RTL, ``LANES`` = 2    117,579  14,906  15,377
+first RTL, ``LANES`` = 3    122,249  15,384  16,013
+shared loop, ``LANES`` = 2  91,277   13,005  12,028
+shared loop, ``LANES`` = 3  96,128   13,464  12,673
+=========================== ======== ======= ===========
+
+The clock tree, hold buffers and repair are expected to add 8 to 12%,
+which puts the placed design at ``LANES`` = 2 between 98,600 and 102,200
+cells, at the ceiling of 100,000. The placed size remains an open item.
 
 11. Floorplan
 =============

@@ -639,6 +639,7 @@ module mdu #(
     .above_px       (above_px),
     .above_right_px (above_right_px),
     .corner_px      (corner_px),
+    .left_px        (left_px),
     .left_ok        (left_ok),
     .above_ok       (above_ok),
     .above_right_ok (above_right_ok),

@@ -15,6 +15,7 @@ module mdu_recon #(
     input  logic [127:0] above_px,
     input  logic [31:0]  above_right_px,
     input  logic [7:0]   corner_px,
+    input  logic [127:0] left_px,
     input  logic         left_ok,
     input  logic         above_ok,
     input  logic         above_right_ok,
@@ -49,8 +50,8 @@ module mdu_recon #(
     // ========================================================================
     localparam int I4_LANES   = LANES >= 4 ? LANES - 2 : 1;
     localparam int SLOTS      = (9 + I4_LANES - 1) / I4_LANES;
-    localparam int PORTS      = 2 * I4_LANES + 1;
-    localparam int RECON_PORT = 2 * I4_LANES;
+    localparam int PORTS      = I4_LANES + 1;
+    localparam int RECON_PORT = I4_LANES;
     localparam int TAG_W      = 6;
 
     // Raster index of decoding-order block k
@@ -75,6 +76,7 @@ module mdu_recon #(
     // ========================================================================
     logic [3:0]       qp_div;
     logic [2:0][13:0] multiplier;
+    logic [2:0][15:0] multiplier_triple;
     logic [2:0][4:0]  scale;
     logic [21:0]      round_intra;
     logic [21:0]      round_inter;
@@ -84,6 +86,7 @@ module mdu_recon #(
         .qp,
         .qp_div,
         .multiplier,
+        .multiplier_triple,
         .scale,
         .round_intra,
         .round_inter
@@ -93,17 +96,21 @@ module mdu_recon #(
     // Reconstruction store
     // ========================================================================
     // Bottom row and right column of every raster block, enough to give each
-    // block its neighbors and the next MB its left column.
+    // block its neighbors and the next MB its left column. The corner pixel
+    // is kept once, with the bottom row.
     logic [15:0][31:0] store_bottom;
-    logic [15:0][31:0] store_right;
-    logic [127:0]      left_col;
+    logic [15:0][23:0] store_right;
+    logic [15:0][31:0] block_right;
     logic [15:0][3:0]  block_mode;
     logic [3:0][3:0]   left_mode;
     logic [3:0]        running_mode;
 
     always_comb begin
         bottom_row = {store_bottom[15], store_bottom[14], store_bottom[13], store_bottom[12]};
-        right_col  = {store_right[15], store_right[11], store_right[7], store_right[3]};
+        for (int p = 0; p < 16; p++) begin
+            block_right[p] = {store_bottom[p][31:24], store_right[p]};
+        end
+        right_col = {block_right[15], block_right[11], block_right[7], block_right[3]};
         for (int k = 0; k < 16; k++) begin
             i4_modes[4*k +: 4] = block_mode[RASTER_OF[k]];
         end
@@ -134,11 +141,9 @@ module mdu_recon #(
         end
     end
 
-    // The left MB's right column and right-column modes are taken over here
+    // The left MB's right-column modes are taken over here. Its right column
+    // comes back as left_px, from the sequencer's copy.
     always_ff @(posedge clk) begin
-        if (mb_start) begin
-            left_col <= right_col;
-        end
         if (decided) begin
             tail_type <= decided_type;
             for (int r = 0; r < 4; r++) begin
@@ -287,16 +292,27 @@ module mdu_recon #(
         target_corner      = corner_from_mb ? corner_px : 8'd0;
         mode_a             = left_from_new ? running_mode : 4'd0;
         mode_b             = above_from_new ? running_mode : 4'd0;
+        // Only blocks that can be the neighbor are read. A left neighbor or
+        // a corner is never in column 3, an above-right one never in column
+        // 0, and no neighbor inside the MB is in row 3.
         for (int p = 0; p < 16; p++) begin
-            target_left        = target_left | (left_block_select[p] ? store_right[p] : 32'd0);
-            target_above       = target_above | (above_block_select[p] ? store_bottom[p] : 32'd0);
-            target_above_right = target_above_right | (above_right_block_select[p] ? store_bottom[p] : 32'd0);
-            target_corner      = target_corner | (corner_block_select[p] ? store_bottom[p][31:24] : 8'd0);
-            mode_a             = mode_a | (left_block_select[p] ? block_mode[p] : 4'd0);
-            mode_b             = mode_b | (above_block_select[p] ? block_mode[p] : 4'd0);
+            if (p % 4 != 3) begin
+                target_left = target_left | (left_block_select[p] ? block_right[p] : 32'd0);
+                mode_a      = mode_a | (left_block_select[p] ? block_mode[p] : 4'd0);
+            end
+            if (p / 4 != 3) begin
+                target_above = target_above | (above_block_select[p] ? store_bottom[p] : 32'd0);
+                mode_b       = mode_b | (above_block_select[p] ? block_mode[p] : 4'd0);
+            end
+            if (p / 4 != 3 && p % 4 != 0) begin
+                target_above_right = target_above_right | (above_right_block_select[p] ? store_bottom[p] : 32'd0);
+            end
+            if (p / 4 != 3 && p % 4 != 3) begin
+                target_corner = target_corner | (corner_block_select[p] ? store_bottom[p][31:24] : 8'd0);
+            end
         end
         for (int i = 0; i < 4; i++) begin
-            target_left        = target_left | (left_row_select[i] ? left_col[32*i +: 32] : 32'd0);
+            target_left        = target_left | (left_row_select[i] ? left_px[32*i +: 32] : 32'd0);
             target_above       = target_above | (above_column_select[i] ? above_px[32*i +: 32] : 32'd0);
             mode_a             = mode_a | (left_row_select[i] ? left_mode[i] : 4'd0);
         end
@@ -305,7 +321,7 @@ module mdu_recon #(
         end
         for (int i = 1; i < 4; i++) begin
             target_corner = target_corner | (corner_column_select[i] ? above_px[32*i - 8 +: 8] : 8'd0);
-            target_corner = target_corner | (corner_row_select[i] ? left_col[32*i - 8 +: 8] : 8'd0);
+            target_corner = target_corner | (corner_row_select[i] ? left_px[32*i - 8 +: 8] : 8'd0);
         end
 
         // availability
@@ -360,18 +376,23 @@ module mdu_recon #(
     // ========================================================================
     // Predictions
     // ========================================================================
-    // Ports 0..N-1 feed the SATD lanes, ports N..2N-1 replay the same modes
-    // one cycle later for the transforms, port 2N gives the winner.
-    logic [PORTS-1:0][3:0]   port_mode;
-    logic [PORTS-1:0][127:0] port_pred;
-    logic [8:0]              allowed;
+    // Ports 0..N-1 feed the SATD lanes and port N gives the winner. The
+    // transforms see the lanes' predictions one cycle later, from a copy,
+    // because the neighbors never change during the issue phase.
+    logic [PORTS-1:0][3:0]      port_mode;
+    logic [PORTS-1:0][127:0]    port_pred;
+    logic [I4_LANES-1:0][127:0] replay_pred;
+    logic [8:0]                 allowed;
 
     always_comb begin
         for (int l = 0; l < I4_LANES; l++) begin
-            port_mode[l]            = issue_mode[l];
-            port_mode[I4_LANES + l] = token_tag[l][3:0];
+            port_mode[l] = issue_mode[l];
         end
         port_mode[RECON_PORT] = running_mode;
+    end
+
+    always_ff @(posedge clk) begin
+        replay_pred <= port_pred[I4_LANES-1:0];
     end
 
     mdu_i4_pred #(
@@ -399,8 +420,6 @@ module mdu_recon #(
     logic [I4_LANES-1:0][TAG_W-1:0]   lane_tag;
     logic [I4_LANES-1:0][14:0]        lane_satd;
     logic [I4_LANES-1:0][15:0][14:0]  lane_coefficient;
-    logic [127:0]                     tail_src;
-    logic [127:0]                     tail_pred;
 
     for (genvar l = 0; l < I4_LANES; l++) begin : g_lane
         mdu_satd_lane #(
@@ -421,15 +440,15 @@ module mdu_recon #(
         if (l == 0) begin : g_shared
             mdu_xform_fwd u_fwd (
                 .clk,
-                .src_blk     (tail_phase ? tail_src : src_blk),
-                .pred_blk    (tail_phase ? tail_pred : port_pred[I4_LANES]),
+                .src_blk     (tail_phase ? tail_src_blk : src_blk),
+                .pred_blk    (tail_phase ? tail_pred_blk : replay_pred[0]),
                 .coefficient (lane_coefficient[0])
             );
         end else begin : g_own
             mdu_xform_fwd u_fwd (
                 .clk,
                 .src_blk,
-                .pred_blk    (port_pred[I4_LANES + l]),
+                .pred_blk    (replay_pred[l]),
                 .coefficient (lane_coefficient[l])
             );
         end
@@ -555,20 +574,22 @@ module mdu_recon #(
     // ========================================================================
     // Tail input
     // ========================================================================
+    // The forward transform takes the tail's source and prediction straight
+    // from the feed, so only the block's tags are kept here.
     logic       tail_valid_q;
     logic       tail_pass_q;
     logic [3:0] tail_blk_q;
-    logic [1:0] tail_stage_valid;
-    logic [1:0] tail_stage_pass;
-    logic [2:0][3:0] tail_stage_blk;
+    logic       tail_stage_valid;
+    logic       tail_stage_pass;
+    logic [1:0][3:0] tail_stage_blk;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             tail_valid_q     <= 1'b0;
-            tail_stage_valid <= '0;
+            tail_stage_valid <= 1'b0;
         end else begin
             tail_valid_q     <= tail_blk_valid;
-            tail_stage_valid <= {tail_stage_valid[0], tail_valid_q};
+            tail_stage_valid <= tail_valid_q;
         end
     end
 
@@ -576,24 +597,22 @@ module mdu_recon #(
         if (tail_blk_valid) begin
             tail_pass_q <= tail_pass;
             tail_blk_q  <= tail_blk;
-            tail_src    <= tail_src_blk;
-            tail_pred   <= tail_pred_blk;
         end
-        tail_stage_pass <= {tail_stage_pass[0], tail_pass_q};
-        tail_stage_blk  <= {tail_stage_blk[1:0], tail_blk_q};
+        tail_stage_pass <= tail_pass_q;
+        tail_stage_blk  <= {tail_stage_blk[0], tail_blk_q};
     end
 
     // Only the bottom row and right column of the prediction are needed
     // after the inverse transform, so only those seven pixels are delayed.
     logic [55:0]        tail_edge;
-    logic [6:0][55:0]   tail_edge_delay;
+    logic [7:0][55:0]   tail_edge_delay;
 
     always_comb begin
-        tail_edge = {tail_pred[127:96], tail_pred[95:88], tail_pred[63:56], tail_pred[31:24]};
+        tail_edge = {tail_pred_blk[127:96], tail_pred_blk[95:88], tail_pred_blk[63:56], tail_pred_blk[31:24]};
     end
 
     always_ff @(posedge clk) begin
-        tail_edge_delay <= {tail_edge_delay[5:0], tail_edge};
+        tail_edge_delay <= {tail_edge_delay[6:0], tail_edge};
     end
 
     // Q1 and gather selects are registered a cycle ahead of the coefficients
@@ -605,8 +624,8 @@ module mdu_recon #(
             tail_gather <= 1'b0;
             tail_final  <= 1'b0;
         end else begin
-            tail_gather <= tail_stage_valid[1] && tail_type == TYPE_I16 && !tail_stage_pass[1];
-            tail_final  <= tail_stage_valid[1] && !(tail_type == TYPE_I16 && !tail_stage_pass[1]);
+            tail_gather <= tail_stage_valid && tail_type == TYPE_I16 && !tail_stage_pass;
+            tail_final  <= tail_stage_valid && !(tail_type == TYPE_I16 && !tail_stage_pass);
         end
     end
 
@@ -614,32 +633,36 @@ module mdu_recon #(
     // DC Hadamard path
     // ========================================================================
     // One register feeds the Hadamard both ways. It gathers the DC
-    // coefficients of pass 0 and then takes the DC levels for the inverse.
-    logic [15:0][13:0] hadamard_source;
+    // coefficients of pass 0, then takes the dequantized DC levels two rows
+    // a cycle, and the inverse stays at the Hadamard output for all of
+    // pass 1. The DC block passes the quantizer and dequantizer like any
+    // other block. The Hadamard's row stage takes rows 0-1 with the last
+    // gather and rows 2-3 in the next cycle, and on the way back each pair
+    // one cycle after it is loaded.
+    logic [15:0][17:0] hadamard_source;
     logic [3:0]        gather_count;
     logic              dc_start;
-    logic              dc_level_loaded;
-    logic [15:0][17:0] hadamard_out;
     logic              hadamard_valid;
-    logic              hadamard_inverse;
     logic              dc_forward_select;
-    logic              dc_inverse_select;
-    logic [15:0][17:0] dc_scaled;
-    logic [15:0][19:0] dc_value;
-
-    logic              q2_valid;
-    logic [1:0]        q2_kind;
-    logic [15:0][12:0] q2_magnitude;
-    logic [15:0]       q2_negative;
+    logic              dc_mode;
+    logic [15:0][21:0] hadamard_out;
+    logic              dc_load;
+    logic              dc_load_half;
+    logic              dc_loaded_first;
+    logic              dc_loaded_second;
+    logic              hadamard_first;
+    logic              hadamard_second;
+    logic [7:0][17:0]  dq_product;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             gather_count      <= '0;
             dc_start          <= 1'b0;
-            dc_level_loaded   <= 1'b0;
             hadamard_valid    <= 1'b0;
             dc_forward_select <= 1'b0;
-            dc_inverse_select <= 1'b0;
+            dc_mode           <= 1'b0;
+            dc_loaded_first   <= 1'b0;
+            dc_loaded_second  <= 1'b0;
         end else begin
             if (decided) begin
                 gather_count <= '0;
@@ -647,20 +670,25 @@ module mdu_recon #(
                 gather_count <= gather_count + 4'd1;
             end
             dc_start          <= tail_gather && gather_count == 4'd15;
-            dc_level_loaded   <= q2_valid && q2_kind == KIND_DC;
-            hadamard_valid    <= dc_start || dc_level_loaded;
-            dc_forward_select <= hadamard_valid && !hadamard_inverse;
-            dc_inverse_select <= hadamard_valid && hadamard_inverse;
+            hadamard_valid    <= dc_start;
+            dc_forward_select <= hadamard_valid;
+            dc_mode           <= hadamard_valid || dc_forward_select;
+            dc_loaded_first   <= dc_load && !dc_load_half;
+            dc_loaded_second  <= dc_load && dc_load_half;
         end
-        hadamard_inverse <= dc_level_loaded;
+    end
+
+    always_comb begin
+        hadamard_first  = (tail_gather && gather_count == 4'd15) || dc_loaded_first;
+        hadamard_second = dc_start || dc_loaded_second;
     end
 
     always_ff @(posedge clk) begin
         if (tail_gather) begin
-            hadamard_source[tail_stage_blk[2]] <= 14'($signed(lane_coefficient[0][0]));
-        end else if (q2_valid && q2_kind == KIND_DC) begin
-            for (int i = 0; i < 16; i++) begin
-                hadamard_source[i] <= q2_negative[i] ? -14'(q2_magnitude[i]) : 14'(q2_magnitude[i]);
+            hadamard_source[tail_stage_blk[1]] <= 18'($signed(lane_coefficient[0][0]));
+        end else if (dc_load) begin
+            for (int i = 0; i < 8; i++) begin
+                hadamard_source[8*dc_load_half + i] <= dq_product[i];
             end
         end
     end
@@ -668,33 +696,33 @@ module mdu_recon #(
     mdu_xform_hadamard u_hadamard (
         .clk,
         .value       (hadamard_source),
+        .load_first  (hadamard_first),
+        .load_second (hadamard_second),
         .transformed (hadamard_out)
     );
-
-    // The dequantizer takes levels already multiplied by 2^q
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < 16; i++) begin
-            dc_scaled[i] <= 18'($signed(hadamard_out[i]) <<< qp_div);
-        end
-    end
 
     // ========================================================================
     // Quantization
     // ========================================================================
+    // Every block takes the quantizer for two cycles, rows 0-1 and then
+    // rows 2-3, and the halves follow each other down to the column stage
+    // of the inverse transform. The selects of the second half are those
+    // of the first, one cycle later.
     logic              q1_inject;
     logic [1:0]        q1_inject_kind;
     logic [3:0]        q1_inject_blk;
-    logic [15:0][15:0] q1_in;
+    logic              q1_second;
+    logic [1:0]        q1_held_kind;
+    logic [3:0]        q1_held_blk;
+    logic              second_running;
+    logic              second_lane;
+    logic              second_dc;
+    logic              lane_position0;
     logic              q1_intra;
-    logic              q1_valid;
-    logic [1:0]        q1_kind;
-    logic [3:0]        q1_blk;
-    logic [3:0]        q2_blk;
-    logic [15:0][14:0] q2_folded;
+    logic [7:0][15:0]  q1_in;
 
     always_comb begin
         q1_inject = block_done || tail_final || dc_forward_select;
-        q1_intra  = !(tail_final && tail_type == TYPE_INTER);
         if (dc_forward_select) begin
             q1_inject_kind = KIND_DC;
         end else if (tail_final) begin
@@ -702,21 +730,59 @@ module mdu_recon #(
         end else begin
             q1_inject_kind = KIND_I4;
         end
-        q1_inject_blk = tail_final ? tail_stage_blk[2] : window_raster;
-        for (int i = 0; i < 16; i++) begin
+        q1_inject_blk = tail_final ? tail_stage_blk[1] : window_raster;
+        q1_second     = second_running || second_lane || second_dc;
+        q1_intra      = !(tail_phase && tail_type == TYPE_INTER);
+
+        // Position 0 of an intra 16x16 block is coded in the DC block, so
+        // it enters as zero and leaves a zero level.
+        lane_position0 = tail_final && tail_type == TYPE_INTER;
+        for (int i = 0; i < 8; i++) begin
             q1_in[i] = (block_done ? 16'($signed(running_coefficient[i])) : 16'd0)
-                     | (tail_final ? 16'($signed(lane_coefficient[0][i])) : 16'd0)
-                     | (dc_forward_select ? 16'($signed(hadamard_out[i]) >>> 1) : 16'd0);
+                     | (second_running ? 16'($signed(running_coefficient[8 + i])) : 16'd0)
+                     | ((i == 0 ? lane_position0 : tail_final) ? 16'($signed(lane_coefficient[0][i])) : 16'd0)
+                     | (second_lane ? 16'($signed(lane_coefficient[0][8 + i])) : 16'd0)
+                     | (dc_forward_select ? 16'($signed(hadamard_out[i]) >>> 1) : 16'd0)
+                     | (second_dc ? 16'($signed(hadamard_out[8 + i]) >>> 1) : 16'd0);
         end
     end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            second_running <= 1'b0;
+            second_lane    <= 1'b0;
+            second_dc      <= 1'b0;
+        end else begin
+            second_running <= block_done;
+            second_lane    <= tail_final;
+            second_dc      <= dc_forward_select;
+        end
+        if (q1_inject) begin
+            q1_held_kind <= q1_inject_kind;
+            q1_held_blk  <= q1_inject_blk;
+        end
+    end
+
+    logic              q1_valid;
+    logic              q1_half;
+    logic [1:0]        q1_kind;
+    logic [3:0]        q1_blk;
+    logic              q2_valid;
+    logic              q2_half;
+    logic [1:0]        q2_kind;
+    logic [3:0]        q2_blk;
+    logic [7:0][12:0]  q2_magnitude;
+    logic [7:0][14:0]  q2_folded;
+    logic [7:0]        q2_negative;
 
     mdu_xform_quant u_quant (
         .clk,
         .coefficient   (q1_in),
-        .dc_mode       (dc_forward_select),
+        .dc_mode,
         .intra         (q1_intra),
         .qp_div,
         .multiplier,
+        .multiplier_triple,
         .round_intra,
         .round_inter,
         .magnitude     (q2_magnitude),
@@ -729,11 +795,13 @@ module mdu_recon #(
             q1_valid <= 1'b0;
             q2_valid <= 1'b0;
         end else begin
-            q1_valid <= q1_inject;
+            q1_valid <= q1_inject || q1_second;
             q2_valid <= q1_valid;
         end
-        q1_kind <= q1_inject_kind;
-        q1_blk  <= q1_inject_blk;
+        q1_half <= q1_second;
+        q1_kind <= q1_second ? q1_held_kind : q1_inject_kind;
+        q1_blk  <= q1_second ? q1_held_blk : q1_inject_blk;
+        q2_half <= q1_half;
         q2_kind <= q1_kind;
         q2_blk  <= q1_blk;
     end
@@ -742,142 +810,141 @@ module mdu_recon #(
     // Dequantization
     // ========================================================================
     // A negative level arrives inverted with its +1 as a carry, which the
-    // dequantizer adds inside its product. The DC path rounds after it.
-    logic              dc_scaled_valid;
-    logic [15:0][17:0] dq_in;
-    logic [15:0]       dq_carry;
-    logic [15:0][21:0] dequantized;
+    // dequantizer adds inside its product. The DC block's product goes to
+    // the Hadamard source instead of the inverse transform.
     logic [2:0][4:0]   dq_scale;
+    logic [7:0][15:0]  dequantized;
     logic              dq_valid;
-    logic              dq_dc;
+    logic              dq_half;
     logic [1:0]        dq_kind;
     logic [3:0]        dq_blk;
-    logic [19:0]       block_dc;
-
-    always_comb begin
-        for (int i = 0; i < 16; i++) begin
-            if (dc_scaled_valid) begin
-                dq_in[i]    = dc_scaled[i];
-                dq_carry[i] = 1'b0;
-            end else begin
-                dq_in[i]    = 18'($signed(q2_folded[i]));
-                dq_carry[i] = q2_negative[i];
-            end
-        end
-    end
 
     mdu_xform_dequant u_dequant (
-        .clk,
-        .level       (dq_in),
-        .level_carry (dq_carry),
+        .level       (q2_folded),
+        .level_carry (q2_negative),
         .scale       (dq_scale),
-        .coefficient (dequantized)
+        .coefficient (dq_product)
     );
+
+    always_comb begin
+        dc_load      = q2_valid && q2_kind == KIND_DC;
+        dc_load_half = q2_half;
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            dc_scaled_valid <= 1'b0;
-            dq_valid        <= 1'b0;
-            dq_dc           <= 1'b0;
+            dq_valid <= 1'b0;
         end else begin
-            dc_scaled_valid <= dc_inverse_select;
-            dq_valid        <= q2_valid && q2_kind != KIND_DC;
-            dq_dc           <= dc_scaled_valid;
+            dq_valid <= q2_valid && q2_kind != KIND_DC;
         end
-        dq_kind  <= q2_kind;
-        dq_blk   <= q2_blk;
-        block_dc <= dc_value[q2_blk];
+        dq_half <= q2_half;
+        dq_kind <= q2_kind;
+        dq_blk  <= q2_blk;
+        for (int i = 0; i < 8; i++) begin
+            dequantized[i] <= dq_product[i][15:0];
+        end
         for (int c = 0; c < 3; c++) begin
-            dq_scale[c] <= dc_inverse_select ? scale[0] : scale[c];
-        end
-        if (dq_dc) begin
-            for (int i = 0; i < 16; i++) begin
-                dc_value[i] <= 20'(($signed(dequantized[i]) + 22'sd2) >>> 2);
-            end
+            dq_scale[c] <= q1_kind == KIND_DC ? scale[0] : scale[c];
         end
     end
 
     // ========================================================================
     // Inverse transform and store write
     // ========================================================================
-    // Stage k of the inverse holds a block while inverse_valid[k] is set.
-    // The prediction enters at the second stage, the clipped result leaves
-    // after the fourth and is written in the same cycle as the next block's
-    // neighbors are loaded.
-    logic [15:0][19:0] inverse_in;
+    // The offset carries the +32 of the final rounding and, for intra
+    // 16x16, the block's DC, rounded as (x + 2) >> 2 with the 32 folded in.
+    // It is taken one stage ahead, with rows 0-1, from the Hadamard output.
+    // Whole blocks leave the row stages with rows 2-3. The prediction
+    // enters with them, the clipped result leaves two stages later and is
+    // written in the same cycle as the next block's neighbors are loaded.
+    logic [19:0]       offset;
+    logic              pair_valid;
+    logic              pair_half;
+    logic [1:0]        pair_kind;
+    logic [3:0]        pair_blk;
     logic [127:0]      inverse_pred;
     logic [127:0]      recon_blk;
-    logic [3:0]        inverse_valid;
-    logic [3:0][1:0]   inverse_kind;
-    logic [3:0][3:0]   inverse_blk;
+    logic [2:0]        inverse_valid;
+    logic [2:0][1:0]   inverse_kind;
+    logic [2:0][3:0]   inverse_blk;
     logic              store_write;
     logic [3:0]        store_blk;
 
+    always_ff @(posedge clk) begin
+        if (dq_half) begin
+            offset <= '0;
+        end else if (dq_kind == KIND_I16) begin
+            offset <= 20'(($signed(hadamard_out[dq_blk]) + 22'sd130) >>> 2);
+        end else begin
+            offset <= 20'd32;
+        end
+    end
+
     always_comb begin
-        for (int i = 0; i < 16; i++) begin
-            inverse_in[i] = 20'(dequantized[i]);
-        end
-        if (dq_kind == KIND_I16) begin
-            inverse_in[0] = block_dc;
-        end
-        if (inverse_kind[0] == KIND_I4) begin
+        if (pair_kind == KIND_I4) begin
             inverse_pred = port_pred[RECON_PORT];
         end else begin
             inverse_pred = '0;
-            inverse_pred[127:96] = tail_edge_delay[6][55:24];
-            inverse_pred[95:88]  = tail_edge_delay[6][23:16];
-            inverse_pred[63:56]  = tail_edge_delay[6][15:8];
-            inverse_pred[31:24]  = tail_edge_delay[6][7:0];
+            inverse_pred[127:96] = tail_edge_delay[7][55:24];
+            inverse_pred[95:88]  = tail_edge_delay[7][23:16];
+            inverse_pred[63:56]  = tail_edge_delay[7][15:8];
+            inverse_pred[31:24]  = tail_edge_delay[7][7:0];
         end
-        store_write = inverse_valid[3];
-        store_blk   = inverse_blk[3];
+        store_write = inverse_valid[2];
+        store_blk   = inverse_blk[2];
         new_bottom  = recon_blk[127:96];
         new_right   = {recon_blk[127:120], recon_blk[95:88], recon_blk[63:56], recon_blk[31:24]};
-        loop_close  = store_write && inverse_kind[3] == KIND_I4 && window_k != 4'd15;
+        loop_close  = store_write && inverse_kind[2] == KIND_I4 && window_k != 4'd15;
     end
 
     mdu_xform_inv u_inv (
         .clk,
-        .coefficient (inverse_in),
+        .coefficient (dequantized),
+        .offset,
         .pred_blk    (inverse_pred),
         .recon_blk
     );
 
     always_ff @(posedge clk) begin
         if (rst) begin
+            pair_valid    <= 1'b0;
             inverse_valid <= '0;
         end else begin
-            inverse_valid <= {inverse_valid[2:0], dq_valid};
+            pair_valid    <= dq_valid;
+            inverse_valid <= {inverse_valid[1:0], pair_valid && pair_half};
         end
-        inverse_kind <= {inverse_kind[2:0], dq_kind};
-        inverse_blk  <= {inverse_blk[2:0], dq_blk};
+        pair_half    <= dq_half;
+        pair_kind    <= dq_kind;
+        pair_blk     <= dq_blk;
+        inverse_kind <= {inverse_kind[1:0], pair_kind};
+        inverse_blk  <= {inverse_blk[1:0], pair_blk};
     end
 
     always_ff @(posedge clk) begin
         if (store_write) begin
             store_bottom[store_blk] <= new_bottom;
-            store_right[store_blk]  <= new_right;
+            store_right[store_blk]  <= new_right[23:0];
         end
     end
 
     // ========================================================================
     // Coefficient bits
     // ========================================================================
-    logic [15:0][4:0] position_bits;
-    logic [3:0][6:0]  bits_partial_next;
-    logic [3:0][6:0]  bits_partial;
-    logic [8:0]       block_bits;
+    // Each non-zero level costs 1 + min(|level|, 15), and each block 1 more,
+    // counted with its rows 0-1. The DC position of an intra 16x16 block
+    // always leaves a zero level, because it is coded in the DC block.
+    logic [7:0][4:0]  position_bits;
+    logic [1:0][6:0]  bits_partial_next;
+    logic [1:0][6:0]  bits_partial;
     logic             bits_valid;
+    logic             bits_first;
     logic             bits_i4;
-    logic             block_bits_valid;
-    logic             block_bits_i4;
+    logic [7:0]       half_bits;
     logic [3:0]       final_count;
 
-    // Each non-zero level costs 1 + min(|level|, 15). The DC position of an
-    // intra 16x16 block is coded in the DC block instead.
     always_comb begin
-        for (int i = 0; i < 16; i++) begin
-            if (q2_magnitude[i] == 13'd0 || (i == 0 && q2_kind == KIND_I16)) begin
+        for (int i = 0; i < 8; i++) begin
+            if (q2_magnitude[i] == 13'd0) begin
                 position_bits[i] = 5'd0;
             end else if (q2_magnitude[i] >= 13'd15) begin
                 position_bits[i] = 5'd16;
@@ -885,42 +952,44 @@ module mdu_recon #(
                 position_bits[i] = 5'(q2_magnitude[i]) + 5'd1;
             end
         end
-        for (int g = 0; g < 4; g++) begin
+        for (int g = 0; g < 2; g++) begin
             bits_partial_next[g] = 7'(position_bits[4*g + 0]) + 7'(position_bits[4*g + 1])
                                  + 7'(position_bits[4*g + 2]) + 7'(position_bits[4*g + 3]);
         end
+        half_bits = 8'(bits_first) + 8'(bits_partial[0]) + 8'(bits_partial[1]);
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            bits_valid       <= 1'b0;
-            block_bits_valid <= 1'b0;
+            bits_valid <= 1'b0;
         end else begin
-            bits_valid       <= q2_valid;
-            block_bits_valid <= bits_valid;
+            bits_valid <= q2_valid;
         end
-        bits_i4       <= q2_kind == KIND_I4;
-        block_bits_i4 <= bits_i4;
-        bits_partial  <= bits_partial_next;
-        block_bits    <= 9'd1 + 9'(bits_partial[0]) + 9'(bits_partial[1]) + 9'(bits_partial[2]) + 9'(bits_partial[3]);
+        bits_first   <= !q2_half;
+        bits_i4      <= q2_kind == KIND_I4;
+        bits_partial <= bits_partial_next;
     end
 
     always_ff @(posedge clk) begin
         if (mb_start) begin
             i4_coefficient_bits <= '0;
-        end else if (block_bits_valid && block_bits_i4) begin
-            i4_coefficient_bits <= i4_coefficient_bits + 13'(block_bits);
+        end else if (bits_valid && bits_i4) begin
+            i4_coefficient_bits <= i4_coefficient_bits + 13'(half_bits);
         end
         if (decided) begin
             tail_bits <= '0;
-        end else if (block_bits_valid && !block_bits_i4) begin
-            tail_bits <= tail_bits + 13'(block_bits);
+        end else if (bits_valid && !bits_i4) begin
+            tail_bits <= tail_bits + 13'(half_bits);
         end
     end
 
     // ========================================================================
     // Tail handshakes
     // ========================================================================
+    // Pass 1 is released two gathers before the last. Its first block is
+    // fed four cycles later, reaches the quantizer one cycle after the DC
+    // block has left it, and takes its DC from the Hadamard output in the
+    // first cycle that holds the inverse.
     always_ff @(posedge clk) begin
         if (rst) begin
             final_count   <= '0;
@@ -929,13 +998,13 @@ module mdu_recon #(
         end else begin
             if (decided) begin
                 final_count <= '0;
-            end else if (store_write && inverse_kind[3] != KIND_I4) begin
+            end else if (store_write && inverse_kind[2] != KIND_I4) begin
                 final_count <= final_count + 4'd1;
             end
-            tail_done <= store_write && inverse_kind[3] != KIND_I4 && final_count == 4'd15;
+            tail_done <= store_write && inverse_kind[2] != KIND_I4 && final_count == 4'd15;
             if (mb_start || decided) begin
                 tail_dc_ready <= 1'b0;
-            end else if (dq_dc) begin
+            end else if (tail_gather && gather_count == 4'd13) begin
                 tail_dc_ready <= 1'b1;
             end
         end

@@ -553,9 +553,12 @@ module mdu_sched #(
           end
         end
         TAIL_PASS1: begin
-          tail_index <= tail_index + 4'd1;
-          if (tail_index == 4'd15) begin
-            tail_state <= TAIL_DONE;
+          tail_half <= ~tail_half;
+          if (tail_half) begin
+            tail_index <= tail_index + 4'd1;
+            if (tail_index == 4'd15) begin
+              tail_state <= TAIL_DONE;
+            end
           end
         end
         default: begin
@@ -574,10 +577,12 @@ module mdu_sched #(
 
   // Inter reads both halves of a block in two cycles and the source block
   // with the second, so that both arrive together. Intra 16x16 requests a
-  // block a cycle, each with its source read.
+  // block a cycle in pass 0, each with its source read, and a block every
+  // other cycle in pass 1, the rate of the loop's quantizer.
   assign tail_pred = (tail_state == TAIL_INTER);
-  assign tail_src  = (tail_state == TAIL_INTER & tail_half) | (tail_state == TAIL_PASS0) | (tail_state == TAIL_PASS1);
-  assign tail_i16  = (tail_state == TAIL_PASS0) | (tail_state == TAIL_PASS1);
+  assign tail_src  = (tail_state == TAIL_INTER & tail_half) | (tail_state == TAIL_PASS0)
+                   | (tail_state == TAIL_PASS1 & ~tail_half);
+  assign tail_i16  = (tail_state == TAIL_PASS0) | (tail_state == TAIL_PASS1 & ~tail_half);
 
   // ==========================================================================
   // Read ports

@@ -4,39 +4,54 @@
 
 module mdu_xform_hadamard (
     input  logic              clk,
-    input  logic [15:0][13:0] value,
-    output logic [15:0][17:0] transformed
+    input  logic [15:0][17:0] value,
+    input  logic              load_first,
+    input  logic              load_second,
+    output logic [15:0][21:0] transformed
 );
 
     // ------------------------------------------------------------------------
-    // Stage 1: rows
+    // Stage 1: rows, two at a time
     // ------------------------------------------------------------------------
-    logic [15:0][14:0] row_partial;
-    logic [15:0][15:0] row_next;
-    logic [15:0][15:0] row_out;
+    // Rows 0-1 and rows 2-3 share one butterfly and are held in their own
+    // registers, so the output keeps the last transform for as long as the
+    // caller loads nothing new.
+    logic [7:0][17:0] row_in;
+    logic [7:0][18:0] row_partial;
+    logic [7:0][19:0] row_next;
+    logic [7:0][19:0] row_first;
+    logic [7:0][19:0] row_second;
+    logic [15:0][19:0] row_out;
 
     always_comb begin
-        for (int r = 0; r < 4; r++) begin
-            row_partial[4*r + 0] = $signed(value[4*r + 0]) + $signed(value[4*r + 1]);
-            row_partial[4*r + 1] = $signed(value[4*r + 0]) - $signed(value[4*r + 1]);
-            row_partial[4*r + 2] = $signed(value[4*r + 2]) + $signed(value[4*r + 3]);
-            row_partial[4*r + 3] = $signed(value[4*r + 2]) - $signed(value[4*r + 3]);
+        row_in = load_second ? value[15:8] : value[7:0];
+        for (int r = 0; r < 2; r++) begin
+            row_partial[4*r + 0] = $signed(row_in[4*r + 0]) + $signed(row_in[4*r + 1]);
+            row_partial[4*r + 1] = $signed(row_in[4*r + 0]) - $signed(row_in[4*r + 1]);
+            row_partial[4*r + 2] = $signed(row_in[4*r + 2]) + $signed(row_in[4*r + 3]);
+            row_partial[4*r + 3] = $signed(row_in[4*r + 2]) - $signed(row_in[4*r + 3]);
             row_next[4*r + 0]    = $signed(row_partial[4*r + 0]) + $signed(row_partial[4*r + 2]);
             row_next[4*r + 1]    = $signed(row_partial[4*r + 0]) - $signed(row_partial[4*r + 2]);
             row_next[4*r + 2]    = $signed(row_partial[4*r + 1]) - $signed(row_partial[4*r + 3]);
             row_next[4*r + 3]    = $signed(row_partial[4*r + 1]) + $signed(row_partial[4*r + 3]);
         end
+        row_out = {row_second, row_first};
     end
 
     always_ff @(posedge clk) begin
-        row_out <= row_next;
+        if (load_first) begin
+            row_first <= row_next;
+        end
+        if (load_second) begin
+            row_second <= row_next;
+        end
     end
 
     // ------------------------------------------------------------------------
     // Stage 2: columns
     // ------------------------------------------------------------------------
-    logic [15:0][16:0] column_partial;
-    logic [15:0][17:0] column_next;
+    logic [15:0][20:0] column_partial;
+    logic [15:0][21:0] column_next;
 
     always_comb begin
         for (int c = 0; c < 4; c++) begin

@@ -3,24 +3,27 @@
 // ----------------------------------------------------------------------------
 
 module mdu_xform_inv (
-    input  logic              clk,
-    input  logic [15:0][19:0] coefficient,
-    input  logic [127:0]      pred_blk,
-    output logic [127:0]      recon_blk
+    input  logic             clk,
+    input  logic [7:0][15:0] coefficient,
+    input  logic [19:0]      offset,
+    input  logic [127:0]     pred_blk,
+    output logic [127:0]     recon_blk
 );
 
     // ------------------------------------------------------------------------
-    // Stage 1: first row butterfly
+    // Stage 1: first row butterfly, two rows a cycle
     // ------------------------------------------------------------------------
-    // The +32 of the final rounding rides on coefficient (0,0), which
-    // reaches every output with weight one.
-    logic [15:0][20:0] row_even_next;
-    logic [15:0][20:0] row_even;
+    // Rows 0-1 enter in one cycle and rows 2-3 in the next. The input holds
+    // AC coefficients only, at most 24,576 in magnitude, and the offset is
+    // at most 262,688, so 20 bits hold every row and column term and 21
+    // bits the final sums.
+    logic [7:0][16:0] row_even_next;
+    logic [7:0][16:0] row_even;
 
     always_comb begin
-        for (int r = 0; r < 4; r++) begin
-            row_even_next[4*r + 0] = $signed(coefficient[4*r + 0]) + $signed(coefficient[4*r + 2]) + (r == 0 ? 21'sd32 : 21'sd0);
-            row_even_next[4*r + 1] = $signed(coefficient[4*r + 0]) - $signed(coefficient[4*r + 2]) + (r == 0 ? 21'sd32 : 21'sd0);
+        for (int r = 0; r < 2; r++) begin
+            row_even_next[4*r + 0] = $signed(coefficient[4*r + 0]) + $signed(coefficient[4*r + 2]);
+            row_even_next[4*r + 1] = $signed(coefficient[4*r + 0]) - $signed(coefficient[4*r + 2]);
             row_even_next[4*r + 2] = ($signed(coefficient[4*r + 1]) >>> 1) - $signed(coefficient[4*r + 3]);
             row_even_next[4*r + 3] = $signed(coefficient[4*r + 1]) + ($signed(coefficient[4*r + 3]) >>> 1);
         end
@@ -33,23 +36,34 @@ module mdu_xform_inv (
     // ------------------------------------------------------------------------
     // Stage 2: second row butterfly, prediction pairs
     // ------------------------------------------------------------------------
+    // Row 0 is never halved in the column transform, so a term added to
+    // its four samples here reaches every output exactly once. The caller
+    // gives the +32 of the final rounding, and the DC of an intra 16x16
+    // block, as offset with rows 0-1, and zero with rows 2-3.
+    //
     // Output rows 0 and 3 share the pair (0,3) and rows 1 and 2 the pair
     // (1,2), so the prediction enters the column transform as 32 (p0 + p3),
     // 32 (p0 - p3), 32 (p1 + p2) and 32 (p1 - p2). The last butterfly then
     // gives each output 64 times its own prediction, which is exact before
     // the final shift because the rounding term is already in. The caller
-    // presents the prediction in this stage.
-    logic [15:0][20:0] row_out_next;
-    logic [15:0][20:0] row_out;
+    // presents the prediction with rows 2-3.
+    logic [7:0][19:0]  row_out_next;
+    logic [7:0][19:0]  row_late;
+    logic [7:0][19:0]  row_early;
+    logic [15:0][19:0] row_out;
     logic [15:0][9:0]  pred_pair_next;
     logic [15:0][9:0]  pred_pair;
 
     always_comb begin
-        for (int r = 0; r < 4; r++) begin
-            row_out_next[4*r + 0] = $signed(row_even[4*r + 0]) + $signed(row_even[4*r + 3]);
-            row_out_next[4*r + 1] = $signed(row_even[4*r + 1]) + $signed(row_even[4*r + 2]);
-            row_out_next[4*r + 2] = $signed(row_even[4*r + 1]) - $signed(row_even[4*r + 2]);
-            row_out_next[4*r + 3] = $signed(row_even[4*r + 0]) - $signed(row_even[4*r + 3]);
+        for (int r = 0; r < 2; r++) begin
+            row_out_next[4*r + 0] = $signed(row_even[4*r + 0]) + $signed(row_even[4*r + 3])
+                                  + (r == 0 ? $signed(offset) : 20'sd0);
+            row_out_next[4*r + 1] = $signed(row_even[4*r + 1]) + $signed(row_even[4*r + 2])
+                                  + (r == 0 ? $signed(offset) : 20'sd0);
+            row_out_next[4*r + 2] = $signed(row_even[4*r + 1]) - $signed(row_even[4*r + 2])
+                                  + (r == 0 ? $signed(offset) : 20'sd0);
+            row_out_next[4*r + 3] = $signed(row_even[4*r + 0]) - $signed(row_even[4*r + 3])
+                                  + (r == 0 ? $signed(offset) : 20'sd0);
         end
     end
 
@@ -63,15 +77,20 @@ module mdu_xform_inv (
     end
 
     always_ff @(posedge clk) begin
-        row_out   <= row_out_next;
+        row_late  <= row_out_next;
+        row_early <= row_late;
         pred_pair <= pred_pair_next;
+    end
+
+    always_comb begin
+        row_out = {row_late, row_early};
     end
 
     // ------------------------------------------------------------------------
     // Stage 3: first column butterfly with the prediction pairs
     // ------------------------------------------------------------------------
-    logic [15:0][21:0] column_even_next;
-    logic [15:0][21:0] column_even;
+    logic [15:0][19:0] column_even_next;
+    logic [15:0][19:0] column_even;
 
     always_comb begin
         for (int c = 0; c < 4; c++) begin
@@ -93,9 +112,9 @@ module mdu_xform_inv (
     // ------------------------------------------------------------------------
     // Stage 4: second column butterfly
     // ------------------------------------------------------------------------
-    logic [15:0][21:0] column_sum;
-    logic [15:0][15:0] sample_next;
-    logic [15:0][15:0] sample;
+    logic [15:0][20:0] column_sum;
+    logic [15:0][14:0] sample_next;
+    logic [15:0][14:0] sample;
 
     always_comb begin
         for (int c = 0; c < 4; c++) begin
@@ -105,7 +124,7 @@ module mdu_xform_inv (
             column_sum[c + 12] = $signed(column_even[c + 0]) - $signed(column_even[c + 12]);
         end
         for (int i = 0; i < 16; i++) begin
-            sample_next[i] = column_sum[i][21:6];
+            sample_next[i] = column_sum[i][20:6];
         end
     end
 
@@ -118,9 +137,9 @@ module mdu_xform_inv (
     // ------------------------------------------------------------------------
     always_comb begin
         for (int i = 0; i < 16; i++) begin
-            if (sample[i][15]) begin
+            if (sample[i][14]) begin
                 recon_blk[8*i +: 8] = 8'd0;
-            end else if (sample[i][14:8] != 7'd0) begin
+            end else if (sample[i][13:8] != 6'd0) begin
                 recon_blk[8*i +: 8] = 8'd255;
             end else begin
                 recon_blk[8*i +: 8] = sample[i][7:0];

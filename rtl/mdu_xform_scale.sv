@@ -7,6 +7,7 @@ module mdu_xform_scale (
     input  logic [5:0]       qp,
     output logic [3:0]       qp_div,
     output logic [2:0][13:0] multiplier,
+    output logic [2:0][15:0] multiplier_triple,
     output logic [2:0][4:0]  scale,
     output logic [21:0]      round_intra,
     output logic [21:0]      round_inter
@@ -23,6 +24,17 @@ module mdu_xform_scale (
         '{14'd7490, 14'd4660, 14'd11916},
         '{14'd8066, 14'd5243, 14'd13107}
     };
+
+    // Three times MF, for the quantizer's radix-4 rows
+    function automatic logic [5:0][2:0][15:0] triple(logic [5:0][2:0][13:0] table_in);
+        for (int r = 0; r < 6; r++) begin
+            for (int c = 0; c < 3; c++) begin
+                triple[r][c] = 16'(table_in[r][c]) * 16'd3;
+            end
+        end
+    endfunction
+
+    localparam logic [5:0][2:0][15:0] MF3 = triple(MF);
 
     localparam logic [5:0][2:0][4:0] V = '{
         '{5'd23, 5'd29, 5'd18},
@@ -54,11 +66,12 @@ module mdu_xform_scale (
     end
 
     always_ff @(posedge clk) begin
-        qp_div      <= qp_div_next;
-        multiplier  <= MF[qp_mod_next];
-        scale       <= V[qp_mod_next];
-        round_intra <= ROUND_INTRA[qp_div_next];
-        round_inter <= ROUND_INTER[qp_div_next];
+        qp_div            <= qp_div_next;
+        multiplier        <= MF[qp_mod_next];
+        multiplier_triple <= MF3[qp_mod_next];
+        scale             <= V[qp_mod_next];
+        round_intra       <= ROUND_INTRA[qp_div_next];
+        round_inter       <= ROUND_INTER[qp_div_next];
     end
 
 endmodule

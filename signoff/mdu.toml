@@ -78,12 +78,6 @@ modes  = ["func"]
 reason = "Each raw reset meets only the first stage of its own two-flop synchronizer (mdu_reset_sync)."
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "In shift every flop takes its scan input, so the raw resets reach no register."
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_cdc_cfg.request*", "u_cdc_status.acknowledge*"]
 reason = "Four-phase request of the held configuration and acknowledge of the status word, each into a two-flop synchronizer on clk."
@@ -102,6 +96,33 @@ reason = "The held configuration is written on the edge that raises the request 
 scheme = "qualified"
 from   = ["u_cdc_status.shadow*"]
 reason = "The status word is written on the edge that raises the request and then held until the acknowledge falls. The APB side captures it only on the synchronized request."
+
+# ============================================================================
+# Unused port bits
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["dec_data[52]", "dec_data[53]", "dec_data[54]", "dec_data[55]", "dec_data[56]", "dec_data[57]",
+          "dec_data[58]", "dec_data[59]", "dec_data[60]", "dec_data[61]", "dec_data[62]", "dec_data[63]"]
+reason = "Reserved bits 63:52 of the decision record, sent as 0 (interface section on the decision stream)."
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pprot", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB4 protection is ignored, and no register has a field in bits 31:28, which read 0."
+
+[[allow]]
+what   = "unread_input"
+names  = ["bits_data[24]", "bits_data[25]", "bits_data[26]", "bits_data[27]",
+          "bits_data[28]", "bits_data[29]", "bits_data[30]", "bits_data[31]"]
+reason = "Reserved bits 31:24 of the bit report."
+
+[[allow]]
+what   = "unread_input"
+names  = ["me_desc[52]", "me_desc[53]", "me_desc[54]", "me_desc[55]", "me_desc[56]", "me_desc[57]",
+          "me_desc[58]", "me_desc[59]", "me_desc[60]", "me_desc[61]", "me_desc[62]", "me_desc[63]"]
+reason = "Reserved bits 63:52 of the motion vector descriptor."
 
 # ============================================================================
 # Inserted test logic

@@ -1,0 +1,97 @@
+.. ---------------------------------------------------------------------------
+.. clock_tree.rst  Clock tree of the full design and its gated branches
+.. ---------------------------------------------------------------------------
+
+===========================================
+Run record: clock tree at LANES = 2
+===========================================
+
+1. Run
+======
+
+The tree was built on the placed database of the trial netlist (commit
+3d601e3, 115,850 cells), first with the stock arrangement and then in five
+scratch trials without timing repair, each judged at the slow corner on
+placement parasitics. The chosen arrangement then ran as the flow's CTS
+stage with repair (commit df568c5).
+
+2. Stock tree
+=============
+
+The netlist has one clock gate for each of the four stall groups, in front
+of 615 to 8,103 flops. The tree builder put the gates on a macro tree of
+their own and built a deep tree behind each:
+
+::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 4 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 3568 sinks.
+    [INFO CTS-0010]  Clock net "u_recon.clk" has 8103 sinks.
+     473.98 source latency rst_decide$_DFF_P_/CLK ^
+    -143.54 target latency u_stall.gen_gate[0].u_gate.u_cell/CLK ^
+
+Repair then found 11,564 endpoints with hold violations, and the run was
+stopped.
+
+3. Trials
+=========
+
+Each gate was cloned for groups of its flops, split in halves across the
+longer side, with each clone placed at its group's center and sharing the
+gate's clock, enable and test enable. The table below gives the trials.
+Latency is the late clock arrival at the flops at SS.
+
+===== ===================================== ========= ========= ===========
+Trial Arrangement                           Setup WNS Hold WNS  Latency
+===== ===================================== ========= ========= ===========
+1     224 ICGx1 clones by tile, builder's   -2,920    -78.3     208 to 506
+      insertion delay
+2     364 ICGx1 clones of at most 40,       -230.3    -100.2    195 to 516
+      enable buffered, no insertion delay
+3     as 2, no tree under the clones, each  -244.3    -295.3    194 to 713
+      clone one level up
+4     as 3 with 764 ICGx4 clones of at      -187.3    -156.8    189 to 543
+      most 16
+5     732 ICGx4 clones of at most 24,       -318.3    -66.1     see below
+      builder's insertion delay and trees
+===== ===================================== ========= ========= ===========
+
+Trial 1 failed on the enable, which a NAND2x1 drove to 228 clone pins in
+2.25 ns. In trial 3 an ICGx1 drove 26 flops (46.8 fF) in 249 ps with a
+586 ps slew. Trial 5 was chosen: its flops' arrivals lie between 459 and
+517 ps for 90% of them (median 499 ps), and its worst hold was the least.
+
+4. Result of the CTS stage
+==========================
+
+The flow's stage (``cts_pre.tcl``, ``cts_post.tcl``) built trial 5's
+arrangement, hung the 11 SRAM clock pins on the nearest register-tree
+leaves, read the SDC again and repaired both corners. The figures below
+come from its log and from ``scripts/clock_report.tcl`` on placement
+parasitics.
+
+============================== ================== =================
+Figure                         Slow               Fast
+============================== ================== =================
+Free flops, mean latency       446.1 ps           270.1 ps
+Gated flops, mean latency      458.2 ps           276.9 ps
+SRAM clock pins, mean          478.7 ps           287.8 ps
+Spread over all sinks          93.9 ps            62.0 ps
+Insertion delay                495.2 ps           309.0 ps
+============================== ================== =================
+
+Setup repair cleared 855 endpoints (WNS +0.1 ps). Hold repair found 11,665
+endpoints at -66.4 ps, inserted 13,015 hold buffers and left -43.2 ps
+(RSZ-0064) at a scan input. Cells rose from 115,850 to 133,656.
+
+5. Diagnosis and next step
+==========================
+
+Gated and free flops are balanced on average, but the spread of 94 ps
+and the 20 ps hold margin fall on the scan chains, whose hops from one
+flop's output to the next flop's scan input carry almost no logic. Most
+hold buffers sit on those hops. The chains are stitched by location after
+global placement, before the tree exists. The next step is to stitch them
+again after the tree, in the order of the leaves that clock them, so that
+consecutive flops share a leaf. The insertion delay of 495 ps is above the
+project's 400 ps target in ``clock_report.tcl`` and stays open.
