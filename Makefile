@@ -29,7 +29,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan gp place cts route final gds signoff sim test cells \
         check-place check-floorplan check-vt early test-function test-layout \
-        scan-shift reset-x net-slack clock-report own-checks
+        scan-shift reset-x net-slack clock-report own-checks views
 
 # ============================================================================
 # Flow stages
@@ -72,6 +72,22 @@ final: route
 
 gds: final
 	cp -p $(RESULTS)/6_final.gds $(OUT)/final.gds
+
+# Hand-off views in build/mdu/views: GDS, LEF, Liberty at each corner,
+# netlist, SPEF and the flow's written SDC.
+VIEWS = $(OUT)/views
+LIBS_OF = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+views: gds
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  libs="$$( [ $$corner = slow ] && echo '$(call LIBS_OF,SLOW_LIB_FILES)' || echo '$(call LIBS_OF,FAST_LIB_FILES)')"; \
+	  MDU_VIEW_ODB=$(OUT)/final.odb MDU_VIEW_OUT=$(VIEWS) MDU_VIEW_CORNER=$$corner MDU_VIEW_LIBS="$$libs" \
+	    MDU_PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    openroad -no_init -no_splash -exit scripts/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp -p $(OUT)/final.gds $(VIEWS)/mdu.gds
+	cp -p $(RESULTS)/6_final.sdc $(VIEWS)/mdu.sdc
 
 # Cell counts at two and three lanes, same flow
 cells:

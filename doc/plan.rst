@@ -616,6 +616,27 @@ arrays break the kit's spacing rules. The static drop budget is 3% per rail
 with 1.5 mW in each SRAM. The design is one flat level, so the whole budget
 is the block's own.
 
+11.4 Clock tree
+---------------
+
+Each of the four stall groups has one clock gate in the netlist. Before the
+tree is built, each gate is cloned once for every group of at most 24 of its
+flops, split in halves across the longer side of their spread, and each
+clone (ICGx4) is placed at its group's center. The clones share the gate's
+clock, enable and test enable, so the stall register reaches about 730
+enable pins through a buffered tree, and the tree builder balances each
+small gated branch against the free flops. The SRAM clock pins are taken off
+the clock net while the tree is built and then joined to the nearest leaf
+of the register tree, so that the macros are clocked with the flops rather
+than ahead of them. The SDC is then read again with propagated clocks, and
+timing is repaired at both corners with a hold margin of 20 ps.
+
+The tree's targets are a spread of at most 60 ps between the clock pins of
+one clock at every corner, twice the 30 ps that sign-off allows between a
+port register and the mean, and an insertion delay of at most 400 ps at SS,
+so that the 5% derate costs each path at most about 40 ps before common
+path credit.
+
 12. Verification
 ================
 
@@ -686,3 +707,39 @@ case=lowqp            coefficients can be odd
 
 The run ``test=apb_reset`` also ends with 65,540 reports for no outstanding
 decision, which must saturate ``STATUS.dropped`` at 65,535.
+
+12.3 Own checks
+---------------
+
+Sign-off does not trace scan chains, simulate four-state resets or report
+the stall and broadcast nets alone. The project's own scripts below cover
+those targets. Each runs once on a broken input, which must fail, before it
+runs on the design, and ``make own-checks`` runs them all on the final
+database.
+
+============================ ====================================================
+Script                       Check
+============================ ====================================================
+scripts/scan_shift.py        every chain traced from ``scan_in`` to ``scan_out``
+                             and shifted in Icarus with the kit's cell models
+scripts/reset_x.py           the RTL elaborated by Yosys and run in Icarus with
+                             four-state values: no control output is unknown
+                             after reset, with each reset alone too
+scripts/net_slack.tcl        setup and hold slack through the stall and
+                             broadcast nets, each mode at each corner, in a
+                             session of its own
+scripts/clock_report.tcl     utilization, clock spread and insertion delay of
+                             free, gated and SRAM clock pins at each corner
+scripts/check_floorplan.tcl  outline, keep-out, pin edges, macro orientation,
+                             chains and routing layers
+scripts/vt_share.tcl         SLVT share of the cells, at most 28%
+============================ ====================================================
+
+12.4 RTL freeze
+---------------
+
+The RTL is frozen at commit 2113a9b, after the loop's quantizer and
+dequantizer were shared over two cycles. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, and is recorded
+with it. Coverage of lines and branches (at least 90%) is part of every CI
+run.

@@ -120,6 +120,10 @@ export HOLD_SLACK_MARGIN   = 20
 
 export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl
 
+# The stock timing reports take about seven minutes a stage at this size,
+# and sign-off times the routed block itself.
+export SKIP_REPORT_METRICS  = 1
+
 # ============================================================================
 # Stage dependencies on the project's own scripts
 # ============================================================================
