@@ -138,7 +138,11 @@ early:
 
 # Each runs once on a broken copy, which must fail, and then on the design.
 FINAL_ODB  ?= $(OUT)/final.odb
-STITCH_LOG  = $(WORK)/logs/asap7/mdu/$(FLOW_VARIANT)/3_3_place_gp.log
+LOGS        = $(WORK)/logs/asap7/mdu/$(FLOW_VARIANT)
+
+# The chains are stitched after global placement and again after the
+# tree. The last stitcher's log gives the chain lengths.
+STITCH_LOG  = $(or $(shell grep -l "^Scan chain" $(LOGS)/4_1_cts.log 2>/dev/null),$(LOGS)/3_3_place_gp.log)
 
 scan-shift:
 	python3 scripts/scan_shift.py $(FINAL_ODB) --log $(STITCH_LOG) --break

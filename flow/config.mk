@@ -142,5 +142,6 @@ $(MDU_RESULTS)/2_2_floorplan_macro.odb: flow/pins.tcl
 $(MDU_RESULTS)/3_3_place_gp.odb:        flow/scan_stitch.tcl
 $(MDU_RESULTS)/3_4_place_resized.odb:   flow/scan_enable.tcl
 $(MDU_RESULTS)/3_5_place_dp.odb:        flow/connect.tcl
-$(MDU_RESULTS)/4_1_cts.odb:             flow/cts_pre.tcl flow/cts_post.tcl constraints/func.sdc constraints/mdu_common.tcl
+$(MDU_RESULTS)/4_1_cts.odb:             flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl \
+                                        constraints/func.sdc constraints/mdu_common.tcl
 $(WORK_HOME)/logs/asap7/mdu/$(or $(FLOW_VARIANT),base)/6_report.log: flow/final_rc.tcl

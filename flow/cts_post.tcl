@@ -95,7 +95,10 @@ read_sdc $::env(MDU_SDC)
 # Repair
 # ============================================================================
 
+# The chains are stitched again in the order of the clock leaves, so that
+# consecutive flops mostly share a leaf and need no hold buffer.
 estimate_parasitics -placement
+source flow/scan_restitch.tcl
 report_clock_skew
 repair_timing_helper
 detailed_placement
