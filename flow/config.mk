@@ -118,6 +118,7 @@ export HOLD_SLACK_MARGIN   = 20
 # Routing and finishing
 # ============================================================================
 
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
 export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl
 
 # The stock timing reports take about seven minutes a stage at this size,
@@ -144,4 +145,5 @@ $(MDU_RESULTS)/3_4_place_resized.odb:   flow/scan_enable.tcl
 $(MDU_RESULTS)/3_5_place_dp.odb:        flow/connect.tcl
 $(MDU_RESULTS)/4_1_cts.odb:             flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl \
                                         constraints/func.sdc constraints/mdu_common.tcl
+$(MDU_RESULTS)/5_1_grt.odb:             flow/grt_pre.tcl
 $(WORK_HOME)/logs/asap7/mdu/$(or $(FLOW_VARIANT),base)/6_report.log: flow/final_rc.tcl

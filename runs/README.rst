@@ -6,9 +6,10 @@
 Ubrique-MDU runs
 ==============
 
-Each row is one run of the project flow on the full design. Slack is at the
-slow corner in ``func`` with ideal clocks before the clock tree, in ps. Area
-is standard-cell area without the macros. A record of each run that decided
+Each row is one run of the project flow on the full design. Slack is in ps,
+at the slow corner in ``func`` with ideal clocks before the clock tree, and
+at the worse corner of the flow's own repair after it. Area is
+standard-cell area without the macros. A record of each run that decided
 something stands beside this table.
 
 ======================= ======= ======== ===== ======= ====== ======== ==== ========= ====================
@@ -18,6 +19,13 @@ trial synthesis 2       debce55 synth    2     n/a     n/a    n/a      n/a  n/a 
 trial synthesis 3       debce55 synth    3     n/a     n/a    n/a      n/a  n/a       122,249, 16,013
 placement lanes 3       debce55 place    3     -28.2   -2,568 n/a      n/a  not run   about 120,500
 placement lanes 2       9f47ead place    2     -40.7   -184   -14.7    n/a  not run   115,850 (+5,888 taps)
+synthesis scripts 3     3d601e3 synth    2     n/a     n/a    n/a      n/a  n/a       120,309 to 142,349
+clock tree trials 1-5   3d601e3 cts      2     -318.3  n/a    -66.1    n/a  n/a       see record
+clock tree              df568c5 cts      2     +0.1    0      -43.2    n/a  not run   133,656
+global route            df568c5 grt      2     -7.8    -7.8   +20.0    0    not run   138,721, 24,178
+detailed route          ef3ac83 drt      2     n/a     n/a    n/a      0    34,771    stopped, iteration 1
+shared loop synthesis   2113a9b synth    2     n/a     n/a    n/a      n/a  n/a       91,277, 12,028
+shared loop placement   0dd0354 place    2     +6.4    0      n/a      n/a  not run   89,897 (+5,496 taps)
 ======================= ======= ======== ===== ======= ====== ======== ==== ========= ====================
 
 Records:
@@ -25,3 +33,9 @@ Records:
 * ``trial_synthesis.rst``: cell counts at two and three lanes, choice of
   ``LANES``.
 * ``placement_lanes2.rst``: placed timing of the chosen configuration.
+* ``synthesis_scripts.rst``: cell counts under the adder map, ABC's area
+  script and Booth mapping.
+* ``clock_tree.rst``: gate clones, SRAM clocks and the tree's spread and
+  hold buffers.
+* ``trial_route.rst``: the trial netlist through global and detailed
+  routing, and why detailed routing was stopped.
