@@ -90,8 +90,25 @@ into the next pass are:
   placer does not read them. They have not been run yet, and are to be
   judged at global routing before detailed routing starts.
 
-The function and logic checks of sign-off were run on this run's tree
-database in place of the final one (``signoff run --only function,logic``):
-size, design, structure, crossings, equivalence of the synthesized and
-tree netlists, bench and coverage passed. They are not a sign-off of the
-routed design.
+The function and logic groups of sign-off were run on this run's tree
+database in place of the final one (``signoff run --only function,logic``,
+commit 7bdada2 for the RTL and bench). They are not a sign-off of the
+routed design. The lines below are the tool's own:
+
+::
+
+    PASS  size         2 of 2 items passed, 62 s
+    PASS  structure    7 of 7 items passed, 74 s
+    PASS  crossings    7 of 7 items passed, 198 s
+    PASS  equiv        6 of 6 items passed, 210 s
+    PASS  gatesim      18 of 18 items passed, 1751 s
+    FAIL  rtl          4 of 6 items passed, 1963 s
+            fail registers: 8232 of 12895 registers' next states differ from the RTL
+    PASS  mutants      2 of 2 items passed, 2028 s
+
+The tree netlist equals the synthesized one with its 732 gate clones, and
+the bench passes on it. The ``rtl`` check fails because the netlist was
+made from the RTL before the freeze and the check compares it with the
+frozen RTL. It is expected to pass once the frozen RTL is taken through
+the flow. The scan shift simulation (``scripts/scan_shift.py``) passed on
+the tree database through all eight chains, with the hold buffers in them.

@@ -11,10 +11,11 @@ by SATD plus a rate term, closes the intra 4x4 reconstruction loop, applies
 the intra refresh rules and sends one decision record. It is built as one
 ASAP7 hard macro at 1.0 GHz with seven SRAMs.
 
-![Placed mdu at two lanes: SRAMs along the south edge, register files on the west edge, PLL keep-out at the northeast corner](runs/place_lanes2.png)
+![Placed mdu at the frozen RTL: SRAMs along the south edge, register files on the west edge, PLL keep-out at the northeast corner](runs/place_frozen.png)
 
-The picture is the placed database of run "placement lanes 2" (commit
-9f47ead), drawn by `scripts/layout_picture.py`.
+The picture is the placed database of the frozen RTL (89,897 cells), made by
+`make place FLOW_VARIANT=frozen` at commit 3cd4807 with the same count as run
+"shared loop placement", and drawn by `scripts/layout_picture.py`.
 
 ## Targets and measured results
 
@@ -45,7 +46,7 @@ their figures stand in `signoff/pending`.
 | Routing layers | M1 to M7 signals, M8 and M9 power | no signal above M7 at global route | global route, df568c5 | open: not routed |
 | SLVT share | at most 28% of cells | 5.0% (frozen RTL) | `make check-vt` in `make test`, 0dd0354 | closed at placement |
 | IR drop | 3% static per rail | not measured | none | open |
-| Sign-off | SIGNOFF PASS in both modes at both corners | function and logic groups pass on the tree database; no full run | `signoff --only function,logic`, df568c5 | open |
+| Sign-off | SIGNOFF PASS in both modes at both corners | on the trial netlist's tree database, every check of the function and logic groups passes but `rtl`, whose netlist predates the RTL freeze; no full run | `signoff --only function,logic`, df568c5 | open |
 
 ## Using the repository
 
