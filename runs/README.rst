@@ -26,6 +26,7 @@ global route            df568c5 grt      2     -7.8    -7.8   +20.0    0    not 
 detailed route          ef3ac83 drt      2     n/a     n/a    n/a      0    34,771    stopped, iteration 1
 shared loop synthesis   2113a9b synth    2     n/a     n/a    n/a      n/a  n/a       91,277, 12,028
 shared loop placement   0dd0354 place    2     +6.4    0      n/a      n/a  not run   89,897 (+5,496 taps)
+shared loop clock tree  3cd4807 cts      2     +0.1    0      +20.0    n/a  not run   104,191 (+5,496 taps)
 ======================= ======= ======== ===== ======= ====== ======== ==== ========= ====================
 
 Records:

@@ -95,3 +95,38 @@ global placement, before the tree exists. The next step is to stitch them
 again after the tree, in the order of the leaves that clock them, so that
 consecutive flops share a leaf. The insertion delay of 495 ps is above the
 project's 400 ps target in ``clock_report.tcl`` and stays open.
+
+6. Frozen RTL
+=============
+
+The same stage ran on the frozen RTL (``make cts FLOW_VARIANT=frozen`` at
+commit 3cd4807), now with the chains stitched again in clock-leaf order
+after the tree (``flow/scan_restitch.tcl``). The figures below are the
+stage's log against those of the trial netlist above.
+
+============================== ================ ================
+Figure                         Trial netlist    Frozen RTL
+============================== ================ ================
+Cells before the tree          115,850          89,897
+Gate clones                    732              519
+Setup endpoints repaired       855              325
+Hold endpoints found           11,665           7,925
+Hold buffers                   13,015           10,642
+Hold WNS after repair          -43.2 ps         +20.0 ps
+Cells after the stage          133,656          104,191
+============================== ================ ================
+
+::
+
+    scan_restitch: 10805 nets rewired, 0 left without loads removed
+    [INFO RSZ-0046] Found 7925 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 10642 hold buffers.
+
+``scripts/clock_report.tcl`` on this database gives a spread of 80.5 ps
+and an insertion delay of 497.4 ps at SS (44.8 ps and 290.8 ps at FF), with
+gated flops at 442.8 ps and free ones at 452.0 ps on average.
+
+The design is 4.2% above the ceiling of 100,000 cells after the tree. Most
+hold buffers still sit on scan hops between flops of one leaf, whose slack
+at FF is 14 to 19 ps against the 20 ps margin, so the margin and the tree's
+spread decide the count. Global routing of this database has not been run.

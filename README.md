@@ -35,10 +35,10 @@ their figures stand in `signoff/pending`.
 | Mutants | 85% of 30, 70% of 20 in control | 86.7%, control 75.0% | `make test` on a clean clone, 0dd0354 | closed |
 | Coverage | 90% of lines and branches, in CI | 99.4% lines, 98.0% branches | `make test` on a clean clone, 0dd0354 | closed |
 | Four-state reset | no control output unknown after reset | 5,292 checks, 0 failed | `make reset-x` in `make test`, 0dd0354 | closed |
-| Placed cells | about 50,000; ceiling 100,000 | 89,897 placed before the tree (frozen RTL); 138,721 after global routing (trial netlist) | shared loop placement, 0dd0354; global route, df568c5 | open: above 100,000 once the tree and hold buffers are in |
+| Placed cells | about 50,000; ceiling 100,000 | 89,897 placed, 104,191 after the clock tree and hold repair (frozen RTL) | shared loop placement, 0dd0354; shared loop clock tree, 3cd4807 | open: 4.2% above the ceiling |
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C | worst slack +6.4 ps placed, ideal clocks (frozen RTL); WNS -7.8 ps at global route (trial netlist) | shared loop placement, 0dd0354; global route, df568c5 | open: not routed |
 | Hold at FF | met | +20.0 ps at global route, flow's estimate (trial netlist) | global route, df568c5 | open: not routed |
-| Clock tree | project: spread 60 ps, insertion 400 ps at SS | spread 93.9 ps, insertion 495.2 ps at SS | `scripts/clock_report.tcl` on clock tree, df568c5 | open |
+| Clock tree | project: spread 60 ps, insertion 400 ps at SS | spread 80.5 ps, insertion 497.4 ps at SS; 44.8 ps at FF (frozen RTL) | `scripts/clock_report.tcl` on shared loop clock tree, 3cd4807 | open |
 | Stall and broadcast nets | positive slack, both corners, every mode | setup +7.7 and +10.7 ps at SS; hold -3.0 ps at FF on a scan input | `scripts/net_slack.tcl` on clock tree, df568c5 | open: placement parasitics |
 | Outline | 2:1 upright at 53% | die 135.5 x 266.8 um, 53% utilization (frozen RTL) | shared loop placement, 0dd0354 | closed at placement |
 | PLL keep-out | 30 x 30 um, no cells, no M1 to M5 | blockage and obstructions in place | floorplan check in `make test`, 0dd0354 | closed at placement |
