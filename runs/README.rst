@@ -37,6 +37,7 @@ clean checkout base     a4ec9c9 grt      2     +1.3    0      +15.0    0    not 
 detailed route base     a4ec9c9 drt      2     n/a     n/a    n/a      0    0 router  97,922 (+5,496 taps)
 final base, first ECO   7fd98a2 final    2     +6.2    0      +8.1     0    0 deck    97,924, 14,069.6
 final base              03f7a20 final    2     +5.8    0      +8.2     0    0 deck    97,935, 14,071.1
+clean checkout 385c696  385c696 final    2     +5.8    0      +8.2     0    0 deck    97,935, 14,071.1
 ======================= ======= ======== ===== ======= ====== ======== ==== ========= ====================
 
 The sign-off, check and CI runs on the finished databases are listed
@@ -53,6 +54,8 @@ own drop analysis, units only        264450b PASS: 1.26% VDD, 1.16% VSS
 power and ir checks tried again      612814d OPEN: same refusal of power.macro_mw = 0
 release bars 1, final base           612814d FAIL: power, ir, faults 6 of 9
 release bars 2, final base           b27e3af FAIL: power, ir; faults 9 of 9
+power and ir checks, third time      b27e3af OPEN: same refusal of power.macro_mw = 0
+release bars 3, clean checkout       385c696 FAIL: 28 passed; power, ir; faults 9 of 9
 CI on a clean clone                  66761fc passed, 1,678 s
 CI on a clean clone                  b27e3af passed, 1,779 s
 ==================================== ======= ==================================================
@@ -95,6 +98,11 @@ the slew repair; after that pass the finishing stages and the GDS were run
 again by their ORFS targets, and the own checks and the sign-off command
 were started side by side (``eco.rst``). Its slack is sign-off's (SS setup,
 FF hold, ps).
+
+Run "clean checkout 385c696" was built by ``make gds`` from a clean clone
+of that commit with an empty ``build/``, in one pass with no stage run
+again, and gave a final netlist identical to that of run "final base"
+(``release.rst``, section 4).
 
 Run "final f10b" is the routed database of "detailed route f10" taken
 through ``flow/eco.tcl`` (nothing to repair), fill, the final report and

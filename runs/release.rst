@@ -9,14 +9,12 @@ Run record: release bars, 1.0
 1. Runs
 =======
 
-The release bars were applied to the build of run "final base" with
+The release bars were first applied to the build of run "final base" with
 ``signoff run signoff/mdu.toml --release``, from a clone whose files were
 those of the commit named in each row below. No flow input changed after
-commit 03f7a20, so the build is the one that a clean checkout of these
-commits gives up to the GDS. The bars did not start from an empty
-``build/``. Done that way, the flow alone takes about four hours here, and
-the result could not pass (section 3), so the run was made on the existing
-build.
+commit 03f7a20, so that build is the one that a clean checkout of these
+commits gives up to the GDS, but those two runs did not start from an
+empty ``build/``. The third run did, from a clean checkout (section 4).
 
 Before the first run, ``make views`` built every hand-off view from the
 final database, and ``make view-check`` passed, with its self-test, on 154
@@ -29,6 +27,7 @@ Run       Commit  Minutes Verdict
 ========= ======= ======= =========================================================
 release 1 612814d 60      SIGNOFF FAIL: 27 passed; failed power, ir, faults (6 of 9)
 release 2 b27e3af 60      SIGNOFF FAIL: 28 passed; failed power, ir
+release 3 385c696 62      SIGNOFF FAIL: 28 passed; failed power, ir (clean checkout)
 ========= ======= ======= =========================================================
 
 2. Fault entries
@@ -99,6 +98,58 @@ checks that stop on the locked ``power.macro_mw = 0`` fail the release.
 Their ``tool:`` rows and the own drop figure (1.26% on VDD, 1.16% on VSS)
 are in the pending list and in the run record "static drop".
 
-Release 1.0 is therefore not made, and no ``v1.0`` tag is set. The commit
-that the release would take is the one whose files the second run used,
-b27e3af, and its design is the GDS of run "final base".
+Release 1.0 is therefore not made, and no ``v1.0`` tag is set.
+
+4. Clean checkout
+=================
+
+Commit 385c696 was cloned afresh with an empty ``build/`` and built by
+``make gds`` in 13,208 s (3 hours 40 minutes, 2 hours 26 minutes of it in
+detailed routing at 13 threads). Every stage repeated run "final base":
+the same detailed-routing violation counts at each iteration, the same ECO
+pass (74 pins over their slew, 11 buffers, 2 hold buffers, 15 instances
+changed) and a final netlist identical byte for byte. ``make views`` then
+built every view in 6 minutes, and ``make view-check`` passed on 155 items.
+
+The sign-off steps were started three ways, and the first two did not
+complete:
+
+============================================== ============================================
+Command                                        Outcome
+============================================== ============================================
+``make signoff`` with ``--release --record``,  refused at once: "CI and releases compare
+``make view-check`` beside it                  figures with the record; write it in a run
+                                               of your own". The view check's self-test
+                                               failed to read ``build/mdu/floorplan.odb``,
+                                               which the other make was copying again
+``make signoff`` with ``--record -j 9``,       the record run was stopped by the kernel
+``signoff run --release -j 8`` and             for want of memory after 14 minutes (10.7
+``make view-check`` beside it                  GB in one process, 47 GB in all). The own
+                                               checks passed, ``make ir-drop`` failed for
+                                               want of the power check's instance list,
+                                               the view check passed, and the release run
+                                               went on to its verdict below
+``make signoff`` with ``--record -j 12``,      see the run table (``runs/README.rst``)
+alone, after the release run
+============================================== ============================================
+
+The release run from the clean checkout ends:
+
+::
+
+    ERROR power        0 of 1 items passed, 1782 s
+    ERROR ir           0 of 1 items passed, 1782 s
+    PASS  faults       9 of 9 items passed, 1102 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF FAIL mdu (not signed off): 28 passed; failed: power, ir; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures equal those of the second run (setup +5.8 ps at SS, hold +8.15
+ps at FF, 97,935 cells, die 36,142 um2). Release 1.0 stays unmade for the
+reason of section 3, and no ``v1.0`` tag is set. Were the tool to accept the locked limits, the
+release commit would be 385c696, whose design is the GDS of run "final
+base".
+
+Each ``make`` of a flow target copies the stage databases to
+``build/mdu/`` again and runs ORFS's GDS merge again (22 s). A check that
+reads those copies, such as ``make view-check``, must therefore not run
+beside another such make.

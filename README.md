@@ -32,13 +32,13 @@ for `ir` reads 1.26% on VDD and 1.16% on VSS on the final database, within
 the 3% limit (`runs/power_grid.rst`, with the drop map
 `runs/drop_map.png`). The table gives each target against the figure of
 run "final base", whose flow inputs are those of commit 03f7a20 (the commits
-of runs are in `runs/README.rst`). The release bars
-(`signoff run signoff/mdu.toml --release`, files of commit b27e3af, on the
-build of run "final base") passed 28 checks, the nine fault entries of the
-own checks among them, and failed `power` and `ir`, because the release
-bars admit no open item. Release 1.0 is therefore not made and no
-`v1.0` tag is set (`runs/release.rst`). The bars ran on the existing build,
-not from an empty `build/`.
+of runs are in `runs/README.rst`). A clean checkout of commit 385c696
+with an empty `build/` rebuilt the same final netlist, byte for byte, in
+one pass of 3 hours 40 minutes.
+Its release bars (`signoff run signoff/mdu.toml --release`) passed 28
+checks, the nine fault entries of the own checks among them, and failed
+`power` and `ir`, because the release bars admit no open item. Release 1.0
+is therefore not made and no `v1.0` tag is set (`runs/release.rst`).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -64,8 +64,8 @@ not from an empty `build/`.
 | IR drop | 3% static per rail | VDD 1.26% (8.8 mV), VSS 1.16% (8.1 mV) by the own stand-in; sign-off's check stops on the locked `power.macro_mw = 0` | `make ir-drop` (scripts of 264450b) on "final base" (03f7a20) | stand-in passes; sign-off check open (`tool:` row) |
 | Power | (figure only) | 72.0 mW on the workload, SRAMs at their Liberty power | instance list of the power check, "final base" (03f7a20) | figure; the check itself stops (`tool:` row) |
 | CI time | aim 20 minutes | 1,779 s on a clean clone of b27e3af, machine idle (1,678 s on 66761fc) | `runs/ci.rst` | open: 30 minutes against 20 |
-| Own checks on bad inputs | each own check fails on its planted fault | 9 of 9 fault entries | release bars on "final base" (b27e3af) | closed |
-| Release 1.0 | `signoff run --release` passes | SIGNOFF FAIL: 28 passed; `power` and `ir` fail | release bars on "final base" (b27e3af), `runs/release.rst` | open: no release, no tag |
+| Own checks on bad inputs | each own check fails on its planted fault | 9 of 9 fault entries | release bars 3, clean checkout of 385c696 | closed |
+| Release 1.0 | `signoff run --release` passes, from a clean checkout | SIGNOFF FAIL: 28 passed; `power` and `ir` fail | release bars 3, clean checkout of 385c696 with an empty `build/`, `runs/release.rst` | open: no release, no tag |
 | Sign-off | SIGNOFF PASS in both modes at both corners | SIGNOFF OPEN: 26 passed; `power` and `ir` open under `tool:` rows | full sign-off of "final base" (03f7a20), `runs/signoff.csv` | open |
 
 ## Using the repository
