@@ -56,6 +56,8 @@ release bars 1, final base           612814d FAIL: power, ir, faults 6 of 9
 release bars 2, final base           b27e3af FAIL: power, ir; faults 9 of 9
 power and ir checks, third time      b27e3af OPEN: same refusal of power.macro_mw = 0
 release bars 3, clean checkout       385c696 FAIL: 28 passed; power, ir; faults 9 of 9
+full sign-off, clean checkout        385c696 OPEN: 26 passed, power and ir (tool rows)
+own drop analysis, clean checkout    385c696 PASS: 1.26% VDD, 1.16% VSS
 CI on a clean clone                  66761fc passed, 1,678 s
 CI on a clean clone                  b27e3af passed, 1,779 s
 ==================================== ======= ==================================================

@@ -129,8 +129,11 @@ Command                                        Outcome
                                                want of the power check's instance list,
                                                the view check passed, and the release run
                                                went on to its verdict below
-``make signoff`` with ``--record -j 12``,      see the run table (``runs/README.rst``)
-alone, after the release run
+``make signoff`` with ``--record -j 12``,      completed in 41 minutes: SIGNOFF OPEN, 26
+alone, after the release run                   passed, ``power`` and ``ir`` open under their
+                                               ``tool:`` rows; own checks passed;
+                                               ``make ir-drop`` 1.261% on VDD, 1.156% on
+                                               VSS; ``runs/signoff.csv`` unchanged
 ============================================== ============================================
 
 The release run from the clean checkout ends:
@@ -145,8 +148,8 @@ The release run from the clean checkout ends:
 
 Its figures equal those of the second run (setup +5.8 ps at SS, hold +8.15
 ps at FF, 97,935 cells, die 36,142 um2). Release 1.0 stays unmade for the
-reason of section 3, and no ``v1.0`` tag is set. Were the tool to accept the locked limits, the
-release commit would be 385c696, whose design is the GDS of run "final
+reason of section 3, and no ``v1.0`` tag is set. Were the tool to accept
+the locked limits, the release commit would be 385c696, whose design is the GDS of run "final
 base".
 
 Each ``make`` of a flow target copies the stage databases to

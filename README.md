@@ -66,7 +66,7 @@ is therefore not made and no `v1.0` tag is set (`runs/release.rst`).
 | CI time | aim 20 minutes | 1,779 s on a clean clone of b27e3af, machine idle (1,678 s on 66761fc) | `runs/ci.rst` | open: 30 minutes against 20 |
 | Own checks on bad inputs | each own check fails on its planted fault | 9 of 9 fault entries | release bars 3, clean checkout of 385c696 | closed |
 | Release 1.0 | `signoff run --release` passes, from a clean checkout | SIGNOFF FAIL: 28 passed; `power` and `ir` fail | release bars 3, clean checkout of 385c696 with an empty `build/`, `runs/release.rst` | open: no release, no tag |
-| Sign-off | SIGNOFF PASS in both modes at both corners | SIGNOFF OPEN: 26 passed; `power` and `ir` open under `tool:` rows | full sign-off of "final base" (03f7a20), `runs/signoff.csv` | open |
+| Sign-off | SIGNOFF PASS in both modes at both corners | SIGNOFF OPEN: 26 passed; `power` and `ir` open under `tool:` rows | full sign-off of "final base" (03f7a20) and `make signoff` from a clean checkout of 385c696, `runs/signoff.csv` | open |
 
 ## Using the repository
 
