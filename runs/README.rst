@@ -55,6 +55,9 @@ power and ir checks tried again      612814d OPEN: same refusal of power.macro_m
 release bars 1, final base           612814d FAIL: power, ir, faults 6 of 9
 release bars 2, final base           b27e3af FAIL: power, ir; faults 9 of 9
 power and ir checks, third time      b27e3af OPEN: same refusal of power.macro_mw = 0
+view check, clean checkout           385c696 PASS: 155 items, after its self-test
+sign-off with release and record     385c696 ERROR: the two flags refused together
+full sign-off beside release bars    385c696 stopped: out of memory after 14 minutes
 release bars 3, clean checkout       385c696 FAIL: 28 passed; power, ir; faults 9 of 9
 full sign-off, clean checkout        385c696 OPEN: 26 passed, power and ir (tool rows)
 own drop analysis, clean checkout    385c696 PASS: 1.26% VDD, 1.16% VSS

@@ -149,8 +149,8 @@ The release run from the clean checkout ends:
 Its figures equal those of the second run (setup +5.8 ps at SS, hold +8.15
 ps at FF, 97,935 cells, die 36,142 um2). Release 1.0 stays unmade for the
 reason of section 3, and no ``v1.0`` tag is set. Were the tool to accept
-the locked limits, the release commit would be 385c696, whose design is the GDS of run "final
-base".
+the locked limits, the release commit would be 385c696, whose design is
+the GDS of run "final base".
 
 Each ``make`` of a flow target copies the stage databases to
 ``build/mdu/`` again and runs ORFS's GDS merge again (22 s). A check that
