@@ -584,9 +584,9 @@ The electrical checks, the clock checks and the clock tree targets, which
 run "final f10b" failed, are closed in run "final base". Sign-off's power
 and drop checks cannot run on it, so the block is not signed off yet. The
 two checks stand as tool items in sign-off's list of pending checks, and
-the items below stay open. The release bars, applied to the same build,
-passed every other check and failed these two, so no release 1.0 is made
-yet.
+the items below stay open. The release bars, applied to the build of a
+clean checkout, passed every other check and failed these two. Release
+1.0 (commit 385c696, tag ``v1.0``) is that build, with these items open.
 
 =============== ========================================= ================================
 Item            Run "final base"                          State

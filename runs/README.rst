@@ -61,8 +61,10 @@ full sign-off beside release bars    385c696 stopped: out of memory after 14 min
 release bars 3, clean checkout       385c696 FAIL: 28 passed; power, ir; faults 9 of 9
 full sign-off, clean checkout        385c696 OPEN: 26 passed, power and ir (tool rows)
 own drop analysis, clean checkout    385c696 PASS: 1.26% VDD, 1.16% VSS
+power and ir checks, fourth time     385c696 OPEN: same refusal of power.macro_mw = 0
 CI on a clean clone                  66761fc passed, 1,678 s
 CI on a clean clone                  b27e3af passed, 1,779 s
+CI on a clean clone                  8f97afc passed, 1,375 s
 ==================================== ======= ==================================================
 
 Records:
@@ -93,7 +95,8 @@ Records:
   corner, the random and workload bench runs, and power, on run "final
   base".
 * ``release.rst``: the hand-off views and their check, the fault entries of
-  the own checks, and the release bars on run "final base".
+  the own checks, the release bars on run "final base" and on a clean
+  checkout, and release 1.0.
 
 Run "final base" was built by ``make signoff`` from a clean clone of
 commit a4ec9c9, whose flow inputs up to detailed routing are those of

@@ -55,3 +55,22 @@ one thread and global placement 8.5 minutes at 8 threads, with a CPU use
 of about 180%, so neither gains from more cores. Meeting the aim would
 mean leaving placement out of CI, which would drop the placement checks
 and the early sign-off on the placed block, so the test keeps them.
+
+A fourth clean clone, of commit 8f97afc, passed in 1,375 s (22.9 minutes)
+with an empty ``HOME``, only ``PATH`` and ``PDK_ROOT`` set, and no other
+run on the machine. Its layout half, from the stage logs:
+
+====================================== ========
+Step                                   Minutes
+====================================== ========
+synthesis (72% of it in ABC, 1 thread) 7.8
+floorplan, macros, taps and grid       1.2
+global placement without and with pins 8.1
+repair and detailed placement          2.8
+early sign-off beside the checks       2.5
+====================================== ========
+
+The function half ended well before it. Nothing in that chain is done
+twice, and each step but placement runs on one thread, so the time is
+the chain's length: the aim is missed by about 3 minutes.
+

@@ -98,7 +98,8 @@ checks that stop on the locked ``power.macro_mw = 0`` fail the release.
 Their ``tool:`` rows and the own drop figure (1.26% on VDD, 1.16% on VSS)
 are in the pending list and in the run record "static drop".
 
-Release 1.0 is therefore not made, and no ``v1.0`` tag is set.
+At the time of this run release 1.0 was held back for these two checks.
+Section 5 gives the release as it was made later.
 
 4. Clean checkout
 =================
@@ -147,12 +148,52 @@ The release run from the clean checkout ends:
     SIGNOFF FAIL mdu (not signed off): 28 passed; failed: power, ir; not applicable: frozen, antenna, rebuilt, levels
 
 Its figures equal those of the second run (setup +5.8 ps at SS, hold +8.15
-ps at FF, 97,935 cells, die 36,142 um2). Release 1.0 stays unmade for the
-reason of section 3, and no ``v1.0`` tag is set. Were the tool to accept
-the locked limits, the release commit would be 385c696, whose design is
-the GDS of run "final base".
+ps at FF, 97,935 cells, die 36,142 um2).
 
 Each ``make`` of a flow target copies the stage databases to
 ``build/mdu/`` again and runs ORFS's GDS merge again (22 s). A check that
 reads those copies, such as ``make view-check``, must therefore not run
 beside another such make.
+
+5. Release 1.0
+==============
+
+Release 1.0 is commit 385c696, the commit of the clean checkout of section
+4, tagged ``v1.0`` in the repository. Its design is the GDS of run "final
+base": the flow inputs have not changed since commit 03f7a20, and the
+clean checkout rebuilt the final netlist byte for byte. Later commits
+change only documents, run records and the reasons of the pending list.
+
+The release is **not signed off**. Its release bars failed ``power`` and
+``ir``, and nothing else. Both checks stop before they judge anything,
+because the command refuses the locked ``power.macro_mw = 0`` for every
+SRAM. The command's refusal, not the design, keeps them open: they stand
+in the pending list with ``tool:`` reasons, and the release goes on with
+them open. The power and drop checks were run a fourth time on 2026-12-22,
+with ``signoff run signoff/mdu.toml --only power,ir`` on the build of the
+clean checkout, and stopped with the same line:
+
+::
+
+    OPEN  power        0 of 1 items passed, 569 s
+            error run: power.macro_mw: fakeram_256x128 must be a macro of the layout, with a power above zero [open: tool: ...]
+    OPEN  ir           0 of 1 items passed, 569 s
+    SIGNOFF PARTIAL mdu (not signed off): 0 passed; open: power, ir; not run: ...
+
+======================== ======================================= ============================================
+Item                     Release 1.0 (release bars 3, 385c696)   State
+======================== ======================================= ============================================
+Function                 bench 480 cycles per MB, gate           signed off by the release bars
+                         simulation, coverage 99.4% lines and
+                         98.0% branches, mutants 93.3% and 85.0%
+Timing                   setup +5.8 ps at SS, hold +8.15 ps at   signed off by the release bars
+                         FF, both modes
+Layout                   97,935 cells, die 36,142 um2, no router signed off by the release bars
+                         violation, DRC 0, LVS 7 of 7
+Own checks               9 of 9 fault entries fail as planted;   passed, outside sign-off
+                         own checks pass on the final database
+Power                    72.0 mW on the workload, from the       open, ``tool:`` row: the check stops on
+                         power check's instance list             ``power.macro_mw = 0``
+Static drop              own analysis 1.26% VDD, 1.16% VSS,      open, ``tool:`` row; the own analysis
+                         3% limit                                stands in
+======================== ======================================= ============================================

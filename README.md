@@ -37,8 +37,15 @@ with an empty `build/` rebuilt the same final netlist, byte for byte, in
 one pass of 3 hours 40 minutes.
 Its release bars (`signoff run signoff/mdu.toml --release`) passed 28
 checks, the nine fault entries of the own checks among them, and failed
-`power` and `ir`, because the release bars admit no open item. Release 1.0
-is therefore not made and no `v1.0` tag is set (`runs/release.rst`).
+`power` and `ir`, the two `tool:` rows, because the release bars admit no
+open item.
+
+**Release 1.0 is commit 385c696** (tag `v1.0`), the build of that clean
+checkout: every check but `power` and `ir` passes, and those two stay open
+because the command refuses the locked limit, not because of the design.
+They were run a fourth time on 2026-12-22 and stopped the same way
+(`runs/release.rst`, section 5). Later commits change only documents, run
+records and the reasons of the pending list.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -55,7 +62,7 @@ is therefore not made and no `v1.0` tag is set (`runs/release.rst`).
 | Clock tree | sign-off: clock pin slew 60 ps at TT; project: spread 60 ps, insertion 400 ps at SS | clock items pass; spread 47.6 ps, insertion 364.0 ps at SS (38.7 and 239.7 at FF) | full sign-off and `make own-checks` on "final base" (03f7a20) | closed |
 | Electrical | Liberty slew limits, a buffer at every port | 13 of 13 items | full sign-off of "final base" (03f7a20) | closed; the scan enable's slew is repaired by the ECO stage, and the tree stage's own margin waits for the next run (`runs/electrical.rst`) |
 | Stall and broadcast nets | positive slack, both corners, every mode | all positive; worst hold 15.9 ps at FF on the broadcast | `make own-checks` on "final base" (03f7a20) | closed |
-| Outline | 2:1 upright at 53% | core 131.2 x 262.4 um at 52.9%; 56.1% after routing | `make own-checks` on "final base" (03f7a20) | closed |
+| Outline | 2:1 upright at 53% | core 131.2 x 262.4 um at 52.9%; 56.1% after routing (cells and macros; sign-off's `utilisation_pct` reads 56.6%) | `make own-checks` on "final base" (03f7a20); release bars 3 (385c696) for sign-off's figure | closed |
 | PLL keep-out | 30 x 30 um, no cells, no M1 to M5 | blockage and obstructions in place | floorplan check in `make own-checks` on "final base" (03f7a20) | closed |
 | Pin edges | streams west, decisions and bits east, APB north | placed by edge | floorplan check in `make own-checks` on "final base" (03f7a20) | closed |
 | Routing layers | M1 to M7 signals, M8 and M9 power | no signal above M7; no router violation, no open or short | full sign-off of "final base" (03f7a20) | closed |
@@ -63,9 +70,9 @@ is therefore not made and no `v1.0` tag is set (`runs/release.rst`).
 | SLVT share | at most 28% of cells | 8.2% | `make own-checks` on "final base" (03f7a20) | closed |
 | IR drop | 3% static per rail | VDD 1.26% (8.8 mV), VSS 1.16% (8.1 mV) by the own stand-in; sign-off's check stops on the locked `power.macro_mw = 0` | `make ir-drop` (scripts of 264450b) on "final base" (03f7a20) | stand-in passes; sign-off check open (`tool:` row) |
 | Power | (figure only) | 72.0 mW on the workload, SRAMs at their Liberty power | instance list of the power check, "final base" (03f7a20) | figure; the check itself stops (`tool:` row) |
-| CI time | aim 20 minutes | 1,779 s on a clean clone of b27e3af, machine idle (1,678 s on 66761fc) | `runs/ci.rst` | open: 30 minutes against 20 |
+| CI time | aim 20 minutes | 1,375 s on a clean clone of 8f97afc, machine idle (1,779 s on b27e3af) | `runs/ci.rst` | open: 23 minutes against 20, set by synthesis and placement in series |
 | Own checks on bad inputs | each own check fails on its planted fault | 9 of 9 fault entries | release bars 3, clean checkout of 385c696 | closed |
-| Release 1.0 | `signoff run --release` passes, from a clean checkout | SIGNOFF FAIL: 28 passed; `power` and `ir` fail | release bars 3, clean checkout of 385c696 with an empty `build/`, `runs/release.rst` | open: no release, no tag |
+| Release 1.0 | `signoff run --release` passes, from a clean checkout | SIGNOFF FAIL: 28 passed; `power` and `ir` fail on the locked `power.macro_mw = 0` | release bars 3, clean checkout of 385c696 with an empty `build/`, `runs/release.rst` | released as 385c696, tag `v1.0`; not signed off: `power` and `ir` open (`tool:` rows) |
 | Sign-off | SIGNOFF PASS in both modes at both corners | SIGNOFF OPEN: 26 passed; `power` and `ir` open under `tool:` rows | full sign-off of "final base" (03f7a20) and `make signoff` from a clean checkout of 385c696, `runs/signoff.csv` | open |
 
 ## Using the repository
