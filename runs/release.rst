@@ -151,7 +151,8 @@ Its figures equal those of the second run (setup +5.8 ps at SS, hold +8.15
 ps at FF, 97,935 cells, die 36,142 um2).
 
 Each ``make`` of a flow target copies the stage databases to
-``build/mdu/`` again and runs ORFS's GDS merge again (22 s). A check that
+``build/mdu/`` again and runs ORFS's GDS merge again (22 s), since that
+merge depends on ORFS's phony target ``check-klayout``. A check that
 reads those copies, such as ``make view-check``, must therefore not run
 beside another such make.
 
