@@ -70,7 +70,7 @@ repair and detailed placement          2.8
 early sign-off beside the checks       2.5
 ====================================== ========
 
-The function half ended well before it. Nothing in that chain is done
-twice, and each step but placement runs on one thread, so the time is
-the chain's length: the aim is missed by about 3 minutes.
-
+The function half ended well before it. Each step of the chain feeds the
+next (the placement without pins is what places the pins inside their
+edge regions), and each step but placement runs on one thread, so the
+time is the chain's length: the aim is missed by about 3 minutes.

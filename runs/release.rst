@@ -184,12 +184,12 @@ clean checkout, and stopped with the same line:
 ======================== ======================================= ============================================
 Item                     Release 1.0 (release bars 3, 385c696)   State
 ======================== ======================================= ============================================
-Function                 bench 480 cycles per MB, gate           signed off by the release bars
+Function                 bench 480 cycles per MB, gate           passed in the release bars
                          simulation, coverage 99.4% lines and
                          98.0% branches, mutants 93.3% and 85.0%
-Timing                   setup +5.8 ps at SS, hold +8.15 ps at   signed off by the release bars
+Timing                   setup +5.8 ps at SS, hold +8.15 ps at   passed in the release bars
                          FF, both modes
-Layout                   97,935 cells, die 36,142 um2, no router signed off by the release bars
+Layout                   97,935 cells, die 36,142 um2, no router passed in the release bars
                          violation, DRC 0, LVS 7 of 7
 Own checks               9 of 9 fault entries fail as planted;   passed, outside sign-off
                          own checks pass on the final database

@@ -81,5 +81,6 @@ at SS against 60 and 400, the floorplan check, and 8.2% SLVT cells against
 
 The release run with the fault entries had not been made at the time of
 this run, so no fault entry was judged by it. The release bars came later
-and passed 9 of 9 fault entries (run record "release bars"). The kit's deck ran on
-76 of the die's 378 windows, as the command chooses by default.
+and passed 9 of 9 fault entries (run record "release bars"). The kit's
+deck ran on 76 of the die's 378 windows, as the command chooses by
+default.

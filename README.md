@@ -70,7 +70,7 @@ records and the reasons of the pending list.
 | SLVT share | at most 28% of cells | 8.2% | `make own-checks` on "final base" (03f7a20) | closed |
 | IR drop | 3% static per rail | VDD 1.26% (8.8 mV), VSS 1.16% (8.1 mV) by the own stand-in; sign-off's check stops on the locked `power.macro_mw = 0` | `make ir-drop` (scripts of 264450b) on "final base" (03f7a20) | stand-in passes; sign-off check open (`tool:` row) |
 | Power | (figure only) | 72.0 mW on the workload, SRAMs at their Liberty power | instance list of the power check, "final base" (03f7a20) | figure; the check itself stops (`tool:` row) |
-| CI time | aim 20 minutes | 1,375 s on a clean clone of 8f97afc, machine idle (1,779 s on b27e3af) | `runs/ci.rst` | open: 23 minutes against 20, set by synthesis and placement in series |
+| CI time | aim 20 minutes | 1,375 s on a clean clone of 8f97afc, machine idle (1,779 s on b27e3af) | CI on a clean clone of 8f97afc, `runs/ci.rst` | open: 23 minutes against 20, set by synthesis and placement in series |
 | Own checks on bad inputs | each own check fails on its planted fault | 9 of 9 fault entries | release bars 3, clean checkout of 385c696 | closed |
 | Release 1.0 | `signoff run --release` passes, from a clean checkout | SIGNOFF FAIL: 28 passed; `power` and `ir` fail on the locked `power.macro_mw = 0` | release bars 3, clean checkout of 385c696 with an empty `build/`, `runs/release.rst` | released as 385c696, tag `v1.0`; not signed off: `power` and `ir` open (`tool:` rows) |
 | Sign-off | SIGNOFF PASS in both modes at both corners | SIGNOFF OPEN: 26 passed; `power` and `ir` open under `tool:` rows | full sign-off of "final base" (03f7a20) and `make signoff` from a clean checkout of 385c696, `runs/signoff.csv` | open |
