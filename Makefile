@@ -43,44 +43,87 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Flow stages
 # ============================================================================
 
+# Each stage runs ORFS, which redoes only what its own prerequisites ask
+# for. The stage's databases are then copied to $(OUT) by file rules, so a
+# make on a finished build copies nothing.
+FORCE:
+.PHONY: FORCE
+
 # A constraint change restarts the flow where the SDC is first read, not
 # at synthesis.
-synth:
+$(RESULTS)/1_2_yosys.v: FORCE
 	@mkdir -p $(OUT)
 	@if [ -f $(RESULTS)/1_2_yosys.sdc ] && { [ constraints/func.sdc -nt $(RESULTS)/1_2_yosys.sdc ] || \
 	    [ constraints/mdu_common.tcl -nt $(RESULTS)/1_2_yosys.sdc ]; }; then \
 	  cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc; fi
 	$(ORFS) synth
-	cp -p $(RESULTS)/1_2_yosys.v $(OUT)/synth.v
 
-floorplan: synth
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v FORCE
 	$(ORFS) floorplan
-	cp -p $(RESULTS)/2_floorplan.odb $(OUT)/floorplan.odb
 
-gp: floorplan
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb FORCE
 	$(ORFS) 3_3_place_gp
-	cp -p $(RESULTS)/3_3_place_gp.odb $(OUT)/place_gp.odb
 
-place: gp
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(ORFS) place
-	cp -p $(RESULTS)/3_place.odb $(OUT)/place.odb
 
-cts: place
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb FORCE
 	$(ORFS) cts
-	cp -p $(RESULTS)/4_cts.odb $(OUT)/cts.odb
 
 # The router's result depends on its thread count, so that is pinned.
-route: cts
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb FORCE
 	$(ORFS) route NUM_CORES=$(ROUTE_CORES)
-	cp -p $(RESULTS)/5_route.odb $(OUT)/route.odb
 
-final: route
-	$(ORFS) finish
-	cp -p $(RESULTS)/6_final.odb $(OUT)/final.odb
-	cp -p $(RESULTS)/6_final.v $(OUT)/final.v
+# ORFS's finish target also merges the GDS every time, since its
+# check-klayout prerequisite is phony, so only the report step is asked
+# for here.
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb FORCE
+	$(ORFS) $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc
 
-gds: final
-	cp -p $(RESULTS)/6_final.gds $(OUT)/final.gds
+$(RESULTS)/6_final.v: $(RESULTS)/6_final.odb ;
+
+# Stage copies
+$(OUT)/synth.v:       $(RESULTS)/1_2_yosys.v
+$(OUT)/floorplan.odb: $(RESULTS)/2_floorplan.odb
+$(OUT)/place_gp.odb:  $(RESULTS)/3_3_place_gp.odb
+$(OUT)/place.odb:     $(RESULTS)/3_place.odb
+$(OUT)/cts.odb:       $(RESULTS)/4_cts.odb
+$(OUT)/route.odb:     $(RESULTS)/5_route.odb
+$(OUT)/final.odb:     $(RESULTS)/6_final.odb
+$(OUT)/final.v:       $(RESULTS)/6_final.v
+$(OUT)/final.gds:     $(RESULTS)/6_final.gds
+
+$(OUT)/synth.v $(OUT)/floorplan.odb $(OUT)/place_gp.odb $(OUT)/place.odb $(OUT)/cts.odb \
+$(OUT)/route.odb $(OUT)/final.odb $(OUT)/final.v $(OUT)/final.gds:
+	@mkdir -p $(@D)
+	cp -p $< $@
+
+# GDS merge
+# The merge is redone only when the content of its inputs changes: the
+# final DEF, the layer map and properties, the LEFs that the DEF is read
+# with, and every GDS that is merged. The digest is rewritten only when it
+# differs.
+GDS_DIGEST := $(RESULTS)/6_final.gds.inputs
+
+$(GDS_DIGEST): $(RESULTS)/6_final.odb FORCE
+	@$(ORFS) -s print-GDSOAS_FILES print-GDS_LAYER_MAP print-KLAYOUT_TECH_FILE \
+	    print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS > $@.files
+	@files=$$(sed -n -E 's/^(GDSOAS_FILES|GDS_LAYER_MAP|KLAYOUT_TECH_FILE|TECH_LEF|SC_LEF|ADDITIONAL_LEFS): //p' $@.files); \
+	  test -n "$$files" || { echo "gds: ORFS printed no merge inputs"; exit 1; }; \
+	  sha256sum $(RESULTS)/6_final.def $$files > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "gds: merge inputs changed"; fi
+
+$(RESULTS)/6_final.gds: $(GDS_DIGEST)
+	$(ORFS) do-gds
+
+synth:     $(OUT)/synth.v
+floorplan: $(OUT)/floorplan.odb
+gp:        $(OUT)/place_gp.odb
+place:     $(OUT)/place.odb
+cts:       $(OUT)/cts.odb
+route:     $(OUT)/route.odb
+final:     $(OUT)/final.odb $(OUT)/final.v
+gds:       final $(OUT)/final.gds
 
 # Hand-off views in build/mdu/views, each written from the final database
 # by a command of the flow. Given another database in VIEW_ODB, the views

@@ -10,14 +10,13 @@ ir_drop_pct = 3                # static, per rail
 top_layer = "M7"               # M8 and M9 carry power only
 top_supply_layer = "M9"
 
-# The drop analysis takes each SRAM at its Liberty power on the workload
-# (2.8 mW for the 256x128 SRAM, 5.5 mW for the register files), which is
-# above the 1.5 mW per SRAM that the specification assumes, so nothing is
-# added to it.
+# The specification assumes 1.5 mW for each SRAM in the drop analysis. The
+# power check adds this to each SRAM's Liberty power on the workload, so
+# every SRAM is loaded with at least the assumed figure.
 [power]
-macro_mw.fakeram_256x128 = 0
-macro_mw.fakeregfile_64x64 = 0
-macro_mw.fakeregfile_128x64 = 0
+macro_mw.fakeram_256x128 = 1.5
+macro_mw.fakeregfile_64x64 = 1.5
+macro_mw.fakeregfile_128x64 = 1.5
 
 # Clocks, functional mode
 [[timing.clock]]
