@@ -15,7 +15,8 @@ the plan, worked through step by step. Findings 16 to 20
 come from a second review of the plan, and finding 21 from the change of
 architecture that answered findings 18 and 20. Finding 22 was worked
 through when the loop's quantizer and dequantizer were shared over two
-cycles to bring the cell count under its ceiling. Each row names the bench run
+cycles to bring the cell count under its ceiling. Finding 23 is a change
+request, made as an ECO on the frozen design. Each row names the bench run
 (``tb/mdu_tb.sv``, specification section 10.2) or flow run that covers it.
 
 2. Findings
@@ -102,6 +103,12 @@ No.  Failing case                            Severity Fix                       
      complete, the last block is stored in            stage, and pass 1 is released two     16x16 winners; stored
      cycle 479 and the MB takes 487 cycles            gathers before the last, so the tail  edges compared with the
                                                       ends in cycle 469                     RTL before the change
+23   Change request: a QP step of 3 or more  serious  From the ECO release, QP moves at     ECO bench: test=random
+     between neighboring MBs of one row               most 2 from the MB before in its row, seed=4 case=qpstep,
+     shows as a seam at low bit rates                 and a row's first MB takes the rate   test=random seed=5
+                                                      formula's QP (sections 6.4 and 13)    case=qprow, and the ten
+                                                                                            released runs on cases
+                                                                                            written again
 ==== ======================================= ======== ===================================== ========================
 
 3. Worked case of finding 22

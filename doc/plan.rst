@@ -435,12 +435,26 @@ on, at the earliest.
 6.4 QP
 ------
 
-At the start of MB n, after the correction:
+At the start of MB n, after the correction, the rate formula gives
 
-    QP = min(max(qp_init + (D >>> shift), qp_min), qp_max)
+    Q = min(max(qp_init + (D >>> shift), qp_min), qp_max)
 
 where >>> is an arithmetic shift, and qp_min and qp_max are limited to 51.
 D has 26 bits, enough for 240 MBs of 16-bit differences.
+
+From the ECO release on (section 13), the QP of an MB may differ from that
+of the MB before it in the same row by at most 2. The first MB of a row
+(x = 0) takes QP = Q, and every other MB takes
+
+    QP(n) = min(max(Q, P - 2), P + 2)
+
+where P is the QP of MB n - 1. This is a change of the specification: the
+release before the ECO takes QP = Q for every MB, which gave visible seams
+between neighboring MBs at low bit rates. QP lies between Q and P, so it
+stays within qp_min and qp_max. Lambda (section 5.2), the quantization of
+the winner and of the intra 4x4 loop (section 5.6) and the QP of the
+decision record all use QP, and the deficit and the corrections of section
+6.2 are unchanged.
 
 7. Intra refresh
 ================
@@ -816,6 +830,37 @@ Every run also checks the end of each budget wait (section 6.3): where the
 report that MB n waits for arrives 8 or more cycles after the last transfer,
 the record of MB n must not rise earlier than 481 cycles after it.
 
+The bench of the QP step ECO (section 13) runs the ten runs above on the
+patched sources, where the patched generator has written every case again,
+and the two runs below. Their cases are committed with the released ones, but
+the released bench does not run them.
+
+===================== ===================================================
+Run                   What it shows
+===================== ===================================================
+test=random seed=4    the rate formula's QP jumps by up to 31 inside a
+case=qpstep           row, up and down, and each step is held to 2
+test=random seed=5    row starts up to 12 above or below the last QP of
+case=qprow            the row before, which take the formula's QP
+===================== ===================================================
+
+On the patched sources all twelve runs pass with the bound checks, the
+workload prints ``FIGURE mb_cycles 480``, and the random runs lose and repeat
+no decision. Sign-off's design and bench checks, run with a trial
+configuration that names the copy's design.json, pass its twelve runs too,
+with ``bench_mb_cycles`` 480.
+
+Both new runs were seen to fail on the released RTL and bench, built without
+the bound checks as sign-off's bench is (``make eco-unpatched``). qpstep
+stops at decision 1, MB (1, 0), where the released RTL takes the formula's
+QP 23 and the model 26. qprow stops at decision 2, where the formula's QP 35
+is held to 30. A scratch copy of the patched RTL that also limited every row
+start except the first after a core reset passed the workload, lowqp and
+wide runs and failed the other nine. Its qprow run failed at the first row
+start, MB 8, where QP 30 was held to 27. Without qprow, no case has a row
+start that steps down by 3 or more, and the patched generator reports the
+gap.
+
 The bench sees the design only at its ports, and two things leave no trace
 there: the reconstruction of a block that no later MB reads, and the
 sequencer's four-cycle gap between the intra 16x16 DC result and the first
@@ -923,3 +968,97 @@ dequantizer were shared over two cycles. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, and is recorded
 with it. Coverage of lines and branches (at least 90%) is part of every CI
 run.
+
+13. QP step ECO
+===============
+
+The step limit of section 6.4 is made as an engineering change on the frozen
+design. The released RTL, flow scripts, constraints, model, bench and cases
+are not edited, so the released database is still rebuilt exactly from
+them. The changes to the RTL, the model, the case generator and the bench
+are one patch, ``eco/qpstep.patch``, which is applied to a copy of the
+sources.
+
+13.1 RTL change
+---------------
+
+Only ``mdu_rate`` changes, and it gains no register. The limit is applied
+in the stage that writes ``qp_clamped``, the last of the QP pipeline before
+``qp`` is loaded at ``stage[5]``. In that stage ``qp`` still holds the QP of
+the MB before, and ``lag`` holds the value written at the MB's start event:
+1 when x = 0, and 2 or more otherwise, because ``lag`` never falls inside a
+row and K is never below 2. The registers that take part are listed below.
+
+============ ===== ==========================================================
+Register     Bits  Role in the ECO
+============ ===== ==========================================================
+qp_clamped   6     D input changed: Q when ``lag`` is 1, else Q limited to
+                   ``qp`` - 2 to ``qp`` + 2
+qp           6     unchanged, holds P until ``stage[5]`` loads the new QP
+lag          4     unchanged, read as the row flag
+lambda       7     unchanged, taken from ``qp_clamped`` through the table
+============ ===== ==========================================================
+
+The clamp of the rate formula moves out of the ``qp_clamped`` register into
+a combinational ``qp_formula``. This feeds a 7-bit comparison with
+``qp`` + 2, one with ``qp`` - 2 and a three-way select ahead of the six
+``qp_clamped`` flops, and that cone is all the logic that changes. Mapped
+to simple gates by Yosys and ABC, ``mdu_rate`` grows from 1,685 to 1,793
+cells, with its 501 flops unchanged. The path from ``unclamped`` to ``qp_clamped``
+gets the comparison and the select on top of the clamp. The decision side,
+the loop's quantizer and the record read ``qp`` and ``lambda`` as before.
+
+13.2 Worked cases
+-----------------
+
+The table below follows the stage that writes ``qp_clamped`` through MBs of
+the ECO's cases and through the edges of the rule.
+
+====================== ==== ===== ======== ==== ==== =========================
+MB                     x    lag   P (qp)   Q    QP   Why
+====================== ==== ===== ======== ==== ==== =========================
+qpstep 4               4    2     22       18   20   held to P - 2
+qpstep 5               5    2     20       51   22   held to P + 2
+qpstep 14              6    2     18       16   16   step of 2 passes
+qpstep 16              0    1     14       28   28   row start, step of 14
+qprow 8                0    1     25       30   30   row start, step of 5
+qprow 48               0    1     41       30   30   row start, step of 11
+first after reset      0    1     0        Q    Q    ``qp`` is reset to 0
+Q = 0, P = 1           > 0  >= 2  1        0    0    P - 2 is below 0
+qp_min > qp_max        any  any   qp_max   Q    Q    Q is always qp_max
+W = 1                  0    1     any      Q    Q    every MB starts a row
+====================== ==== ===== ======== ==== ==== =========================
+
+13.3 Sources and bench
+----------------------
+
+The patch changes ``rtl/mdu_rate.sv``, the model and its README, the case
+generator, the bench and design.json. It also holds the act.hex and dec.hex
+files of seven released cases, written again by the patched generator. Those
+of case wide keep their contents, because its QP is fixed at 1. The bench
+gains the plusarg ``+cases=DIR``, the folder of its cases, with
+``tests/cases`` as the default, and design.json gains the two runs of
+section 12.2.
+
+The make targets of the ECO are listed below.
+
+============== ==============================================================
+Target         Work
+============== ==============================================================
+eco-src        copies rtl, model, tb, tests, sim and design.json to
+               build/eco/src and applies the patch, which must apply
+               without an offset. The copy's design.json and sim/rtl.f
+               then name its files from the repository root, and every
+               bench run reads the copy's cases. The model's self-test
+               runs, and the patched generator writes the cases again,
+               which must equal the copy's.
+eco-sim        builds and runs the bench of the copy's design.json as
+               ``make sim`` does for the release, with its output in
+               build/eco/sim
+eco-unpatched  runs the two new runs on the released RTL and bench, each of
+               which must stop on a decision that differs from the model
+============== ==============================================================
+
+Sign-off runs from the repository root, so a sign-off configuration of the
+ECO can name ``build/eco/src/design.json`` as its design, and its bench then
+reads the copy's cases.
