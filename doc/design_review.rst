@@ -16,8 +16,13 @@ come from a second review of the plan, and finding 21 from the change of
 architecture that answered findings 18 and 20. Finding 22 was worked
 through when the loop's quantizer and dequantizer were shared over two
 cycles to bring the cell count under its ceiling. Finding 23 is a change
-request, made as an ECO on the frozen design. Each row names the bench run
-(``tb/mdu_tb.sv``, specification section 10.2) or flow run that covers it.
+request, made as an ECO on the frozen design, and finding 24 comes from
+the independent review of that change request and its ECO plan, which
+worked row starts, the QP limits, a reconfiguration at a frame start, a
+budget wait, a large report correction, a core reset and the row flag
+through the patched RTL and model, and found no other fault. Each row names
+the bench run (``tb/mdu_tb.sv``, specification section 12.2) or flow run
+that covers it.
 
 2. Findings
 ===========
@@ -109,6 +114,11 @@ No.  Failing case                            Severity Fix                       
                                                       formula's QP (sections 6.4 and 13)    case=qprow, and the ten
                                                                                             released runs on cases
                                                                                             written again
+24   The ECO plan's bench record misstated  minor    Section 12.2 gives the measured       the mutant of the
+     two results: a copy limiting every row           result of each copy (ten runs fail,   paragraph run on all
+     start but the first fails lowqp too              lowqp at MB (0, 1), QP 3 held to 2)   twelve runs; the
+     (decision 8), and qpstep already has             and the three down-steps of qpstep    generator's QP step
+     row starts stepping down by 3 or more            at row starts (MBs 40, 48, 56)        count without qprow
 ==== ======================================= ======== ===================================== ========================
 
 3. Worked case of finding 22

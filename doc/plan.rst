@@ -855,11 +855,14 @@ the bound checks as sign-off's bench is (``make eco-unpatched``). qpstep
 stops at decision 1, MB (1, 0), where the released RTL takes the formula's
 QP 23 and the model 26. qprow stops at decision 2, where the formula's QP 35
 is held to 30. A scratch copy of the patched RTL that also limited every row
-start except the first after a core reset passed the workload, lowqp and
-wide runs and failed the other nine. Its qprow run failed at the first row
-start, MB 8, where QP 30 was held to 27. Without qprow, no case has a row
-start that steps down by 3 or more, and the patched generator reports the
-gap.
+start except the first after a core reset fails ten of the twelve runs,
+passing only workload and wide. Its lowqp run stops at decision 8, MB
+(0, 1), where the row before ends at QP 0, the formula gives 3 and the copy
+holds it to 2. A copy that exempts only the row starts whose P is 0 passes
+workload, lowqp and wide, and its qprow run fails at the first row start,
+MB 8, where QP 30 is held to 27. qpstep already holds three row starts that
+step down by 3 or more (MBs 40, 48 and 56, from P 38, 38 and 42 to Q 28),
+and qprow adds four more, from 6 up to 12 down.
 
 The bench sees the design only at its ports, and two things leave no trace
 there: the reconstruction of a block that no later MB reads, and the
