@@ -21,8 +21,10 @@ SESSION   = Path("scripts") / "view_check.tcl"
 CORNERS    = ["slow", "fast"]
 INTERFACES = ["src_", "me_", "dec_", "bits_", "apb_", "scan_"]
 CLOCKS     = ["clk", "pclk"]
+SIDES      = {"late": "", "early": "_early"}
 VIEWS      = ["mdu.gds", "mdu.lef", "mdu.v", "mdu_func.sdc", "mdu_shift.sdc"] + \
-             [f"mdu_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+             [f"mdu_{corner}.spef" for corner in CORNERS] + \
+             [f"mdu_{corner}{suffix}.lib" for corner in CORNERS for suffix in SIDES.values()]
 
 # Pin plan: edge of each port by name
 EDGES = [("src_", "west"), ("me_", "west"), ("dec_", "east"), ("bits_", "east"), ("apb_", "north"),
@@ -30,7 +32,7 @@ EDGES = [("src_", "west"), ("me_", "west"), ("dec_", "east"), ("bits_", "east"),
 CLOCK_GAP_UM = 5.0
 
 # Every arc is the timer's own figure for the same netlist, parasitics,
-# libraries and port conditions, written to 1e-5 ps.
+# libraries, derates and port conditions, written to 1e-5 ps.
 CHECK_TOLERANCE = 0.05
 
 
@@ -523,17 +525,19 @@ def block_timing(rows):
     return checks, outputs, clocks, parasitics
 
 
-def check_timing(report, corner, liberty_path, rows, libraries, block):
+def check_timing(report, corner, side, liberty_path, rows, libraries, block):
     library, cells, pins = read_liberty(liberty_path)
     arcs, counts = liberty_arcs(pins)
-    report.note(f"{corner} liberty", f"library {library['name']}, cells {' '.join(cells)}, "
+    library_name = f"mdu_{corner}{SIDES[side]}"
+    heading = corner if side == "late" else f"{corner} {side}"
+    report.note(f"{heading} liberty", f"library {library['name']}, cells {' '.join(cells)}, "
                 + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
 
     # Corner and ports
     expected = library_header(libraries.split()[0])
     found = {key: float(library["attributes"].get(key, "nan")) for key in expected}
-    report.line(library["name"] == f"mdu_{corner}" and cells == ["mdu"] and found == expected,
-                f"{corner} liberty corner",
+    report.line(library["name"] == library_name and cells == ["mdu"] and found == expected,
+                f"{heading} liberty corner",
                 f"{library['name']} at {found.get('nom_voltage')} V, {found.get('nom_temperature')} C; "
                 f"the {corner} cells {expected.get('nom_voltage')} V, {expected.get('nom_temperature')} C")
     directions = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
@@ -543,7 +547,7 @@ def check_timing(report, corner, liberty_path, rows, libraries, block):
                     and pins[name]["attributes"].get("direction") != directions.get(signals[name]["direction"]))
     extra = sorted(set(pins) - set(block["pins"]))
     supplies = sorted(set(pins) & (set(block["pins"]) - set(signals)))
-    report.line(not absent and not turned and not extra, f"{corner} liberty pins",
+    report.line(not absent and not turned and not extra, f"{heading} liberty pins",
                 f"{len(pins) - len(supplies)} signal pins for {len(signals)} ports, supplies {' '.join(supplies) or 'none'}"
                 + "".join(f"; {label} {names[:4]}" for label, names in (("missing", absent), ("turned", turned),
                                                                         ("unknown", extra)) if names))
@@ -552,9 +556,10 @@ def check_timing(report, corner, liberty_path, rows, libraries, block):
     # Only a driver with nothing to drive, such as an unread input or the
     # tree's dummy loads, may lack parasitics.
     checks, outputs, clocks, (nets, bare, loaded) = block_timing(rows)
-    report.line(bare >= 0 and not loaded, f"{corner} spef",
-                f"{nets} nets, {bare} drivers without parasitics in mdu_{corner}.spef, {len(loaded)} of them "
-                f"with loads {loaded[:4]}")
+    if side == "late":
+        report.line(bare >= 0 and not loaded, f"{corner} spef",
+                    f"{nets} nets, {bare} drivers without parasitics in mdu_{corner}.spef, {len(loaded)} of them "
+                    f"with loads {loaded[:4]}")
     largest = 0.0
     compared = {}
 
@@ -576,7 +581,7 @@ def check_timing(report, corner, liberty_path, rows, libraries, block):
             largest = max(largest, *differences)
             ok = ok and max(differences) <= CHECK_TOLERANCE
             details.append(f"{edge} {view['min']:.2f} to {view['max']:.2f} (block {latency[0]:.2f} to {latency[1]:.2f})")
-        report.line(ok, f"{corner} {clock} tree", ", ".join(details))
+        report.line(ok, f"{heading} {clock} tree", ", ".join(details))
 
     # Setup and hold
     inputs = sorted({key[0] for key in checks}, key=lambda port: (INTERFACES.index(interface(port)), port))
@@ -603,15 +608,16 @@ def check_timing(report, corner, liberty_path, rows, libraries, block):
                     if abs(difference) > CHECK_TOLERANCE:
                         ok = False
                         details.append(f"{kind} {edge} {key[0]}: Liberty {view[key]:.2f}, block {block_values[key]:.2f}")
-        report.line(ok, f"{corner} {port}", "; ".join(details) if not ok else
+        report.line(ok, f"{heading} {port}", "; ".join(details) if not ok else
                     (", ".join(summary) or "no setup or hold in either"))
 
     # Clock to output
-    # The view holds the latest delay of each edge at the pin's own load,
-    # and the driver's table beyond it. It has no earliest delay, so the
-    # block's is given beside it for the top's hold.
+    # The late view holds the latest delay of each edge at the pin's own
+    # load, the early view the earliest, each with the driver's table
+    # beyond it.
     ports = sorted({key[0] for key in outputs}, key=lambda port: (INTERFACES.index(interface(port)), port))
-    early_gap = (0.0, None)
+    bound = "max" if side == "late" else "min"
+    spread = (0.0, None)
     for port in ports:
         details = []
         ok = True
@@ -622,30 +628,30 @@ def check_timing(report, corner, liberty_path, rows, libraries, block):
             for kind, related, tables in arcs.get(port, []):
                 if kind in ("rising_edge", "falling_edge") and f"cell_{edge}" in tables:
                     view[(related, kind)] = table_value(tables[f"cell_{edge}"], capacitance)
-            if set(view) != set(block_values):
+            if set(view) != set(block_values) or not all(bound in block_values[key] for key in view):
                 ok = False
                 details.append(f"{edge}: Liberty {sorted(view) or 'none'}, block {sorted(block_values) or 'none'}")
                 continue
             for key in sorted(view):
-                late  = block_values[key]["max"]
-                early = block_values[key].get("min", late)
-                largest = max(largest, abs(view[key] - late))
+                figure = block_values[key][bound]
+                largest = max(largest, abs(view[key] - figure))
                 compared[(interface(port), "output")] = compared.get((interface(port), "output"), 0) + 1
-                ok = ok and abs(view[key] - late) <= CHECK_TOLERANCE
-                if view[key] - early > early_gap[0]:
-                    early_gap = (view[key] - early, f"{port} {edge}")
-                details.append(f"{edge} {view[key]:.2f} (block {late:.2f}, earliest {early:.2f})")
-        report.line(ok, f"{corner} {port}", f"at {capacitance:.2f} fF: " + (", ".join(details) or "no arc in either"))
+                ok = ok and abs(view[key] - figure) <= CHECK_TOLERANCE
+                gap = block_values[key]["max"] - block_values[key].get("min", block_values[key]["max"])
+                if gap > spread[0]:
+                    spread = (gap, f"{port} {edge}")
+                details.append(f"{edge} {view[key]:.2f} (block {figure:.2f})")
+        report.line(ok, f"{heading} {port}", f"at {capacitance:.2f} fF: " + (", ".join(details) or "no arc in either"))
 
     # Every interface must have been timed in both directions of check.
     for prefix in INTERFACES:
         setup, hold = compared.get((prefix, "setup"), 0), compared.get((prefix, "hold"), 0)
-        report.line(setup > 0 and hold > 0, f"{corner} {prefix}* compared",
+        report.line(setup > 0 and hold > 0, f"{heading} {prefix}* compared",
                     f"{setup} setup, {hold} hold and {compared.get((prefix, 'output'), 0)} clock-to-output figures")
-    report.note(f"{corner} largest difference", f"{largest:.3f} ps (tolerance {CHECK_TOLERANCE} ps)")
-    if early_gap[1]:
-        report.note(f"{corner} earliest outputs", f"the view's clock-to-output exceeds the block's earliest by up "
-                                                  f"to {early_gap[0]:.2f} ps ({early_gap[1]})")
+    report.note(f"{heading} largest difference", f"{largest:.3f} ps (tolerance {CHECK_TOLERANCE} ps)")
+    if side == "early" and spread[1]:
+        report.note(f"{corner} output spread", f"latest clock-to-output exceeds the earliest by up to "
+                                               f"{spread[0]:.2f} ps ({spread[1]})")
 
 
 # ============================================================================
@@ -698,10 +704,11 @@ def shifted_arc_liberty(liberty_path, copy_path, port, kind, shift):
     text = Path(liberty_path).read_text()
     start = text.index(f'pin("{port}")')
     timing = text.index(f"timing_type : {kind}", start)
-    value = re.compile(r'values\("(-?[0-9.]+)"\)').search(text, timing)
-    shifted = float(value.group(1)) + shift
-    Path(copy_path).write_text(text[:value.start(1)] + f"{shifted:.5f}" + text[value.end(1):])
-    return float(value.group(1)), shifted
+    table = re.compile(r'values\("([-0-9., ]+)"\)').search(text, timing)
+    values = numbers(table.group(1))
+    shifted = ",".join(f"{value + shift:.5f}" for value in values)
+    Path(copy_path).write_text(text[:table.start(1)] + shifted + text[table.end(1):])
+    return values[0], values[0] + shift
 
 
 # ============================================================================
@@ -740,7 +747,8 @@ def main():
     report = Report()
 
     try:
-        for path in [odb, floorplan] + [views / name for name in VIEWS]:
+        models = [views / "work" / f"mdu_{corner}_model.lib" for corner in corners] if selftest else []
+        for path in [odb, floorplan] + [views / name for name in VIEWS] + models:
             if not path.is_file() or path.stat().st_size == 0:
                 raise Failure(f"{path} does not exist or is empty")
         libraries = corner_libraries(out)
@@ -777,7 +785,9 @@ def main():
         check_netlist(report, views / "mdu.v", block)
         check_sdc(report, views)
         for corner in corners:
-            check_timing(report, corner, views / f"mdu_{corner}.lib", tables[corner], libraries[corner], block)
+            for side, suffix in SIDES.items():
+                check_timing(report, corner, side, views / f"mdu_{corner}{suffix}.lib", tables[corner],
+                             libraries[corner], block)
         print(f"{title} {'FAIL' if report.failures else 'PASS'}")
         return 1 if report.failures else 0
 
@@ -800,12 +810,27 @@ def main():
     before, after = shifted_arc_liberty(views / f"mdu_{corner}.lib", shifted_lib, shifted_port, "setup_rising",
                                         2 * CHECK_TOLERANCE)
     cases.append((f"{shifted_port} setup moved from {before:.5f} to {after:.5f} ps", [f"{corner} {shifted_port}"],
-                  lambda check: check_timing(check, corner, shifted_lib, tables[corner], libraries[corner],
+                  lambda check: check_timing(check, corner, "late", shifted_lib, tables[corner], libraries[corner],
+                                             block)))
+    model_lib = views / "work" / f"mdu_{corner}_model.lib"
+    timed = [f"{corner} {name}" for name in sample] + [f"{corner} {clock} tree" for clock in CLOCKS]
+    cases.append(("timing model as written, without derates", timed,
+                  lambda check: check_timing(check, corner, "late", model_lib, tables[corner], libraries[corner],
+                                             block)))
+    early_port = next(name for name in sample if name.startswith("dec_data"))
+    early_lib = out / f"shifted_arc_{corner}_early.lib"
+    before, after = shifted_arc_liberty(views / f"mdu_{corner}_early.lib", early_lib, early_port, "rising_edge",
+                                        -2 * CHECK_TOLERANCE)
+    cases.append((f"{early_port} earliest clock-to-output table moved from {before:.5f} to {after:.5f} ps",
+                  [f"{corner} early {early_port}"],
+                  lambda check: check_timing(check, corner, "early", early_lib, tables[corner], libraries[corner],
                                              block)))
 
     clean = Report(quiet=True)
     check_lef(clean, views / "mdu.lef", block)
-    check_timing(clean, corner, views / f"mdu_{corner}.lib", tables[corner], libraries[corner], block)
+    for side, suffix in SIDES.items():
+        check_timing(clean, corner, side, views / f"mdu_{corner}{suffix}.lib", tables[corner], libraries[corner],
+                     block)
     known = {item for item, _ in clean.failures}
     if known:
         print(f"selftest: {len(known)} items fail on the unbroken views too and are left out: {sorted(known)[:4]}")

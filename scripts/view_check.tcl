@@ -50,19 +50,32 @@ if {$step eq "pins"} {
 # Timing
 # ============================================================================
 
-# The block is timed as its Liberty is written: no derate, the ports
-# without drivers or loads, the extracted parasitics. Every figure is
-# taken from the pin's own edge, so the port budgets and the uncertainty
-# drop out.
+# The block is timed as its Liberty is written: the constraints' derates,
+# early and late, the ports without drivers or loads, the extracted
+# parasitics. Every figure is taken from the pin's own edge, so the port
+# budgets and the uncertainty drop out.
 if {$step eq "timing"} {
   source $::env(MDU_PLATFORM_DIR)/liberty_suppressions.tcl
   foreach library $::env(MDU_VIEW_CHECK_LIBS) {
     read_liberty $library
   }
   read_db $::env(MDU_VIEW_CHECK_ODB)
-  read_spef $::env(MDU_VIEW_CHECK_SPEF)
+
+  # MDU_VIEW_PARASITICS=estimate matches views written before routing on
+  # the placement's estimate, which serve only to try these scripts.
+  if {[info exists ::env(MDU_VIEW_PARASITICS)] && $::env(MDU_VIEW_PARASITICS) eq "estimate"} {
+    source $::env(MDU_PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+  } else {
+    read_spef $::env(MDU_VIEW_CHECK_SPEF)
+  }
   read_sdc $::env(MDU_VIEW_CHECK_SDC)
-  unset_timing_derate
+
+  # Pessimism removal credits each path by the clock path it shares with
+  # the port budget's reference register, so it is turned off. The path
+  # with the least slack is then the one with the largest figure at the
+  # pin.
+  set sta_crpr_enabled 0
 
   # Parasitics
   # Drivers without parasitics, and those of them that drive a load. A
