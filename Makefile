@@ -35,7 +35,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
          LANES=$(LANES) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
          $(if $(MDU_RTL),MDU_RTL='$(MDU_RTL)')
 
-.PHONY: synth floorplan gp place cts route final gds signoff sim test cells ir-drop picture \
+.PHONY: synth floorplan gp place cts route final gds signoff sim test cells drop-map picture \
         check-place check-floorplan check-vt early test-function test-layout \
         scan-shift reset-x net-slack clock-report own-checks views
 
@@ -260,19 +260,14 @@ clock-report:
 
 # Drop of each rail from the power check's instance list, which the
 # sign-off run writes, so it runs after that.
-ir-drop:
-	@mkdir -p build/own_ir
-	MDU_IR_ODB=$(FINAL_ODB) MDU_IR_OUT=build/own_ir/selftest MDU_IR_SELFTEST=1 MDU_FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -no_splash -threads 4 -exit scripts/ir_drop.tcl \
-	  > build/own_ir/selftest.log 2>&1 || { tail -n 3 build/own_ir/selftest.log; exit 1; }
-	@grep -E '^IR DROP' build/own_ir/selftest.log
-	MDU_IR_ODB=$(FINAL_ODB) MDU_IR_OUT=build/own_ir MDU_FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -no_splash -threads 4 -exit scripts/ir_drop.tcl \
-	  > build/own_ir/ir_drop.log 2>&1; status=$$?; \
-	  grep -E '^(instances|drop|IR DROP)' build/own_ir/ir_drop.log; \
-	  python3 scripts/drop_map.py build/own_ir/VDD.voltage.csv build/own_ir/VSS.voltage.csv \
-	    --out build/own_ir/drop_map.png || status=1; \
-	  exit $$status
+# Picture of sign-off's static drop on each rail, from the voltage of every
+# pin that its drop check writes
+SIGNOFF_IR ?= build/signoff/mdu/ir
+
+drop-map:
+	@mkdir -p build/drop_map
+	python3 scripts/drop_map.py $(SIGNOFF_IR)/VDD.voltage.csv $(SIGNOFF_IR)/VSS.voltage.csv \
+	  --out build/drop_map/drop_map.png
 
 own-checks:
 	$(MAKE) -k scan-shift reset-x net-slack clock-report check-floorplan check-vt CHECK_ODB=$(FINAL_ODB)
@@ -323,7 +318,6 @@ signoff: gds
 	@$(MAKE) -k -j5 own-checks > build/own_checks.log 2>&1 & own=$$!; status=0; \
 	signoff run signoff/mdu.toml $(SIGNOFF_FLAGS) || status=1; \
 	wait $$own || { status=1; echo "own checks failed, see build/own_checks.log"; }; \
-	$(MAKE) ir-drop || status=1; \
 	exit $$status
 
 # CI runs two halves side by side on 15 cores: the sign-off groups on
