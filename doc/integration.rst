@@ -526,53 +526,105 @@ The hand-off views are built from the final routed database by
 ``make views`` into ``build/mdu/views``. They are not committed and are
 rebuilt with every final database. The views are listed below.
 
-=========== ================================ ===========================================
-View        Files                            Contents
-=========== ================================ ===========================================
-GDS         mdu.gds                          the block's layout as sign-off checked it
-LEF         mdu.lef                          outline, pins, and obstructions on every
-                                             layer the block uses over the whole die,
-                                             opened on M1 to M5 over the PLL keep-out
-Liberty     mdu_slow.lib, mdu_fast.lib       timing model of ``func`` at SS (0.63 V,
-                                             100 C) and FF (0.77 V, 0 C), from the
-                                             block's extraction with propagated clocks,
-                                             one corner a session, without the driving
-                                             cells
-Netlist     mdu.v                            the routed netlist without fill, taps and
-                                             other physical-only cells
-SPEF        mdu_slow.spef, mdu_fast.spef     the block's extraction, one file per corner
-SDC         mdu_func.sdc, mdu_shift.sdc      each mode's constraints as read with
-                                             propagated clocks and the parasitics of
-                                             both corners
-=========== ================================ ===========================================
+=========== ====================================== ===========================================
+View        Files                                  Contents
+=========== ====================================== ===========================================
+GDS         mdu.gds                                the block's layout as sign-off checked it
+LEF         mdu.lef                                outline, pins, and obstructions on every
+                                                   layer the block uses over the whole die,
+                                                   opened on M1 to M5 over the PLL keep-out
+Liberty     mdu_slow.lib, mdu_fast.lib             late timing model of ``func`` at SS
+                                                   (0.63 V, 100 C) and FF (0.77 V, 0 C), from
+                                                   the block's extraction with propagated
+                                                   clocks and the derates of section 5.1,
+                                                   one corner a session, without the driving
+                                                   cells
+Liberty     mdu_slow_early.lib, mdu_fast_early.lib early timing model of the same corners,
+                                                   with the earliest clock-to-output delays
+Netlist     mdu.v                                  the routed netlist without fill, taps and
+                                                   other physical-only cells
+SPEF        mdu_slow.spef, mdu_fast.spef           the block's extraction, one file per corner
+SDC         mdu_func.sdc, mdu_shift.sdc            each mode's constraints as read with
+                                                   propagated clocks and the parasitics of
+                                                   both corners
+=========== ====================================== ===========================================
 
 The kit has one set of extraction rules, so both SPEF files hold the same
 extraction under their corner's name. The timing model covers ``func`` only,
 and ``shift`` is timed with the netlist, the SPEF and its SDC.
 
-In run "final base" the LEF gives an outline of 135.486 x 266.76 um with
-602 signal pins, and each Liberty view holds 399 setup arcs, 397 hold arcs
-and 161 clock-to-output arcs. The project's view check compares the views
-with the floorplan and with the block's own timing, and it passes at both
-corners within 0.05 ps.
+13.1 Liberty views
+------------------
 
-The chip team allows for the following limits of the Liberty views:
+Each corner has a late and an early view, and every figure in both carries
+the derates of section 5.1, early and late. OpenSTA's ``write_timing_model``
+sets the constraints' derates aside while it builds a model, and its
+clock-to-output arcs hold the latest delay only. A model written with and
+without ``set_timing_derate`` came out identical. The tool's model is
+therefore kept as the template of both views, and every figure in it is
+timed again in the same session with the derates applied. The arcs of the
+two views are given below.
 
-- The arcs carry no on-chip variation derate.
-- Each output has only its latest clock-to-output delay. The earliest is up
-  to 21.0 ps shorter at SS and 11.2 ps at FF, on ``src_ready``, so hold at
-  the chip on the block's outputs reads optimistic by up to that much.
-- VDD and VSS appear as plain input pins.
+=================== ==================================== ==========================
+Arc                 Late view                            Early view
+=================== ==================================== ==========================
+setup_rising        latest data arrival less the         as the late view
+                    earliest capture clock, plus setup
+hold_rising         latest capture clock less the        as the late view
+                    earliest data arrival, plus hold
+rising_edge         latest clock-to-output               earliest clock-to-output
+min_clock_tree_path earliest register clock pin          as the late view
+max_clock_tree_path latest register clock pin            as the late view
+=================== ==================================== ==========================
+
+A clock-to-output table holds the figure at the pin's own load, and beyond
+that load the output driver's slope without derate. The transition tables
+are the model's latest ones in both views. The figures carry no clock
+reconvergence pessimism removal.
+
+The chip reads each corner's late view as its maximum library and the early
+view as its minimum library (in OpenSTA, ``read_liberty -max`` and
+``read_liberty -min``) and times the block with propagated clocks. The arcs
+already hold the block's derates, so the chip sets its cell derate on the
+``mdu`` cell to 1.0, early and late, to avoid derating them twice.
+
+On the final database of a clean checkout of commit 9b229f5, the LEF gives
+an outline of 135.486 x 266.76 um with 602 signal pins. Each of the four
+Liberty views holds 399 setup arcs, 397 hold arcs and 161 clock-to-output
+arcs. At SS the derates add 4.9 to 35.2 ps to the setup figures, 6.5 to
+23.7 ps to the hold figures and 8.6 to 25.9 ps to the latest
+clock-to-output. With the derates removed, the figures timed again at SS
+match the tool's model within 0.001 ps. The earliest clock-to-output of the 161
+outputs is shorter than the latest by the amounts below, in ps.
+
+====== ========================= ========================
+Corner Smallest gap              Largest gap
+====== ========================= ========================
+SS     25.0 (``apb_prdata[9]``)  66.1 (``scan_out[0]``)
+FF     13.6 (``apb_prdata[11]``) 40.2 (``scan_out[0]``)
+====== ========================= ========================
+
+The project's view check compares the views with the floorplan and, at each
+corner, both Liberty views with the block's own timing under the same
+derates. It passes within 0.05 ps on this database, after a self-test in
+which a moved pin, a closed keep-out, a shifted setup figure, a shifted
+earliest clock-to-output and the tool's model without derates each fail.
+
+VDD and VSS appear in the Liberty views as plain input pins, which the chip
+team allows for.
+
+13.2 Corners
+------------
 
 The corners are used as follows.
 
-====== ===================================================== ==============
+====== ===================================================== ==================================
 Corner Use                                                   Views
-====== ===================================================== ==============
-SS     setup and hold sign-off, slow (WC) cell views         mdu_slow.lib
+====== ===================================================== ==================================
+SS     setup and hold sign-off, slow (WC) cell views         mdu_slow.lib, mdu_slow_early.lib
 TT     sign-off timing and the clock pin slew limit          none
-FF     setup and hold sign-off, fast (BC) cell views         mdu_fast.lib
-====== ===================================================== ==============
+FF     setup and hold sign-off, fast (BC) cell views         mdu_fast.lib, mdu_fast_early.lib
+====== ===================================================== ==================================
 
 The SRAMs have typical views only, which serve at every corner with the
 derate of section 5.1.
