@@ -8,6 +8,7 @@ mdu,exceptions,8
 mdu,hold_slack_ns,0.00815
 mdu,max_delays_ns,11
 mdu,period_ns,1
+mdu,power_mw,82.5454
 mdu,setup_slack_ns,0.005799
 mdu,synth_cells,91277
 mdu,timed_endpoints,54822
