@@ -22,11 +22,13 @@ one flat level. The core clock ``clk`` runs at 1.0 GHz, and the block needs
 ``pclk`` at 100 MHz, asynchronous to ``clk``. Ports, fields and registers
 are given in the interface document, and the function in the plan.
 
-The block is not signed off yet, because sign-off's power and drop checks
-cannot run on it (section 14). Every figure measured on a layout names the
-run that made it, and most come from run "final base", the final routed
-block of the frozen RTL (commit 2113a9b), built with flow variant ``base``
-from a clean checkout at commit 03f7a20.
+The block is signed off. Release 1.1 is the final routed block of the
+frozen RTL (commit 2113a9b), built with flow variant ``base`` from a clean
+checkout with an empty build folder, and its sign-off passed every check
+with the SRAM power of section 11 (run record "SRAM power in sign-off").
+Its final netlist, layout and figures are those of run "final base" of
+release 1.0, and every figure measured on a layout names the run that made
+it.
 
 2. Outline and pins
 ===================
@@ -459,37 +461,33 @@ to read +2.2 to +4.2 ps of hold on it.
 11.1 SRAM power
 ---------------
 
-The specification assumes 1.5 mW for each SRAM. The drop analysis instead
-takes each SRAM at the power that its Liberty view gives on the workload,
-from the instance list of the power check on run "final base", and adds
-nothing to it. The currents follow from those figures.
+The specification assumes 1.5 mW for each SRAM. The power check adds that
+figure to each SRAM's own Liberty power on the workload, so that every SRAM
+draws at least the assumed power. The figures below are those of the power
+check's instance list on the build of release 1.1.
 
-=================== ======================== ============== ============ ============
-Macro               Instances                Specification  Liberty,     Current,
-                                             (mW)           workload     Liberty
-                                                            (mW)         (mA)
-=================== ======================== ============== ============ ============
-fakeram_256x128     u_line_buf, u_map0,      1.5            2.8          4.0
+=================== ======================== ============ ========== ==========
+Macro               Instances                Liberty,     Analysed   Current,
+                                             workload     (mW)       analysed
+                                             (mW)                    (mA)
+=================== ======================== ============ ========== ==========
+fakeram_256x128     u_line_buf, u_map0,      2.82         4.32       6.2
                     u_map1
-fakeregfile_64x64   u_src_buf0, u_src_buf1   1.5            5.5          7.9
-fakeregfile_128x64  u_pred_buf0, u_pred_buf1 1.5            5.5          7.9
-=================== ======================== ============== ============ ============
+fakeregfile_64x64   u_src_buf0, u_src_buf1   5.51         7.01       10.0
+fakeregfile_128x64  u_pred_buf0, u_pred_buf1 5.51         7.01       10.0
+=================== ======================== ============ ========== ==========
 
-The seven SRAMs take 30.4 mW on the workload against the 10.5 mW that the
-specification assumes. A register file draws its current from an outline
-8.4 um wide, about ten times the density of the logic around it. Run
-"final f10b" was checked with 1.5 mW added to each SRAM, 7.0 mW for each
-register file and 4.3 mW for each 256x128 SRAM.
+The seven SRAMs are analysed at 41.0 mW on the workload, 30.5 mW of it
+from their Liberty views. A register file draws its current from an
+outline 8.4 um wide, about ten times the density of the logic around it.
+The SRAM views are typical only, so these figures are estimates.
 
 11.2 Block power
 ----------------
 
-Sign-off's power check cannot run on run "final base". The locked limits
-give each SRAM a power of 0 mW, which the sign-off command refuses, so the
-check stops before its figure. Its instance list is written before it stops
-and gives 72.0 mW for the whole block on the workload, with the SRAMs at
-their Liberty figures. The chip's power budget takes this figure rather
-than the specification's SRAM assumption.
+Sign-off's power check gives 82.5 mW for the whole block on the workload
+at 1.0 GHz, of which the SRAMs take 41.0 mW, the clock network 22.6 mW and
+leakage 1.2 mW. The chip's power budget takes this figure.
 
 12. Static drop
 ===============
@@ -500,22 +498,20 @@ flat level with nothing below it, so the whole 3% is its own. The drops of
 the levels add, so a chip whose static budget is B per rail keeps its own
 drop, from its supply to the block's M9 pins, within B less 3%.
 
-Sign-off's drop check cannot run on run "final base", for the reason given
-in section 11.2, and stays open (section 14). The project's own analysis
-(``make ir-drop``) loads the grid of the final database with the power
-check's instance list, 72.0 mW in all, and takes the M9 pins as the
-sources. It gives the following worst points.
+Sign-off's drop check loads the grid with the power of section 11.2 and
+feeds each rail at the block's M9 pins. On the build of release 1.1 it
+gives the following worst points.
 
 ====== ======= ======= ==========================================
 Rail   Drop    Drop    Place
        (%)     (mV)
 ====== ======= ======= ==========================================
-VDD    1.26    8.8     clock leaf buffer at (31.6, 216.8) um
-VSS    1.16    8.1     clock buffer at (32.2, 217.1) um
+VDD    1.27    8.88    clock leaf buffer at (31.6, 216.8) um
+VSS    1.16    8.10    clock buffer at (32.2, 217.1) um
 ====== ======= ======= ==========================================
 
 The worst points lie between the two pairs of west register files, which
-draw 7.9 mA each from small outlines. With the grid of an earlier run,
+draw 10.0 mA each from small outlines. With the grid of an earlier run,
 before the register files had grids of their own, the same place read
 5.5%.
 
@@ -632,20 +628,14 @@ derate of section 5.1.
 14. Open items
 ==============
 
-The electrical checks, the clock checks and the clock tree targets, which
-run "final f10b" failed, are closed in run "final base". Sign-off's power
-and drop checks cannot run on it, so the block is not signed off yet. The
-two checks stand as tool items in sign-off's list of pending checks, and
-the items below stay open. The release bars, applied to the build of a
-clean checkout, passed every other check and failed these two. Release
-1.0 (commit 385c696, tag ``v1.0``) is that build, with these items open.
+Every sign-off check passes on release 1.1 (tag ``v1.1``, whose sign-off
+and release bars ran on the checkout of commit fbfdaac), and the items
+below stay open for the chip team.
 
 =============== ========================================= ================================
-Item            Run "final base"                          State
+Item            Where                                     State
 =============== ========================================= ================================
-Power check     stops on the 0 mW that the locked limits  instance list 72.0 mW, no
-                give each SRAM (section 11.2)             sign-off figure
-Static drop     stops for the same reason (section 12)    own analysis 1.26% VDD, 1.16%
-                                                          VSS; no sign-off figure
+SRAM views      sections 11.1 and 13                      typical only, so SRAM power and
+                                                          timing are estimates
 Chip drop share section 12                                the chip's budget B is not set
 =============== ========================================= ================================

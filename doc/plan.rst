@@ -634,21 +634,23 @@ spacing rules. The static drop budget is 3% per rail. The design is one flat
 level, so the whole budget is the block's own.
 
 The macros' supply pins are M4 bars across their whole width, alternating
-VDD and VSS at 0.768 um. The drop analysis takes each macro at its Liberty
-power on the workload, from the power check's instance list:
+VDD and VSS at 0.768 um. The drop budget takes each macro at its Liberty
+power on the workload with the specification's 1.5 mW added, as the power
+check does. The Liberty figures are those of the power check's instance
+list on the build of release 1.1:
 
-=================== ======================== ========== ==========
-Macro               Instances                Power, mW  Current, mA
-=================== ======================== ========== ==========
-fakeregfile_64x64   u_src_buf0, u_src_buf1   5.5        7.9
-fakeregfile_128x64  u_pred_buf0, u_pred_buf1 5.5        7.9
-fakeram_256x128     u_line_buf, u_map0,      2.8        4.0
+=================== ======================== ========== ========= ==========
+Macro               Instances                Liberty,   Analysed  Current,
+                                             (mW)       (mW)      (mA)
+=================== ======================== ========== ========= ==========
+fakeregfile_64x64   u_src_buf0, u_src_buf1   5.51       7.01      10.0
+fakeregfile_128x64  u_pred_buf0, u_pred_buf1 5.51       7.01      10.0
+fakeram_256x128     u_line_buf, u_map0,      2.82       4.32      6.2
                     u_map1
-=================== ======================== ========== ==========
+=================== ======================== ========== ========= ==========
 
-Every figure is above the 1.5 mW per SRAM that the specification assumes.
-A register file draws its 7.9 mA from an outline of 8.4 x 28 um or
-8.4 x 33.6 um, about 23 uW/um2 against 2.2 uW/um2 for the core on
+A register file draws its 10.0 mA from an outline of 8.4 x 28 um or
+8.4 x 33.6 um, 25 to 30 uW/um2 against 2.2 uW/um2 for the core on
 average. With the register files fed only where one core M5 strap of
 0.12 um (3.9 ohm/um) crossed their bars, the drop reached 5.5% at the
 west register files. Each register file therefore has a grid of its own
@@ -675,9 +677,9 @@ The register files cover 1,030 um2, under 3% of the core, and their own
 pins are on M4 at their east edge, so the tracks taken over them cost
 little routing.
 
-With this grid the final database of run "final base" reads a static drop
-of 1.26% on VDD and 1.16% on VSS at the workload's 72.0 mW, worst at the
-clock buffers between the two pairs of west register files.
+With this grid, sign-off's drop check on the build of release 1.1 reads a
+static drop of 1.27% on VDD and 1.16% on VSS at the workload's 82.5 mW,
+worst at the clock buffers between the two pairs of west register files.
 
 11.4 Clock tree
 ---------------
@@ -954,13 +956,8 @@ scripts/check_floorplan.tcl  outline, keep-out, pin edges, macro orientation,
 scripts/vt_share.tcl         SLVT share of the cells, at most 28%
 scripts/view_check.py        the hand-off views against the floorplan and the
                              block's own timing at each corner, within 0.05 ps
-scripts/ir_drop.tcl          static drop of each rail from the power check's
-                             instance list, at most 3%, after ``make signoff``;
-                             it reads a library of units only, because
-                             ``analyze_power_grid`` adds the cells' own Liberty
-                             power to the list's figures
-scripts/drop_map.py          picture of each rail's drop from the voltage files
-                             of ``scripts/ir_drop.tcl``
+scripts/drop_map.py          picture of each rail's drop from the pin voltages
+                             of sign-off's drop check (``make drop-map``)
 ============================ ====================================================
 
 12.4 RTL freeze

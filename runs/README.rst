@@ -38,6 +38,7 @@ detailed route base     a4ec9c9 drt      2     n/a     n/a    n/a      0    0 ro
 final base, first ECO   7fd98a2 final    2     +6.2    0      +8.1     0    0 deck    97,924, 14,069.6
 final base              03f7a20 final    2     +5.8    0      +8.2     0    0 deck    97,935, 14,071.1
 clean checkout 385c696  385c696 final    2     +5.8    0      +8.2     0    0 deck    97,935, 14,071.1
+release 1.1 build       9b229f5 final    2     +5.8    0      +8.2     0    0 deck    97,935, 14,071.1
 ======================= ======= ======== ===== ======= ====== ======== ==== ========= ====================
 
 The sign-off, check and CI runs on the finished databases are listed
@@ -62,6 +63,8 @@ release bars 3, clean checkout       385c696 FAIL: 28 passed; power, ir; faults 
 full sign-off, clean checkout        385c696 OPEN: 26 passed, power and ir (tool rows)
 own drop analysis, clean checkout    385c696 PASS: 1.26% VDD, 1.16% VSS
 power and ir checks, fourth time     385c696 OPEN: same refusal of power.macro_mw = 0
+make signoff --record, release 1.1   0d85911 PASS: 28 passed, power 82.5 mW, drop 1.27%
+second make gds, finished build      0d85911 no copy and no merge, 2.7 s
 CI on a clean clone                  66761fc passed, 1,678 s
 CI on a clean clone                  b27e3af passed, 1,779 s
 CI on a clean clone                  8f97afc passed, 1,375 s
@@ -96,7 +99,9 @@ Records:
   base".
 * ``release.rst``: the hand-off views and their check, the fault entries of
   the own checks, the release bars on run "final base" and on a clean
-  checkout, and release 1.0.
+  checkout, release 1.0 and release 1.1.
+* ``power_limit.rst``: the SRAM power limit of sign-off, why the power and
+  drop checks stopped until release 1.0, and their figures in release 1.1.
 
 Run "final base" was built by ``make signoff`` from a clean clone of
 commit a4ec9c9, whose flow inputs up to detailed routing are those of
@@ -111,6 +116,12 @@ Run "clean checkout 385c696" was built by ``make gds`` from a clean clone
 of that commit with an empty ``build/``, in one pass with no stage run
 again, and gave a final netlist identical to that of run "final base"
 (``release.rst``, section 4).
+
+Run "release 1.1 build" was built from a clean clone of commit 9b229f5
+with an empty ``build/``: ``make route`` at that commit (88 minutes, 13
+router threads), then, with the checkout moved on to later commits that
+change no flow input, the final report, the GDS and the sign-off run by
+``make signoff`` (``release.rst``, section 6).
 
 Run "final f10b" is the routed database of "detailed route f10" taken
 through ``flow/eco.tcl`` (nothing to repair), fill, the final report and

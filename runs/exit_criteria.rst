@@ -64,7 +64,9 @@ or repeated. The workload runs at 480 cycles per MB.
 3. Power
 ========
 
-The sign-off power check stops on the locked ``power.macro_mw = 0`` before
-it gives its figure (pending list). Its instance list, written on the
-workload before it stops, sums to 72.0 mW, of which the three 256x128
-SRAMs take 8.5 mW and the four register files 22.0 mW.
+The sign-off power check stopped on the locked ``power.macro_mw = 0``
+before it gave its figure. That limit was corrected to 1.5 mW per SRAM, and
+the check now gives 82.5 mW (run record "SRAM power in sign-off"). Its
+instance list, written on the workload before it stopped, summed to
+72.0 mW, of which the three 256x128 SRAMs took 8.5 mW and the four register
+files 22.0 mW, at their Liberty power alone.

@@ -154,7 +154,8 @@ Each ``make`` of a flow target copies the stage databases to
 ``build/mdu/`` again and runs ORFS's GDS merge again (22 s), since that
 merge depends on ORFS's phony target ``check-klayout``. A check that
 reads those copies, such as ``make view-check``, must therefore not run
-beside another such make.
+beside another such make. Release 1.1 makes each copy a file rule and
+merges the GDS only when its inputs' content changes (section 6).
 
 5. Release 1.0
 ==============
@@ -172,7 +173,11 @@ SRAM. The command's refusal, not the design, keeps them open: they stand
 in the pending list with ``tool:`` reasons, and the release goes on with
 them open. The power and drop checks were run a fourth time on 2026-12-22,
 with ``signoff run signoff/mdu.toml --only power,ir`` on the build of the
-clean checkout, and stopped with the same line:
+clean checkout, and stopped with the same line. The reading of the refusal
+as a fault of the command was wrong: ``macro_mw`` is added to each SRAM's
+Liberty power, so the value 0 assumed none of the specification's 1.5 mW,
+and the limits file was at fault. Section 6 gives release 1.1, signed off
+with the corrected limit.
 
 ::
 
