@@ -629,8 +629,8 @@ derate of section 5.1.
 ==============
 
 Every sign-off check passes on release 1.1 (tag ``v1.1``, whose sign-off
-and release bars ran on the checkout of commit fbfdaac), and the items
-below stay open for the chip team.
+and release bars ran on the checkouts of commits 0d85911 and 3f3bd59), and
+the items below stay open for the chip team.
 
 =============== ========================================= ================================
 Item            Where                                     State

@@ -203,3 +203,102 @@ Power                    72.0 mW on the workload, from the       open, ``tool:``
 Static drop              own analysis 1.26% VDD, 1.16% VSS,      open, ``tool:`` row; the own analysis
                          3% limit                                stands in
 ======================== ======================================= ============================================
+
+6. Release 1.1
+==============
+
+Release 1.1 is the design of release 1.0, signed off with the SRAM power
+that the specification assumes (run record "SRAM power in sign-off"), with
+derated early and late Liberty views and a Makefile that does no work on a
+finished build.
+
+A clean clone of commit 9b229f5 with an empty ``build/`` was built with
+``make route`` in 5,300 s (88 minutes, detailed routing at 13 threads,
+ending with no violation). The checkout was then moved on to
+each commit named below, none of which changes a flow input (``git diff
+9b229f5 3f3bd59`` touches no file under ``rtl/``, ``flow/``,
+``constraints/`` or ``sim/``), and each step ran on the same build:
+
+=========================================== ======= ======= ==================================
+Step                                        Commit  Seconds Result
+=========================================== ======= ======= ==================================
+``make route``                              9b229f5 5,300   routed, 0 router violations
+``make signoff SIGNOFF_FLAGS='--record -j   0d85911 1,462   SIGNOFF PASS, 28 passed; own
+12'`` (final report, GDS merge, sign-off                    checks pass; ``runs/signoff.csv``
+and own checks)                                             gains ``power_mw``
+second ``make gds``                         0d85911 2.7     no copy, no merge
+``make views``, ``make view-check``         571f2d3 459     VIEW CHECK PASS, 284 items, after
+                                                            its self-test (five planted faults)
+``signoff run signoff/mdu.toml --release``  3f3bd59 1,534   SIGNOFF PASS, 30 passed, faults 9
+``-j 12``                                                   of 9, record 16 of 16
+=========================================== ======= ======= ==================================
+
+The sign-off run ends:
+
+::
+
+    PASS  power        4 of 4 items passed, 725 s
+    PASS  ir           2 of 2 items passed, 1116 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mdu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and the release bars:
+
+::
+
+    PASS  faults       9 of 9 items passed, 601 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mdu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The second ``make gds`` on the finished build ran each stage's ORFS target,
+which found nothing to do, and neither copied a database nor merged the
+GDS, because each copy is now a file rule on its source and the merge runs
+only when the digest of its inputs changes:
+
+::
+
+    make[1]: Nothing to be done for 'route'.
+    make[1]: Nothing to be done for 'build/flow/results/asap7/mdu/base/6_final.v'.
+    make[1]: 'build/flow/results/asap7/mdu/base/6_final.sdc' is up to date.
+    real    0m2.747s
+
+The final files of the build have these SHA-256 checksums:
+
+=========== ================================================================
+File        SHA-256
+=========== ================================================================
+final.v     e7ebf00541d5a759f156d1e63ff69ebbe87ccc60521d3f53e8d85b192d745106
+final.gds   77dd4fed38f2c1f4c96a406eb80a13470c96685298c03f3b783502f2dcdd0394
+final.odb   04332ee5040759ec8b3160501573847bc81f3a586e2e436c216064a44c148237
+=========== ================================================================
+
+Release 1.0's build did not survive the change of machine, and its
+checksums were not recorded, so the files could not be compared byte for
+byte with it. The flow inputs of both releases are the same (commits
+385c696 and 9b229f5 differ in no flow input), and every figure of the
+record equals release 1.0's: 97,935 placed cells, 14,071.1 um2 of cell
+area, setup +5.8 ps at SS, hold +8.15 ps at FF, 507,321 um of wire. Release
+1.0's record differs only in lacking ``power_mw``, which its power check
+did not give.
+Later releases compare with the checksums above.
+
+The figures of release 1.1 against release 1.0 follow.
+
+======================== =============================== ===================================
+Item                     Release 1.0 (385c696)           Release 1.1 (0d85911, 3f3bd59)
+======================== =============================== ===================================
+Sign-off                 SIGNOFF OPEN, 26 passed         SIGNOFF PASS, 28 passed
+Release bars             SIGNOFF FAIL: power, ir         SIGNOFF PASS, 30 passed
+Power                    72.0 mW, instance list only     82.5 mW, SRAMs at Liberty plus
+                                                         1.5 mW each
+Static drop              1.26% VDD, 1.16% VSS, own       1.27% VDD, 1.16% VSS, sign-off
+                         analysis
+Liberty views            latest arcs, no derate          late and early view per corner,
+                                                         derates of the constraints
+View check               155 items                       284 items, late and early
+Second ``make gds``      copies and merges again         no work, 2.7 s
+======================== =============================== ===================================
+
+Not checked byte for byte: the final files against release 1.0's, for the
+reason above. The SRAMs' power and timing rest on their typical-only views
+and are estimates.
