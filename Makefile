@@ -116,13 +116,15 @@ $(GDS_DIGEST): $(RESULTS)/6_final.odb FORCE
 $(RESULTS)/6_final.gds: $(GDS_DIGEST)
 	$(ORFS) do-gds
 
+# Each stage also copies the databases of the stages before it, which the
+# checks read.
 synth:     $(OUT)/synth.v
-floorplan: $(OUT)/floorplan.odb
-gp:        $(OUT)/place_gp.odb
-place:     $(OUT)/place.odb
-cts:       $(OUT)/cts.odb
-route:     $(OUT)/route.odb
-final:     $(OUT)/final.odb $(OUT)/final.v
+floorplan: synth $(OUT)/floorplan.odb
+gp:        floorplan $(OUT)/place_gp.odb
+place:     gp $(OUT)/place.odb
+cts:       place $(OUT)/cts.odb
+route:     cts $(OUT)/route.odb
+final:     route $(OUT)/final.odb $(OUT)/final.v
 gds:       final $(OUT)/final.gds
 
 # Hand-off views in build/mdu/views, each written from the final database

@@ -299,6 +299,15 @@ View check               155 items                       284 items, late and ear
 Second ``make gds``      copies and merges again         no work, 2.7 s
 ======================== =============================== ===================================
 
+A CI rehearsal on a clean clone of a9de76c then failed in the floorplan
+check, which could not read ``build/mdu/floorplan.odb``: with the file
+rules, ``make place`` copied only the placed database and no longer the
+databases of the stages before it. The release build had those copies
+from its ``make route`` at 9b229f5, made by the Makefile before the file
+rules, so none of its runs was affected. Each stage target now names the
+stage before it again, and CI was run again on the corrected commit
+(``runs/ci.rst``).
+
 Not checked byte for byte: the final files against release 1.0's, for the
 reason above. The SRAMs' power and timing rest on their typical-only views
 and are estimates.
