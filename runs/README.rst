@@ -68,6 +68,8 @@ second make gds, finished build      0d85911 no copy and no merge, 2.7 s
 CI on a clean clone                  66761fc passed, 1,678 s
 CI on a clean clone                  b27e3af passed, 1,779 s
 CI on a clean clone                  8f97afc passed, 1,375 s
+CI on a clean clone                  a9de76c FAIL: floorplan check, no floorplan.odb
+CI on a clean clone                  e765456 passed, 730 s
 ==================================== ======= ==================================================
 
 Records:

@@ -74,3 +74,23 @@ The function half ended well before it. Each step of the chain feeds the
 next (the placement without pins is what places the pins inside their
 edge regions), and each step but placement runs on one thread, so the
 time is the chain's length: the aim is missed by about 3 minutes.
+
+A fifth clean clone, of commit e765456 (release 1.1, with the file rules
+of the Makefile), passed in 730 s (12.2 minutes) with an empty ``HOME``,
+only ``PATH`` and ``PDK_ROOT`` set. The machine of this session was
+faster, and another flow ran on four threads beside it. Its layout half,
+from the stage logs:
+
+====================================== ========
+Step                                   Minutes
+====================================== ========
+synthesis (1 thread)                   3.6
+floorplan, macros, taps and grid       0.8
+global placement without and with pins 4.2
+repair and detailed placement          1.6
+====================================== ========
+
+The same steps ran as in the fourth clone, so the gain is the machine's,
+not the test's. The clone before it, of commit a9de76c, failed: the file
+rules made ``make place`` copy only the placed database, and the floorplan
+check found no ``build/mdu/floorplan.odb`` (``release.rst``, section 6).

@@ -71,7 +71,7 @@ another run. Commit 0d85911 is the checkout of that run.
 | Own checks on bad inputs | each own check fails on its planted fault | 9 of 9 fault entries | release bars, release 1.1 (3f3bd59) | closed |
 | Release 1.1 | `signoff run --release` passes, from a clean checkout | SIGNOFF PASS: 30 passed, record 16 of 16 figures | release bars, release 1.1 (3f3bd59), `runs/release.rst` section 6 | closed; released as tag `v1.1` |
 | No work on a finished build | a second `make gds` does nothing | no copy, no merge, 2.7 s | second `make gds` on the release 1.1 build (0d85911) | closed |
-| CI time | aim 20 minutes | 1,375 s on a clean clone of 8f97afc | CI on a clean clone of 8f97afc, `runs/ci.rst` | open: 23 minutes against 20, set by synthesis and placement in series |
+| CI time | aim 20 minutes | 730 s (12.2 minutes) on a clean clone of e765456; 1,375 s on 8f97afc on the machine of release 1.0 | CI on a clean clone of e765456, `runs/ci.rst` | met on this machine; the steps are those that took 22.9 minutes on the slower machine of release 1.0, so the aim rests on the machine |
 
 ## Using the repository
 
