@@ -754,6 +754,93 @@ its wiring is exactly as before. The router still visits every tile of the
 die, but it checks and repairs only the nets it routes. The stage fails if
 the router leaves a violation or a net without wires.
 
+11.6 QP step ECO layout
+-----------------------
+
+The QP step change of section 13 goes into the released final database as
+an all-layer ECO. The patched RTL is synthesized with the release's flow
+settings in the flow variant ``qpstep``, and ``eco/cone.py`` compares that
+netlist with the released one at every register, clock gate and macro input
+and every output. Registers keep their names in both netlists and in the
+layout, where the scan flops took the names of the flops they replaced.
+Only the suffix that Yosys appends for an inferred enable or reset is
+ignored, and the seven unnamed registers are paired by their simulated
+inputs. The mapper restructures logic that the change never reaches, so
+10,403 of the 27,184 inputs differ in structure. On 2,048 random patterns
+applied to both netlists, only the six D inputs of ``qp_clamped`` differ.
+
+The cone is made of the patched netlist's gates from those six inputs back
+to the first nets that the released netlist also has, in the same
+structure, with a driver still in the layout. Synthesis buffers are left
+out, as the flow drops them at the floorplan. Released gates that drive
+nothing once the six inputs are moved are removed, back to the registers.
+No register is removed, so the clock tree and the scan chains are kept.
+
+The new cells start at the mean of the pins they connect to and are
+legalized with every released cell locked. The new paths are repaired for
+setup by sizing, buffering and pin swaps, with every released cell marked
+dont_touch, and legalized again. The changed nets are then routed as in
+section 11.5. The released database keeps no routing guides, because the
+post-route stage deleted those of its held nets, so the nets to route
+lose their wires before a global route, which passes over routed nets.
+The post-route stage of section 11.5 then runs on the ECO's own
+extraction, with guides for every net from a global route in a session of
+its own. The flow fills the gaps, writes its final report and the GDS, and
+the results are copied to build/mdu/qpstep.
+
+The targets of the stage, each run after ``make eco-src``, are listed below.
+
+=========== ================================================================
+Target      Work
+=========== ================================================================
+eco-synth   synthesis of the copy's RTL in the variant ``qpstep``
+eco-cone    changed inputs, the cone and its Tcl patch, against
+            build/mdu/final.odb and build/mdu/synth.v
+eco-route   patch, placement, setup repair of the new cells and routing of
+            the changed nets
+eco-final   post-route repair, fill, final report and GDS
+eco-layout  the four targets above in order
+=========== ================================================================
+
+Each step ran on the final database of release 1.1, on four threads, with
+the results below. An earlier pass without the setup repair
+before the route read 91 ps of setup short at the ``qp_clamped`` inputs on
+its extraction, and sizing alone brought that only to 7 ps short.
+
+=============================== =============================================
+Item                            Result
+=============================== =============================================
+Changed register inputs         6 (``qp_clamped`` D)
+Cone                            115 cells from the patched netlist, reading
+                                55 released nets
+Cells removed                   30 gates of the old cone
+Setup repair before the route   22 buffers, 14 new cells resized, 2 pin
+                                swaps; -106.5 ps to +0.3 ps estimated
+Nets routed again               398, of them 205 beside new cells; 97,887
+                                held, no router violation
+Post-route stage                extraction -7.0 ps setup, 8.15 ps hold; one
+                                cell swapped to SLVT, 12 nets routed again
+Fillers                         127,466 of the 127,746 released fillers in
+                                place again
+Final extraction, both corners  worst setup +1.7 ps (outside the cone),
+                                ``qp_clamped`` +2.5 ps, hold +8.15 ps
+Sign-off frozen                 passes: 139 cells added, 30 removed, none
+                                resized or moved, 424 nets rerouted
+Sign-off equiv                  passes against the patched netlist; against
+                                the released one exactly the six
+                                ``qp_clamped`` registers differ
+Time                            synthesis 4.0 min, cone 0.7 min, route
+                                16.6 min, final 9.4 min, 30.8 min in all
+=============================== =============================================
+
+The sign-off configuration ``signoff/mdu_qpstep.toml`` takes the patched
+netlist as its synthesized netlist and the copy's design description. Its
+frozen table starts from the released final database and keeps ports,
+pins, pin order, outline, clock tree and placement, with the 30 removed
+gates as its only exceptions. Its goals bound the cells added to twice the
+cone, the cells removed to the 30 of the old cone and the nets rerouted to
+four for each cell of the cone.
+
 12. Verification
 ================
 

@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# layout.mk  QP step ECO: patch routed into the released layout
+# ----------------------------------------------------------------------------
+
+ECO_VARIANT    := qpstep
+ECO_SRC        ?= build/eco/src
+ECO_RESULTS    := $(WORK)/results/asap7/mdu/$(ECO_VARIANT)
+ECO_REPORTS    := $(WORK)/reports/asap7/mdu/$(ECO_VARIANT)
+ECO_LOGS       := $(WORK)/logs/asap7/mdu/$(ECO_VARIANT)
+ECO_OUT        := build/mdu/$(ECO_VARIANT)
+
+# The released build that the ECO starts from
+ECO_BASE_ODB   ?= build/mdu/final.odb
+ECO_BASE_SYNTH ?= build/mdu/synth.v
+ECO_BASE_SDC   ?= $(WORK)/results/asap7/mdu/base/6_final.sdc
+
+# The router's result depends on its thread count, so that is pinned for
+# every step of the stage.
+ECO_CORES      := 4
+ECO_ORFS        = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
+
+.PHONY: eco-layout eco-synth eco-cone eco-route eco-final
+
+eco-layout:
+	$(MAKE) eco-synth
+	$(MAKE) eco-cone
+	$(MAKE) eco-route
+	$(MAKE) eco-final
+
+# ============================================================================
+# Synthesis of the patched RTL
+# ============================================================================
+
+# Same flow settings as the release, on the copy's RTL
+eco-synth:
+	@test -f $(ECO_SRC)/rtl/mdu_rate.sv || { echo "eco-synth: $(ECO_SRC) is missing, run make eco-src"; exit 1; }
+	$(ECO_ORFS) MDU_RTL="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')" synth
+	@mkdir -p $(ECO_OUT)
+	cp -p $(ECO_RESULTS)/1_2_yosys.v $(ECO_OUT)/synth.v
+
+# ============================================================================
+# Patch
+# ============================================================================
+
+# Registers whose inputs change between the released and the patched
+# netlist, and the patched netlist's gates back from them to nets that the
+# layout already has
+eco-cone:
+	@for file in $(ECO_BASE_ODB) $(ECO_BASE_SYNTH) $(ECO_RESULTS)/1_2_yosys.v; do \
+	  test -f $$file || { echo "eco-cone: $$file is missing"; exit 1; }; done
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	MDU_ECO_BASE_ODB=$(ECO_BASE_ODB) MDU_ECO_CELLS=$(ECO_RESULTS)/eco_layout_cells.txt \
+	  openroad -no_init -no_splash -threads 1 -exit eco/cells.tcl > $(ECO_LOGS)/eco_cells.log 2>&1
+	$(ECO_ORFS) -s print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p' > $(ECO_RESULTS)/eco_liberty.txt
+	python3 eco/cone.py --base $(ECO_BASE_SYNTH) --new $(ECO_RESULTS)/1_2_yosys.v \
+	  --layout $(ECO_RESULTS)/eco_layout_cells.txt --liberty $$(cat $(ECO_RESULTS)/eco_liberty.txt) \
+	  --out $(ECO_RESULTS)/eco_patch.tcl --report $(ECO_REPORTS)/eco_cone.rpt
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# The patch goes into the released database, the new cells are placed with
+# every other cell locked, and only the nets that they change are routed.
+eco-route:
+	@test -f $(ECO_RESULTS)/eco_patch.tcl || { echo "eco-route: no patch, run make eco-cone"; exit 1; }
+	rm -f $(ECO_RESULTS)/5_*.odb $(ECO_RESULTS)/6_*
+	MDU_ECO_BASE_ODB=$(ECO_BASE_ODB) MDU_ECO_BASE_SDC=$(ECO_BASE_SDC) \
+	  MDU_ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl \
+	  $(ECO_ORFS) run RUN_SCRIPT=eco/edit.tcl RUN_LOG_NAME_STEM=5_2_eco_edit
+	@test -f $(ECO_RESULTS)/5_2_route.odb || { echo "eco-route: no routed database, see $(ECO_LOGS)/5_2_eco_edit.log"; exit 1; }
+	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/5_1_grt.sdc
+
+# The release's post-route repair (flow/eco.tcl) and fill, then the flow's
+# own final report and GDS
+eco-final:
+	@test -f $(ECO_RESULTS)/5_2_route.odb || { echo "eco-final: no routed database, run make eco-route"; exit 1; }
+	rm -f $(ECO_RESULTS)/6_*
+	$(ECO_ORFS) run RUN_SCRIPT=eco/fill.tcl RUN_LOG_NAME_STEM=5_3_eco_fill
+	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "eco-final: no filled database, see $(ECO_LOGS)/5_3_eco_fill.log"; exit 1; }
+	$(ECO_ORFS) do-6_report
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-gds
+	@mkdir -p $(ECO_OUT)
+	cp -p $(ECO_RESULTS)/6_final.odb $(ECO_OUT)/final.odb
+	cp -p $(ECO_RESULTS)/6_final.v $(ECO_OUT)/final.v
+	cp -p $(ECO_RESULTS)/6_final.gds $(ECO_OUT)/final.gds
