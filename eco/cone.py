@@ -341,7 +341,7 @@ def main():
     functions = Functions(liberty_functions)
     layout = {}
     for line in open(args.layout):
-        name, master = line.split()
+        name = line.split()[0]
         layout[name.replace("\\", "")] = name
     netlists = {"base": Netlist(args.base), "new": Netlist(args.new)}
     for netlist in netlists.values():
@@ -371,7 +371,10 @@ def main():
         raise SystemExit("cone: registers without a place in the layout: "
                          + " ".join(registers["new"][k] for k in only_new))
 
-    # Sinks whose structure differs, then those whose function differs
+    # Sinks whose structure differs, then those whose function differs.
+    # The mapper restructures logic that the RTL change never reaches, so
+    # structure alone flags thousands of inputs. Random patterns keep those
+    # whose value differs, and sign-off's equivalence proves the rest.
     table = {}
     hashers = {side: Hasher(table, netlists[side], labels[side]) for side in netlists}
     differing = sorted(k for k in sinks["new"] if k in sinks["base"] and
@@ -391,9 +394,8 @@ def main():
             base_nets[hashers["base"].bit(bit)].append(("port", bit))
 
     # The cone: new gates back from each changed sink to nets that the
-    # layout has
-    # Synthesis buffers in the cone are left out, as the flow removes them
-    # at the floorplan, and design repair buffers the new nets again.
+    # layout has. Synthesis buffers are left out, as the flow removes them
+    # at the floorplan, and the repair buffers the new nets again.
     gates = {}
     sources = {}
     aliases = {}
