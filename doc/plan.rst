@@ -829,9 +829,17 @@ Sign-off frozen                 passes: 139 cells added, 30 removed, none
 Sign-off equiv                  passes against the patched netlist; against
                                 the released one exactly the six
                                 ``qp_clamped`` registers differ
+Sign-off slack                  passes: setup +2.5 ps (release 1.1: +5.8
+                                ps), hold +8.15 ps
+Sign-off structure, placement,  pass; 14,081 um2 of cells (release 1.1:
+routing                         14,071.1), 508,990 um of wire (507,321)
 Time                            synthesis 4.0 min, cone 0.7 min, route
                                 16.6 min, final 9.4 min, 30.8 min in all
 =============================== =============================================
+
+Eight clock leaf nets lie beside new cells and are among the nets routed
+again, so their wiring, though not the tree's cells, differs from the
+release.
 
 The sign-off configuration ``signoff/mdu_qpstep.toml`` takes the patched
 netlist as its synthesized netlist and the copy's design description. Its
