@@ -803,9 +803,9 @@ eco-layout  the four targets above in order
 =========== ================================================================
 
 Each step ran on the final database of release 1.1, on four threads, with
-the results below. An earlier pass without the setup repair
-before the route read 91 ps of setup short at the ``qp_clamped`` inputs on
-its extraction, and sizing alone brought that only to 7 ps short.
+the results below. An earlier pass without the setup repair before the
+route read 91 ps of setup short at the ``qp_clamped`` inputs on its
+extraction, and sizing alone brought that only to 7 ps short.
 
 =============================== =============================================
 Item                            Result
@@ -831,8 +831,9 @@ Sign-off equiv                  passes against the patched netlist; against
                                 ``qp_clamped`` registers differ
 Sign-off slack                  passes: setup +2.5 ps (release 1.1: +5.8
                                 ps), hold +8.15 ps
-Sign-off structure, placement,  pass; 14,081 um2 of cells (release 1.1:
-routing                         14,071.1), 508,990 um of wire (507,321)
+Sign-off layout checks          structure, placement and routing pass;
+                                14,081 um2 of cells (release 1.1:
+                                14,071.1), 508,990 um of wire (507,321)
 Time                            synthesis 4.0 min, cone 0.7 min, route
                                 16.6 min, final 9.4 min, 30.8 min in all
 =============================== =============================================
