@@ -834,13 +834,16 @@ Sign-off slack                  passes: setup +2.5 ps (release 1.1: +5.8
 Sign-off layout checks          structure, placement and routing pass;
                                 14,081 um2 of cells (release 1.1:
                                 14,071.1), 508,990 um of wire (507,321)
+Other sign-off checks           grid, macros, electrical, clocks, drc (76
+                                of 378 windows) and lvs pass
 Time                            synthesis 4.0 min, cone 0.7 min, route
                                 16.6 min, final 9.4 min, 30.8 min in all
 =============================== =============================================
 
 Eight clock leaf nets lie beside new cells and are among the nets routed
 again, so their wiring, though not the tree's cells, differs from the
-release.
+release. The bench, gate simulation, power and drop checks of the ECO were
+not run with the layout.
 
 The sign-off configuration ``signoff/mdu_qpstep.toml`` takes the patched
 netlist as its synthesized netlist and the copy's design description. Its
