@@ -39,6 +39,7 @@ final base, first ECO   7fd98a2 final    2     +6.2    0      +8.1     0    0 de
 final base              03f7a20 final    2     +5.8    0      +8.2     0    0 deck    97,935, 14,071.1
 clean checkout 385c696  385c696 final    2     +5.8    0      +8.2     0    0 deck    97,935, 14,071.1
 release 1.1 build       9b229f5 final    2     +5.8    0      +8.2     0    0 deck    97,935, 14,071.1
+QP step ECO trial       6745a11 eco      2     +2.5    0      +8.2     0    0 router  +139 -30, 14,081
 ======================= ======= ======== ===== ======= ====== ======== ==== ========= ====================
 
 The sign-off, check and CI runs on the finished databases are listed
@@ -65,6 +66,8 @@ own drop analysis, clean checkout    385c696 PASS: 1.26% VDD, 1.16% VSS
 power and ir checks, fourth time     385c696 OPEN: same refusal of power.macro_mw = 0
 make signoff --record, release 1.1   0d85911 PASS: 28 passed, power 82.5 mW, drop 1.27%
 second make gds, finished build      0d85911 no copy and no merge, 2.7 s
+QP step ECO trial, checks by --only  d26d669 PARTIAL: frozen, equiv, slack, routing and
+                                             seven more pass; bench, power, ir not run
 CI on a clean clone                  66761fc passed, 1,678 s
 CI on a clean clone                  b27e3af passed, 1,779 s
 CI on a clean clone                  8f97afc passed, 1,375 s
@@ -102,6 +105,8 @@ Records:
 * ``release.rst``: the hand-off views and their check, the fault entries of
   the own checks, the release bars on run "final base" and on a clean
   checkout, release 1.0 and release 1.1.
+* ``eco_qpstep.rst``: the first trials of the QP step ECO on release 1.1
+  and the sign-off checks run on its database.
 * ``power_limit.rst``: the SRAM power limit of sign-off, why the power and
   drop checks stopped until release 1.0, and their figures in release 1.1.
 

@@ -42,6 +42,15 @@ build does no work. The final netlist and GDS checksums are in
 commit 385c696) is kept for reference; its figures are those of run
 "final base".
 
+A functional change, a limit of 2 on the QP step between neighboring MBs
+of a row (plan sections 6.4 and 13), is being made as an ECO on release
+1.1 for release 1.2. Its patch (`eco/qpstep.patch`) passes its own bench of
+twelve runs at 480 cycles per MB, and a first trial of its layout stage
+(plan section 11.6) put 139 cells into the released layout with setup
++2.5 ps and hold +8.15 ps at sign-off, where frozen, equiv and nine more
+checks pass (`runs/eco_qpstep.rst`). The ECO is not signed off, release
+1.2 is not made, and `make signoff` does not build it yet.
+
 Every row below comes from the sign-off run above unless it names
 another run. Commit 0d85911 is the checkout of that run.
 
@@ -85,6 +94,8 @@ another run. Commit 0d85911 is the checkout of that run.
 | `make views` | hand-off views in `build/mdu/views`: GDS, LEF, late and early Liberty at SS and FF, netlist, SPEF at each corner, SDC of each mode |
 | `make view-check` | the views against the floorplan and the block's own timing at each corner, after a self-test |
 | `make drop-map` | picture of each rail's drop from the pin voltages of sign-off's drop check, `build/drop_map/drop_map.png` |
+| `make eco-src`, `make eco-sim` | the QP step ECO's patched sources in `build/eco/src`, and its bench |
+| `make eco-layout` | the QP step ECO on `build/mdu/final.odb`, to `build/mdu/qpstep/final.{odb,v,gds}` |
 | `make picture` | the README's picture from `build/mdu/final.odb` |
 
 The tools the project needs are those of the machine image: Verilator,
