@@ -73,6 +73,7 @@ CI on a clean clone                  b27e3af passed, 1,779 s
 CI on a clean clone                  8f97afc passed, 1,375 s
 CI on a clean clone                  a9de76c FAIL: floorplan check, no floorplan.odb
 CI on a clean clone                  e765456 passed, 730 s
+CI on a clean clone                  12fb6d3 passed, 1,179 s, beside an 8-thread run
 ==================================== ======= ==================================================
 
 Records:

@@ -94,3 +94,7 @@ The same steps ran as in the fourth clone, so the gain is the machine's,
 not the test's. The clone before it, of commit a9de76c, failed: the file
 rules made ``make place`` copy only the placed database, and the floorplan
 check found no ``build/mdu/floorplan.odb`` (``release.rst``, section 6).
+
+A clean clone of commit 12fb6d3, whose Makefile also includes the ECO's
+layout stage, passed in 1,179 s while a sign-off run of the ECO used eight
+threads beside it.
