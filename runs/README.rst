@@ -67,7 +67,8 @@ power and ir checks, fourth time     385c696 OPEN: same refusal of power.macro_m
 make signoff --record, release 1.1   0d85911 PASS: 28 passed, power 82.5 mW, drop 1.27%
 second make gds, finished build      0d85911 no copy and no merge, 2.7 s
 QP step ECO trial, checks by --only  d26d669 PARTIAL: frozen, equiv, slack, routing and
-                                             seven more pass; bench, power, ir not run
+                                             seven more pass
+QP step ECO trial, full sign-off     16140f6 FAIL: 29 passed, record has no mdu_qpstep row
 CI on a clean clone                  66761fc passed, 1,678 s
 CI on a clean clone                  b27e3af passed, 1,779 s
 CI on a clean clone                  8f97afc passed, 1,375 s

@@ -65,9 +65,28 @@ each with ``--only``:
     PASS  clocks       16 of 16 items passed, 819 s
 
 The goals (cells added at most 230, removed at most 30, nets rerouted at
-most 460) pass, and drc passed on 76 of 378 windows. Not run on the ECO
-database: the bench, coverage, mutants, gate simulation, power, drop and
-the rest of a full run, the own checks (scan shift, four-state reset,
+most 460) pass, and drc passed on 76 of 378 windows.
+
+A full run of the same configuration on the same database followed
+(``signoff run signoff/mdu_qpstep.toml -D release=... -j 8``, commit
+16140f6). Every check passed but ``record``, which fails because
+``runs/signoff.csv`` has no row for ``mdu_qpstep`` yet:
+
+::
+
+    PASS  bench        16 of 16 items passed, 325 s
+    PASS  power        4 of 4 items passed, 920 s
+    PASS  ir           2 of 2 items passed, 1174 s
+    PASS  gatesim      24 of 24 items passed, 1644 s
+    PASS  mutants      2 of 2 items passed, 1874 s
+    PASS  goals        5 of 5 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for mdu_qpstep: run once with --record, and commit it
+    SIGNOFF FAIL mdu_qpstep (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+It gives 98,044 placed cells, power 82.6 mW and a drop of 1.27%. The
+record is written only by the release 1.2 run from a clean checkout. Not
+run on the ECO database: the own checks (scan shift, four-state reset,
 stall and broadcast slack, clock report, floorplan, SLVT share), the
 views, and the release bars. The setup slack of +2.5 ps, worst at
 ``qp_clamped[4]``, leaves little margin.

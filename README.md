@@ -47,9 +47,11 @@ of a row (plan sections 6.4 and 13), is being made as an ECO on release
 1.1 for release 1.2. Its patch (`eco/qpstep.patch`) passes its own bench of
 twelve runs at 480 cycles per MB, and a first trial of its layout stage
 (plan section 11.6) put 139 cells into the released layout with setup
-+2.5 ps and hold +8.15 ps at sign-off, where frozen, equiv and nine more
-checks pass (`runs/eco_qpstep.rst`). The ECO is not signed off, release
-1.2 is not made, and `make signoff` does not build it yet.
++2.5 ps and hold +8.15 ps at sign-off. A full sign-off run of that trial
+passed 29 checks, frozen, equiv, bench, power and drop among them, and
+failed only `record`, which has no row for the ECO until a recording run
+(`runs/eco_qpstep.rst`). The ECO is not signed off, release 1.2 is not
+made, and `make signoff` does not build it yet.
 
 Every row below comes from the sign-off run above unless it names
 another run. Commit 0d85911 is the checkout of that run.
