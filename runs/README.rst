@@ -66,6 +66,8 @@ own drop analysis, clean checkout    385c696 PASS: 1.26% VDD, 1.16% VSS
 power and ir checks, fourth time     385c696 OPEN: same refusal of power.macro_mw = 0
 make signoff --record, release 1.1   0d85911 PASS: 28 passed, power 82.5 mW, drop 1.27%
 second make gds, finished build      0d85911 no copy and no merge, 2.7 s
+view check, release 1.1              571f2d3 PASS: 284 items, after its self-test
+release bars 4, release 1.1          3f3bd59 PASS: 30 passed, faults 9 of 9
 QP step ECO trial, checks by --only  d26d669 PARTIAL: frozen, equiv, slack, routing and
                                              seven more pass
 QP step ECO trial, full sign-off     16140f6 FAIL: 29 passed, record has no mdu_qpstep row

@@ -90,3 +90,12 @@ run on the ECO database: the own checks (scan shift, four-state reset,
 stall and broadcast slack, clock report, floorplan, SLVT share), the
 views, and the release bars. The setup slack of +2.5 ps, worst at
 ``qp_clamped[4]``, leaves little margin.
+
+4. Picture
+==========
+
+``runs/eco_qpstep.png`` is the ECO trial's final database drawn by the
+scripts of ``make picture`` (``scripts/floorplan_picture.tcl`` and
+``.py``), each placed cell colored by its unit. The new cells are not
+marked apart: the 139 of them are among the ``u_rate`` cells on the east
+edge, and the layout elsewhere is that of release 1.1.
