@@ -354,6 +354,9 @@ foreach inst $new_insts {
 # Held nets
 # ============================================================================
 
+# The base's post-route stage stays frozen with the release, so its two
+# procedures below are repeated here rather than shared.
+#
 # As in the base's post-route stage: every other routed net is made special
 # for the route, its shapes copied into special wiring that the router
 # takes as fixed, its own wire detached and its guides deleted. A net with

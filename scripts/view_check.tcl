@@ -60,15 +60,7 @@ if {$step eq "timing"} {
     read_liberty $library
   }
   read_db $::env(MDU_VIEW_CHECK_ODB)
-
-  # MDU_VIEW_PARASITICS=estimate matches views written before routing on
-  # the placement's estimate, which serve only to try these scripts.
-  if {[info exists ::env(MDU_VIEW_PARASITICS)] && $::env(MDU_VIEW_PARASITICS) eq "estimate"} {
-    source $::env(MDU_PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
-  } else {
-    read_spef $::env(MDU_VIEW_CHECK_SPEF)
-  }
+  read_spef $::env(MDU_VIEW_CHECK_SPEF)
   read_sdc $::env(MDU_VIEW_CHECK_SDC)
 
   # Pessimism removal credits each path by the clock path it shares with

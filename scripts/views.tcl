@@ -29,15 +29,9 @@ foreach corner {slow fast} {
   }
 }
 
-# MDU_VIEW_PARASITICS=estimate times a placed database on the placement's
-# estimate instead of the SPEF. Such views serve only to try these
-# scripts before the block is routed and are never handed off.
 proc read_parasitics {corners} {
-  global platform out
-  if {[info exists ::env(MDU_VIEW_PARASITICS)] && $::env(MDU_VIEW_PARASITICS) eq "estimate"} {
-    source $platform/setRC.tcl
-    estimate_parasitics -placement
-  } elseif {[llength $corners] == 1} {
+  global out
+  if {[llength $corners] == 1} {
     read_spef $out/mdu_$corners.spef
   } else {
     foreach corner $corners {
