@@ -211,11 +211,11 @@ check-floorplan: check-floorplan-design check-floorplan-selftest
 
 check-floorplan-design:
 	MDU_FLOORPLAN_ODB=$(OUT)/floorplan.odb MDU_PLACED_ODB=$(CHECK_ODB) \
-	  $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	  $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(CHECK_STEM)
 
 check-floorplan-selftest:
 	MDU_FLOORPLAN_ODB=$(OUT)/floorplan.odb MDU_PLACED_ODB=$(CHECK_ODB) MDU_SELFTEST=1 \
-	  $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_selftest
+	  $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(CHECK_STEM)_selftest
 
 .PHONY: check-place-func check-place-shift check-floorplan-design check-floorplan-selftest
 
@@ -230,35 +230,41 @@ early:
 # ============================================================================
 
 # Each runs once on a broken copy, which must fail, and then on the design.
-FINAL_ODB  ?= $(OUT)/final.odb
-LOGS        = $(WORK)/logs/asap7/mdu/$(FLOW_VARIANT)
+# OWN_OUT holds their work folders, and CHECK_STEM names the floorplan
+# check's logs, so that the checks of two databases can run side by side.
+# RESET_X_DESIGN gives the RTL of the four-state reset simulation.
+FINAL_ODB      ?= $(OUT)/final.odb
+LOGS            = $(WORK)/logs/asap7/mdu/$(FLOW_VARIANT)
+OWN_OUT        ?= build
+CHECK_STEM     ?= check_floorplan
+RESET_X_DESIGN ?= design.json
 
 # The chains are stitched after global placement and again after the
 # tree. The last stitcher's log gives the chain lengths.
 STITCH_LOG  = $(or $(shell grep -l "^Scan chain" $(LOGS)/4_1_cts.log 2>/dev/null),$(LOGS)/3_3_place_gp.log)
 
 scan-shift:
-	python3 scripts/scan_shift.py $(FINAL_ODB) --log $(STITCH_LOG) --break
-	python3 scripts/scan_shift.py $(FINAL_ODB) --log $(STITCH_LOG)
+	python3 scripts/scan_shift.py $(FINAL_ODB) --log $(STITCH_LOG) --work $(OWN_OUT)/own_sim --break
+	python3 scripts/scan_shift.py $(FINAL_ODB) --log $(STITCH_LOG) --work $(OWN_OUT)/own_sim
 
 reset-x:
-	python3 scripts/reset_x.py --lanes $(LANES) --break
-	python3 scripts/reset_x.py --lanes $(LANES)
+	python3 scripts/reset_x.py --lanes $(LANES) --design $(RESET_X_DESIGN) --work $(OWN_OUT)/own_sim --break
+	python3 scripts/reset_x.py --lanes $(LANES) --design $(RESET_X_DESIGN) --work $(OWN_OUT)/own_sim
 
 net-slack:
-	@mkdir -p build/own_sta
-	MDU_STA_ODB=$(FINAL_ODB) MDU_STA_OUT=build/own_sta/net_slack MDU_NET_SLACK_SELFTEST=1 \
-	  openroad -no_init -no_splash -exit scripts/net_slack.tcl | tee build/own_sta/net_slack_selftest.log
-	MDU_STA_ODB=$(FINAL_ODB) MDU_STA_OUT=build/own_sta/net_slack \
-	  openroad -no_init -no_splash -exit scripts/net_slack.tcl | tee build/own_sta/net_slack.log
+	@mkdir -p $(OWN_OUT)/own_sta
+	MDU_STA_ODB=$(FINAL_ODB) MDU_STA_OUT=$(OWN_OUT)/own_sta/net_slack MDU_NET_SLACK_SELFTEST=1 \
+	  openroad -no_init -no_splash -exit scripts/net_slack.tcl | tee $(OWN_OUT)/own_sta/net_slack_selftest.log
+	MDU_STA_ODB=$(FINAL_ODB) MDU_STA_OUT=$(OWN_OUT)/own_sta/net_slack \
+	  openroad -no_init -no_splash -exit scripts/net_slack.tcl | tee $(OWN_OUT)/own_sta/net_slack.log
 
 clock-report:
-	@mkdir -p build/own_sta
-	MDU_STA_ODB=$(FINAL_ODB) MDU_CLOCK_PLACED_ODB=$(OUT)/place.odb MDU_STA_OUT=build/own_sta/clock_report \
+	@mkdir -p $(OWN_OUT)/own_sta
+	MDU_STA_ODB=$(FINAL_ODB) MDU_CLOCK_PLACED_ODB=$(OUT)/place.odb MDU_STA_OUT=$(OWN_OUT)/own_sta/clock_report \
 	  MDU_CLOCK_REPORT_SELFTEST=1 \
-	  openroad -no_init -no_splash -exit scripts/clock_report.tcl | tee build/own_sta/clock_report_selftest.log
-	MDU_STA_ODB=$(FINAL_ODB) MDU_STA_OUT=build/own_sta/clock_report \
-	  openroad -no_init -no_splash -exit scripts/clock_report.tcl | tee build/own_sta/clock_report.log
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl | tee $(OWN_OUT)/own_sta/clock_report_selftest.log
+	MDU_STA_ODB=$(FINAL_ODB) MDU_STA_OUT=$(OWN_OUT)/own_sta/clock_report \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl | tee $(OWN_OUT)/own_sta/clock_report.log
 
 # Drop of each rail from the power check's instance list, which the
 # sign-off run writes, so it runs after that.
@@ -312,14 +318,23 @@ sim:
 # Sign-off and CI
 # ============================================================================
 
-# The own checks run beside the sign-off command, with their output in
-# build/own_checks.log, and the target fails if either did. SIGNOFF_FLAGS
-# such as '--record -j 10' go to the sign-off command.
+# Both the released design and the QP step ECO on it are signed off. The
+# base's own checks and the ECO's layout stage run beside the base's
+# sign-off; the ECO's own checks then run beside its sign-off. Their output
+# is in build/own_checks.log, build/eco_layout.log and
+# build/own_checks_qpstep.log, and the target fails if any of them did.
+# SIGNOFF_FLAGS such as '--record -j 10' go to both sign-off runs.
 SIGNOFF_FLAGS ?=
 signoff: gds
-	@$(MAKE) -k -j5 own-checks > build/own_checks.log 2>&1 & own=$$!; status=0; \
+	@$(MAKE) -k -j5 own-checks > build/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) eco-build > build/eco_layout.log 2>&1 & eco=$$!; status=0; \
 	signoff run signoff/mdu.toml $(SIGNOFF_FLAGS) || status=1; \
 	wait $$own || { status=1; echo "own checks failed, see build/own_checks.log"; }; \
+	if wait $$eco; then \
+	  $(MAKE) -k -j5 eco-own-checks > build/own_checks_qpstep.log 2>&1 & ecoown=$$!; \
+	  signoff run signoff/mdu_qpstep.toml $(SIGNOFF_FLAGS) || status=1; \
+	  wait $$ecoown || { status=1; echo "ECO own checks failed, see build/own_checks_qpstep.log"; }; \
+	else status=1; echo "ECO layout failed, see build/eco_layout.log; the ECO is not signed off"; fi; \
 	exit $$status
 
 # CI runs two halves side by side on 15 cores: the sign-off groups on

@@ -19,13 +19,67 @@ ECO_BASE_SDC   ?= $(WORK)/results/asap7/mdu/base/6_final.sdc
 ECO_CORES      := 4
 ECO_ORFS        = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
 
-.PHONY: eco-layout eco-synth eco-cone eco-route eco-final
+.PHONY: eco-layout eco-synth eco-cone eco-route eco-final eco-build eco-own-checks eco-reset-x \
+        eco-views eco-view-check
 
 eco-layout:
 	$(MAKE) eco-synth
 	$(MAKE) eco-cone
 	$(MAKE) eco-route
 	$(MAKE) eco-final
+
+# ============================================================================
+# ECO build on a finished release build
+# ============================================================================
+
+# The patched sources and the ECO's layout are made again only when the
+# content of their inputs changes: the released database, netlist and
+# constraints that the ECO starts from, the patch and the ECO's scripts, and
+# the sources that are patched and synthesized. The digest is rewritten only
+# when it differs. The released build must be finished first (make gds).
+ECO_DIGEST  := $(ECO_OUT)/inputs.sha256
+ECO_INPUTS   = $(ECO_BASE_ODB) $(ECO_BASE_SYNTH) $(ECO_BASE_SDC) Makefile \
+               $(sort $(shell find eco flow constraints $(ECO_SOURCES) -type f -not -path '*/__pycache__/*'))
+
+$(ECO_DIGEST): FORCE
+	@for file in $(ECO_BASE_ODB) $(ECO_BASE_SYNTH) $(ECO_BASE_SDC); do \
+	  test -f $$file || { echo "eco-build: $$file is missing, run make gds"; exit 1; }; done
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-build: ECO inputs changed"; fi
+
+$(ECO_OUT)/final.gds: $(ECO_DIGEST)
+	$(MAKE) eco-src
+	$(MAKE) eco-layout
+	touch $@
+
+eco-build: $(ECO_OUT)/final.gds
+
+# ============================================================================
+# Own checks, views and view check on the ECO's database
+# ============================================================================
+
+# The base's own checks on the ECO's final database and patched RTL, in
+# folders of their own. The chains, floorplan and placed tree are the
+# release's, which the ECO keeps. The patched sources are read as they are,
+# since the ECO's sign-off reads them at the same time; eco-reset-x makes
+# them again first, for a fault planted in the released RTL.
+ECO_OWN_OUT := build/eco/own
+ECO_CHECKS   = FINAL_ODB=$(ECO_OUT)/final.odb CHECK_ODB=$(ECO_OUT)/final.odb OWN_OUT=$(ECO_OWN_OUT) \
+               CHECK_STEM=check_floorplan_qpstep RESET_X_DESIGN=$(ECO_SRC)/design.json
+
+eco-own-checks:
+	@test -f $(ECO_SRC)/design.json || { echo "eco-own-checks: $(ECO_SRC) is missing, run make eco-src"; exit 1; }
+	$(MAKE) -k scan-shift net-slack clock-report check-floorplan check-vt reset-x $(ECO_CHECKS)
+
+eco-reset-x: eco-src
+	$(MAKE) reset-x $(ECO_CHECKS)
+
+eco-views:
+	$(MAKE) views VIEW_ODB=$(ECO_OUT)/final.odb VIEW_GDS=$(ECO_OUT)/final.gds VIEWS=$(ECO_OUT)/views
+
+eco-view-check:
+	$(MAKE) view-check VIEW_ODB=$(ECO_OUT)/final.odb VIEWS=$(ECO_OUT)/views VIEW_CHECK_OUT=build/eco/view_check
 
 # ============================================================================
 # Synthesis of the patched RTL

@@ -47,7 +47,10 @@ def run(command, log, timeout, env=None):
 # The intake state loses its reset, so src_ready is unknown once the
 # reset is released
 def break_rtl(files, work):
-    source = ROOT / "rtl" / "mdu_src_in.sv"
+    sources = [Path(path) for path in files if Path(path).name == "mdu_src_in.sv"]
+    if len(sources) != 1:
+        raise Failure("the design's files hold no single mdu_src_in.sv")
+    source = sources[0]
     text = source.read_text()
     broken, count = re.subn(r"(if \(rst\) begin\s*\n\s*state\s*<= )DROP;", r"\1state_next;", text)
     if count != 1:
@@ -61,17 +64,20 @@ def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of the RTL")
     parser.add_argument("--lanes", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=600, help="simulation limit in seconds")
+    parser.add_argument("--design", default="design.json",
+                        help="design.json whose top and files are elaborated, from the repository root")
+    parser.add_argument("--work", default=str(WORK), help="folder for the netlist, bench and logs")
     parser.add_argument("--break", dest="broken", action="store_true",
                         help="remove one reset in a copy of the RTL, which must then fail")
     args = parser.parse_args()
 
-    work = WORK / ("reset_x_break" if args.broken else "reset_x")
+    work = Path(args.work).resolve() / ("reset_x_break" if args.broken else "reset_x")
     work.mkdir(parents=True, exist_ok=True)
     for tool in ("yosys", "iverilog", "vvp"):
         if shutil.which(tool) is None:
             raise Failure(f"{tool} is not on PATH")
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
     files = [ROOT / path for path in design["files"]]
     if args.broken:
         files = break_rtl(files, work)

@@ -298,11 +298,12 @@ def main():
     parser.add_argument("--log", default=str(STITCH_LOG), help="stitcher log to compare with")
     parser.add_argument("--margin", type=int, default=64, help="cycles shifted beyond the longest chain")
     parser.add_argument("--timeout", type=int, default=3600, help="simulation limit in seconds")
+    parser.add_argument("--work", default=str(WORK), help="folder for the netlist, bench and logs")
     parser.add_argument("--break", dest="broken", action="store_true",
                         help="swap two scan inputs in the simulated copy, which must then fail")
     args = parser.parse_args()
 
-    work = WORK / ("scan_shift_break" if args.broken else "scan_shift")
+    work = Path(args.work).resolve() / ("scan_shift_break" if args.broken else "scan_shift")
     work.mkdir(parents=True, exist_ok=True)
     odb = Path(args.odb).resolve()
     for tool in ("openroad", "iverilog", "vvp"):

@@ -175,3 +175,85 @@ max    = 30
 [[goal]]
 figure = "nets_rerouted"
 max    = 460
+
+# ============================================================================
+# Faults of the own checks, on the ECO's database and patched RTL
+# ============================================================================
+
+# The base's faults, planted where the ECO's own checks read: the fault
+# scripts damage the ECO's final database (MDU_FAULT_ODB), the RTL faults go
+# into the released sources, which make eco-src copies and patches again,
+# and the view fault into the ECO's views. Past 3 GB a copied build holds
+# only the large files that sign-off reads, so the other databases and the
+# stitcher logs are named where a check reads them.
+
+[[fault]]
+name    = "me_intake_no_reset"
+patch   = "tests/faults/me_intake_no_reset.patch"
+command = "make eco-reset-x"
+says    = "RESET X FAIL"
+release = true
+
+[[fault]]
+name    = "scan_enable_open"
+build   = "env MDU_FAULT_ODB=build/mdu/qpstep/final.odb openroad -no_init -no_splash -exit tests/faults/scan_enable_open.tcl"
+command = "make scan-shift FINAL_ODB=build/mdu/qpstep/final.odb OWN_OUT=build/eco/own"
+says    = "SCAN SHIFT FAIL"
+needs   = ["build/flow/logs/asap7/mdu/base/3_3_place_gp.log", "build/flow/logs/asap7/mdu/base/4_1_cts.log"]
+release = true
+
+[[fault]]
+name    = "stall_budget"
+patch   = "tests/faults/stall_budget.patch"
+command = "make net-slack FINAL_ODB=build/mdu/qpstep/final.odb OWN_OUT=build/eco/own"
+says    = "NET SLACK FAIL"
+release = true
+
+[[fault]]
+name    = "clock_tree_lvt"
+build   = "env MDU_FAULT_ODB=build/mdu/qpstep/final.odb openroad -no_init -no_splash -exit tests/faults/clock_tree_lvt.tcl"
+command = "make clock-report FINAL_ODB=build/mdu/qpstep/final.odb OWN_OUT=build/eco/own"
+says    = "CLOCK REPORT FAIL"
+needs   = ["build/mdu/place.odb"]
+release = true
+
+[[fault]]
+name    = "keepout_cell"
+build   = "env MDU_FAULT_ODB=build/mdu/qpstep/final.odb openroad -no_init -no_splash -exit tests/faults/keepout_cell.tcl"
+command = "make check-floorplan CHECK_ODB=build/mdu/qpstep/final.odb CHECK_STEM=check_floorplan_qpstep"
+says    = "check_floorplan: 1 failed: keepout_empty"
+needs   = ["build/mdu/floorplan.odb"]
+release = true
+
+[[fault]]
+name    = "slvt_swap"
+build   = "env MDU_FAULT_ODB=build/mdu/qpstep/final.odb openroad -no_init -no_splash -exit tests/faults/slvt_swap.tcl"
+command = "make check-vt CHECK_ODB=build/mdu/qpstep/final.odb"
+says    = "vt_share: FAIL"
+release = true
+
+[[fault]]
+name    = "bound_first_feed"
+patch   = "tests/faults/bound_first_feed.patch"
+command = "make eco-sim"
+says    = "FAIL +test=workload"
+release = true
+
+[[fault]]
+name    = "bound_mb_store"
+patch   = "tests/faults/bound_mb_store.patch"
+command = "make eco-sim"
+says    = "FAIL +test=workload"
+release = true
+
+[[fault]]
+name    = "view_fast_liberty_from_slow"
+build   = "cp build/mdu/qpstep/views/mdu_slow.lib build/mdu/qpstep/views/mdu_fast.lib"
+command = "make eco-view-check"
+says    = "FAIL fast liberty corner"
+needs   = ["build/mdu/qpstep/views/mdu.gds", "build/mdu/qpstep/views/mdu.lef", "build/mdu/qpstep/views/mdu.v",
+           "build/mdu/qpstep/views/mdu_slow.lib", "build/mdu/qpstep/views/mdu_fast.lib",
+           "build/mdu/qpstep/views/mdu_slow.spef", "build/mdu/qpstep/views/mdu_fast.spef",
+           "build/mdu/qpstep/views/mdu_func.sdc", "build/mdu/qpstep/views/mdu_shift.sdc",
+           "build/mdu/qpstep/final.odb", "build/mdu/floorplan.odb"]
+release = true

@@ -8,7 +8,8 @@
 # that half arrives late enough to take the clock spread of make
 # clock-report over its limit.
 
-set odb build/mdu/final.odb
+# The released database, or the one that MDU_FAULT_ODB names
+set odb [expr {[info exists ::env(MDU_FAULT_ODB)] ? $::env(MDU_FAULT_ODB) : "build/mdu/final.odb"}]
 read_db $odb
 set db    [ord::get_db]
 set block [ord::get_db_block]

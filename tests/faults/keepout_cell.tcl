@@ -6,7 +6,8 @@
 # hard placement blockage. Its wiring stays where it was, which only the
 # keep-out item of make check-floorplan looks at.
 
-set odb build/mdu/final.odb
+# The released database, or the one that MDU_FAULT_ODB names
+set odb [expr {[info exists ::env(MDU_FAULT_ODB)] ? $::env(MDU_FAULT_ODB) : "build/mdu/final.odb"}]
 read_db $odb
 set block [ord::get_db_block]
 set die   [$block getDieArea]

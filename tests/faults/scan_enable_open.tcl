@@ -6,7 +6,8 @@
 # traces from scan_in[0] to scan_out[0], so only the shift simulation of
 # make scan-shift can catch it.
 
-set odb build/mdu/final.odb
+# The released database, or the one that MDU_FAULT_ODB names
+set odb [expr {[info exists ::env(MDU_FAULT_ODB)] ? $::env(MDU_FAULT_ODB) : "build/mdu/final.odb"}]
 read_db $odb
 set block [ord::get_db_block]
 

@@ -5,7 +5,8 @@
 # LVT logic cells take their SLVT twins, which have the same footprint,
 # until SLVT holds 40% of the cells that make check-vt counts.
 
-set odb   build/mdu/final.odb
+# The released database, or the one that MDU_FAULT_ODB names
+set odb   [expr {[info exists ::env(MDU_FAULT_ODB)] ? $::env(MDU_FAULT_ODB) : "build/mdu/final.odb"}]
 set share 40.0
 read_db $odb
 set db    [ord::get_db]
