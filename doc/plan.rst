@@ -802,6 +802,39 @@ eco-final   post-route repair, fill, final report and GDS
 eco-layout  the four targets above in order
 =========== ================================================================
 
+``make signoff`` builds the ECO after the release. Its target ``eco-build``
+keeps a SHA-256 digest of the ECO's inputs in
+``build/mdu/qpstep/inputs.sha256``: the released final database, netlist
+and final constraints that the ECO starts from, the Makefile, the patch and
+the ECO's scripts, and the flow, constraints and sources that are patched
+and synthesized. Only when the digest changes are ``eco-src`` and
+``eco-layout`` run again, so a make on a finished build leaves the ECO as
+it is. The base's sign-off, its own checks and the ECO's layout stage run
+side by side; the ECO's sign-off and its own checks follow. The other
+targets of the ECO's database are listed below.
+
+=============== =============================================================
+Target          Work
+=============== =============================================================
+eco-build       ``eco-src`` and ``eco-layout`` when the digest changes
+eco-own-checks  the own checks of section 12.3 on build/mdu/qpstep/final.odb
+                and the copy's RTL, in build/eco/own. The chains, the
+                floorplan and the placed tree are the release's.
+eco-reset-x     ``eco-src``, then the four-state reset check on the copy's RTL
+eco-views       hand-off views of the ECO's database in
+                build/mdu/qpstep/views, as ``make views``
+eco-view-check  the view check of section 12.3 on those views
+eco-picture     ``runs/eco_qpstep.png``: the ECO's database colored by unit,
+                with the cells added and removed marked against the
+                released cells
+=============== =============================================================
+
+The ECO's sign-off configuration plants the base's nine faults where the
+ECO's own checks read: the damaging scripts of ``tests/faults`` write the
+ECO's final database when ``MDU_FAULT_ODB`` names it, the RTL faults go
+into the released sources, which ``eco-sim`` and ``eco-reset-x`` copy and
+patch again, and the view fault into the ECO's views.
+
 Each step ran on the final database of release 1.1, on four threads, with
 the results below. An earlier pass without the setup repair before the
 route read 91 ps of setup short at the ``qp_clamped`` inputs on its

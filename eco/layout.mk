@@ -20,7 +20,7 @@ ECO_CORES      := 4
 ECO_ORFS        = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
 
 .PHONY: eco-layout eco-synth eco-cone eco-route eco-final eco-build eco-own-checks eco-reset-x \
-        eco-views eco-view-check
+        eco-views eco-view-check eco-picture
 
 eco-layout:
 	$(MAKE) eco-synth
@@ -139,3 +139,14 @@ eco-final:
 	cp -p $(ECO_RESULTS)/6_final.odb $(ECO_OUT)/final.odb
 	cp -p $(ECO_RESULTS)/6_final.v $(ECO_OUT)/final.v
 	cp -p $(ECO_RESULTS)/6_final.gds $(ECO_OUT)/final.gds
+
+# The ECO's final database colored by unit as in make picture, with the
+# cells that the ECO added and removed marked against the released cells
+eco-picture:
+	@test -f $(ECO_RESULTS)/eco_base_cells.txt || { echo "eco-picture: no released cell list, run make eco-route"; exit 1; }
+	@mkdir -p build/eco/picture
+	MDU_PICTURE_ODB=$(ECO_OUT)/final.odb MDU_PICTURE_BOXES=build/eco/picture/boxes.txt \
+	  MDU_PICTURE_BASE_CELLS=$(ECO_RESULTS)/eco_base_cells.txt \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/floorplan_picture.tcl
+	klayout -zz -rd boxes=build/eco/picture/boxes.txt -rd png=runs/eco_qpstep.png \
+	  -r scripts/floorplan_picture.py
