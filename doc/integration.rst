@@ -30,6 +30,31 @@ Its final netlist, layout and figures are those of run "final base" of
 release 1.0, and every figure measured on a layout names the run that made
 it.
 
+Release 1.2 is the block to integrate. It is release 1.1 with the QP step
+limit of the plan, sections 6.4 and 13, made as an ECO on release 1.1's
+routed database (the plan, section 11.6), and signed off with its own
+configuration (run record "QP step ECO on release 1.1, release 1.2"). The
+ECO kept the ports, pins, pin order, outline, clock tree and placement of
+release 1.1, so sections 2 to 9 hold for it. Eight clock leaf nets lie
+beside new cells and were routed again, so its clock latencies and skews
+differ from those of section 5 by at most 0.2 ps (own clock reports of
+both databases in the same run). Its views are built by ``make eco-views``
+into ``build/mdu/qpstep/views``, as section 13 describes for ``make
+views``. Where its layout figures differ from those given below for
+release 1.1, they are:
+
+=============================== ================ ================
+Figure                          Release 1.1      Release 1.2
+=============================== ================ ================
+Standard cells, without fill    97,935           98,044
+and taps
+Cell area                       14,071.1 um2     14,081.5 um2
+Setup slack, SS, ``func``       +5.8 ps          +2.5 ps
+Hold slack, FF, both modes      +8.15 ps         +8.15 ps
+Power on the workload           82.55 mW         82.55 mW
+Static drop, VDD and VSS        1.27%, 1.16%     1.27%, 1.16%
+=============================== ================ ================
+
 2. Outline and pins
 ===================
 

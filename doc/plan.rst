@@ -875,8 +875,14 @@ Time                            synthesis 4.0 min, cone 0.7 min, route
 
 Eight clock leaf nets lie beside new cells and are among the nets routed
 again, so their wiring, though not the tree's cells, differs from the
-release. The bench, gate simulation, power and drop checks of the ECO were
-not run with the layout.
+release. ``make eco-build``, run as one command on a build of release
+1.1, gave the same netlist, DEF and SPEF as these steps, and a GDS equal
+to theirs with the stream's dates masked (``scripts/gds_digest.py``). In
+release 1.2's ``make signoff`` from a clean checkout it took 32.0 minutes
+beside the base's sign-off and gave the same cell, net, slack and wire
+figures. That run's sign-off of the ECO, with the bench, gate
+simulation, power and drop checks, is in the run record "QP step ECO on
+release 1.1, release 1.2".
 
 The sign-off configuration ``signoff/mdu_qpstep.toml`` takes the patched
 netlist as its synthesized netlist and the copy's design description. Its

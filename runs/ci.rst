@@ -98,3 +98,10 @@ check found no ``build/mdu/floorplan.odb`` (``release.rst``, section 6).
 A clean clone of commit 12fb6d3, whose Makefile also includes the ECO's
 layout stage, passed in 1,179 s while a sign-off run of the ECO used eight
 threads beside it.
+
+A clean clone of commit 05e76a0, whose Makefile builds and signs off the
+QP step ECO in ``make signoff``, passed in 756 s (12.6 minutes) with an
+empty ``HOME`` and only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and
+``PYTHON_EXE`` set, run as ``.ci/run NUM_CORES=4 SIGNOFF_CORES=3`` beside
+the first 25 minutes of release 1.2's clean build, whose flow ran at eight
+threads. ``make test`` runs none of the ECO's targets.
