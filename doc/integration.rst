@@ -654,8 +654,9 @@ derate of section 5.1.
 ==============
 
 Every sign-off check passes on release 1.1 (tag ``v1.1``, whose sign-off
-and release bars ran on the checkouts of commits 0d85911 and 3f3bd59), and
-the items below stay open for the chip team.
+and release bars ran on the checkouts of commits 0d85911 and 3f3bd59) and
+on release 1.2 (tag ``v1.2``, run record "QP step ECO on release 1.1,
+release 1.2"), and the items below stay open for the chip team.
 
 =============== ========================================= ================================
 Item            Where                                     State
@@ -663,4 +664,6 @@ Item            Where                                     State
 SRAM views      sections 11.1 and 13                      typical only, so SRAM power and
                                                           timing are estimates
 Chip drop share section 12                                the chip's budget B is not set
+Setup margin    section 1, release 1.2                    +2.5 ps at SS in release 1.2,
+                                                          worst at ``qp_clamped[4]``
 =============== ========================================= ================================

@@ -40,6 +40,10 @@ final base              03f7a20 final    2     +5.8    0      +8.2     0    0 de
 clean checkout 385c696  385c696 final    2     +5.8    0      +8.2     0    0 deck    97,935, 14,071.1
 release 1.1 build       9b229f5 final    2     +5.8    0      +8.2     0    0 deck    97,935, 14,071.1
 QP step ECO trial       6745a11 eco      2     +2.5    0      +8.2     0    0 router  +139 -30, 14,081
+release 1.2 clone 1     05e76a0 final    2     +5.8    0      +8.2     0    0 deck    97,935, 14,071.1
+release 1.2 ECO clone 1 05e76a0 eco      2     +2.5    0      +8.2     0    0 deck    +139 -30, 14,081.5
+release 1.2 clone 2     1013039 final    2     +5.8    0      +8.2     0    0 deck    97,935, 14,071.1
+release 1.2 ECO clone 2 1013039 eco      2     +2.5    0      +8.2     0    0 deck    +139 -30, 14,081.5
 ======================= ======= ======== ===== ======= ====== ======== ==== ========= ====================
 
 The sign-off, check and CI runs on the finished databases are listed
@@ -71,12 +75,24 @@ release bars 4, release 1.1          3f3bd59 PASS: 30 passed, faults 9 of 9
 QP step ECO trial, checks by --only  d26d669 PARTIAL: frozen, equiv, slack, routing and
                                              seven more pass
 QP step ECO trial, full sign-off     16140f6 FAIL: 29 passed, record has no mdu_qpstep row
+make signoff --record, 1.2 clone 1   05e76a0 base PASS, 28 passed; ECO FAIL, 29 passed,
+                                             record failed on a stale pending row; own
+                                             checks of both pass
+ECO views and view check, clone 1    1013039 PASS: 284 items, after its self-test
+release bars, ECO, 1.2 clone 1       1013039 PASS: 31 passed, faults 9 of 9, record 16
+                                             of 16; a first start stopped for memory
+make signoff --record, 1.2 clone 2   1013039 PASS: base 28 passed, ECO 29 passed; own
+                                             checks of both pass; record unchanged
 CI on a clean clone                  66761fc passed, 1,678 s
 CI on a clean clone                  b27e3af passed, 1,779 s
 CI on a clean clone                  8f97afc passed, 1,375 s
 CI on a clean clone                  a9de76c FAIL: floorplan check, no floorplan.odb
 CI on a clean clone                  e765456 passed, 730 s
 CI on a clean clone                  12fb6d3 passed, 1,179 s, beside an 8-thread run
+CI on a clean clone                  05e76a0 passed, 756 s, at 4 and 3 threads beside
+                                             the route of release 1.2's clone 1
+CI on a clean clone                  31efc99 passed, 842 s, with the ECO's bench, beside
+                                             the ECO's release bars
 ==================================== ======= ==================================================
 
 Records:

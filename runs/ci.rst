@@ -105,3 +105,9 @@ empty ``HOME`` and only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and
 ``PYTHON_EXE`` set, run as ``.ci/run NUM_CORES=4 SIGNOFF_CORES=3`` beside
 the first 25 minutes of release 1.2's clean build, whose flow ran at eight
 threads. ``make test`` runs none of the ECO's targets.
+
+A clean clone of commit 31efc99, whose ``.ci/run`` also runs ``make
+eco-sim`` after ``make test``, passed in 842 s (14.0 minutes) in the same
+way, at 4 and 3 threads beside the QP step ECO's release bars at eight.
+All twelve ECO bench runs passed with the bound checks, after the ten of
+``make sim``.

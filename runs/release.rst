@@ -223,9 +223,9 @@ each commit named below, none of which changes a flow input (``git diff
 Step                                        Commit  Seconds Result
 =========================================== ======= ======= ==================================
 ``make route``                              9b229f5 5,300   routed, 0 router violations
-``make signoff SIGNOFF_FLAGS='--record -j   0d85911 1,462   SIGNOFF PASS, 28 passed; own
-12'`` (final report, GDS merge, sign-off                    checks pass; ``runs/signoff.csv``
-and own checks)                                             gains ``power_mw``
+``make signoff`` with ``--record -j 12``    0d85911 1,462   SIGNOFF PASS, 28 passed; own
+(final report, GDS merge, sign-off and own                  checks pass; ``runs/signoff.csv``
+checks)                                                     gains ``power_mw``
 second ``make gds``                         0d85911 2.7     no copy, no merge
 ``make views``, ``make view-check``         571f2d3 459     VIEW CHECK PASS, 284 items, after
                                                             its self-test (five planted faults)
@@ -311,3 +311,37 @@ stage before it again, and CI was run again on the corrected commit
 Not checked byte for byte: the final files against release 1.0's, for the
 reason above. The SRAMs' power and timing rest on their typical-only views
 and are estimates.
+
+7. Release 1.2
+==============
+
+Release 1.2 is release 1.1 with the QP step change of plan section 13,
+made as an ECO on release 1.1's routed database. Its runs, figures before
+and after, tool lines, views, release bars and picture are in the run
+record "QP step ECO on release 1.1, release 1.2". ``make signoff`` now
+builds release 1.1 and the ECO and signs off both; the ECO's own
+sign-off configuration is ``signoff/mdu_qpstep.toml``, and its release
+bars plant the nine faults of release 1.1 in the ECO's database, sources
+and views.
+
+The final files of the ECO, from clone 1 of that record, have these
+checksums. The GDS and database carry the date of the run, so the GDS is
+also given as ``scripts/gds_digest.py`` prints it, with the dates of the
+stream set to 0; that digest equals the one of the ECO trial's GDS and of
+the first ``make eco-build``:
+
+============================ ================================================================
+File                         SHA-256
+============================ ================================================================
+final.v (ECO)                d6a72a8ad6541a2af033d82e6141fe6d2a73bf36fdb426b7dad823dc539865f4
+final.gds (ECO), no dates    5f9f4a407414a2c4cef93d76e4595b08d3066a0cb1ca7187f5c34485259a9c2b
+final.v (release 1.1)        e7ebf00541d5a759f156d1e63ff69ebbe87ccc60521d3f53e8d85b192d745106
+final.gds (release 1.1),     881d8a28d73b56784ddf16194db8ecabdf3eb91275524d0f781f04ce83610b0b
+no dates
+============================ ================================================================
+
+The release 1.1 netlist of clone 1 has the checksum of section 6, and its
+GDS digest equals that of release 1.1's own build, so ``make`` still
+rebuilds release 1.1. The raw GDS and database checksums of section 6
+differ from any rebuild's by the dates they hold, so they are not
+compared.

@@ -22,7 +22,67 @@ logic on the east edge.
 
 ## Targets and measured results
 
-The design is **signed off**: `make signoff` with `--record`, run on a clean
+**Release 1.2** (tag `v1.2`) is the current release: release 1.1's routed
+design with a limit of 2 on the QP step between neighboring MBs of a row
+(plan sections 6.4 and 13), made as an all-layer ECO on release 1.1's
+final database (plan section 11.6, patch `eco/qpstep.patch`). The ECO added
+139 cells, removed 30 gates of the old logic, moved or resized no released
+cell and routed 424 nets again. It is **signed off**: `make signoff SIGNOFF_FLAGS='--record -j 10'` on a
+clean clone of commit 1013039 with an empty `build/` built release 1.1 and
+the ECO and gave SIGNOFF PASS for `mdu` (28 checks passed) and for
+`mdu_qpstep` (29 passed) in 142 minutes. The ECO's
+own checks passed beside its sign-off. On the first clean clone, of
+05e76a0, whose build is the same, the ECO's hand-off views were built and
+checked and its release bars passed at commit 1013039
+(`runs/eco_qpstep.rst`). Release 1.1
+rebuilds unchanged in the same run: its final netlist has release 1.1's
+checksum, and its GDS equals release 1.1's with the stream's dates masked
+(`scripts/gds_digest.py`).
+
+Every row below comes from that run, "make signoff --record, release 1.2"
+(clone 2 of `runs/eco_qpstep.rst`, section 1), unless it names another
+run; an earlier clean clone of 05e76a0 gave the same figures.
+
+| Target | Specification | Measured, release 1.2 | Run | State |
+|---|---|---|---|---|
+| QP step | QP moves at most 2 from the MB before in its row; row starts take the formula's QP | the bench runs `case=qpstep` (steps of up to 31 inside a row, up and down) and `case=qprow` (row starts up to 12 away) pass beside the ten runs of release 1.1 | `make signoff --record`, release 1.2 | closed |
+| Throughput | at most 480 cycles per MB (`mb_cycles`) | 480 | `make signoff --record`, release 1.2 | closed |
+| Bit-exact decisions | every decision equals the model's | 16 of 16 bench items (12 runs), both netlists in gate simulation (24 of 24) | `make signoff --record`, release 1.2 | closed |
+| Equivalence | the layout's netlist equals the patched RTL's | equiv 6 of 6 and rtl 6 of 6 against the patched netlist | `make signoff --record`, release 1.2 | closed |
+| Frozen layout | ports, pins, pin order, outline, clock tree and placement of release 1.1 kept | 0 changes in each; the 30 removed gates are the only exceptions | `make signoff --record`, release 1.2 | closed |
+| ECO size (goals) | cells added at most 230, removed at most 30, nets rerouted at most 460 (plan section 11.6) | 139, 30, 424 | `make signoff --record`, release 1.2 | closed |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, control 85.0% | `make signoff --record`, release 1.2 | closed; the five survivors of release 1.1 remain, listed in the plan, section 12.2 |
+| Coverage | 90% of lines and branches | 99.2% lines, 97.5% branches | `make signoff --record`, release 1.2 | closed |
+| Four-state reset | no control output unknown after reset | 5,292 checks, 0 failed | own checks of `make signoff`, release 1.2 | closed |
+| Placed cells | ceiling 200,000 | 98,044 placed (no fill or taps) | `make signoff --record`, release 1.2 | closed |
+| Die area | goal at most 36,150 um2 | 36,142 um2 (135.5 x 266.8 um), unchanged | `make signoff --record`, release 1.2 | closed |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +2.5 ps at SS in `func`, worst at `qp_clamped[4]` | `make signoff --record`, release 1.2 | closed; the margin is thin |
+| Hold at FF | at least 5 ps, both modes | +8.15 ps at FF, both modes | `make signoff --record`, release 1.2 | closed |
+| Clock tree | sign-off: clock pin slew 60 ps at TT; project: spread 60 ps, insertion 400 ps at SS | clock items pass; spread 47.6 ps, insertion 364.0 ps at SS (38.7 and 239.7 at FF) | `make signoff --record` and its own checks, release 1.2 | closed |
+| Electrical | Liberty slew limits, a buffer at every port | 13 of 13 items | `make signoff --record`, release 1.2 | closed |
+| Stall and broadcast nets | positive slack, both corners, every mode | all positive; worst hold 15.9 ps at FF on the broadcast | own checks of `make signoff`, release 1.2 | closed |
+| Outline, keep-out, pin edges | as release 1.1 | floorplan check all passed | own checks of `make signoff`, release 1.2 | closed |
+| Routing layers | M1 to M7 signals, M8 and M9 power | no signal above M7; no router violation, no open or short | `make signoff --record`, release 1.2 | closed |
+| DRC and LVS | kit deck clean, pins on their nets | DRC 3 of 3 items, LVS 7 of 7 | `make signoff --record`, release 1.2 | closed |
+| SLVT share | at most 28% of cells | 8.2% (8,017 of 98,044) | own checks of `make signoff`, release 1.2 | closed |
+| Power | (figure only) | 82.55 mW on the workload, 41.0 mW of it in the SRAMs | `make signoff --record`, release 1.2 | closed; SRAM figures are estimates from typical-only views |
+| IR drop | 3% static per rail | VDD 1.27% (8.88 mV), VSS 1.16% (8.10 mV) | `make signoff --record`, release 1.2 | closed; estimate, as the SRAM power |
+| Hand-off views | Liberty with the sign-off derates, earliest and latest arcs | late and early view per corner; view check 284 items PASS after its self-test, largest difference 0.001 ps | `make eco-views` and `make eco-view-check`, release 1.2 (1013039) | closed; SRAM arcs from typical-only views are estimates |
+| Own checks on bad inputs | each own check fails on its planted fault | 9 of 9 fault entries, planted in the ECO's database, patched sources and views | release bars of `signoff/mdu_qpstep.toml`, release 1.2 (1013039) | closed |
+| Release 1.2 | `signoff run --release` passes, from a clean checkout | SIGNOFF PASS: 31 passed, faults 9 of 9, record 16 of 16 figures | release bars, release 1.2 (1013039), `runs/eco_qpstep.rst` section 6 | closed; released as tag `v1.2` |
+| Release 1.1 unchanged | `make` rebuilds release 1.1 | final netlist SHA-256 e7ebf005...; GDS digest without dates 881d8a28... as release 1.1's | `make signoff --record`, release 1.2 | closed |
+| CI time | aim 20 minutes | 842 s (14.0 minutes) on a clean clone of 31efc99, with the ECO's bench, beside an 8-thread sign-off run | CI on a clean clone, `runs/ci.rst` | met on this machine |
+
+Open or limited in release 1.2: the SRAM timing and power rest on
+typical-only views and are estimates; the setup margin of +2.5 ps at
+`qp_clamped[4]` is thin; five mutants survive (plan section 12.2); the
+views carry no clock reconvergence pessimism removal (their limits are in
+the integration datasheet, section 13, and the chip's open items in
+section 14). The CI time is met on this machine only.
+
+### Release 1.1
+
+Release 1.1 was **signed off**: `make signoff` with `--record`, run on a clean
 checkout with an empty `build/`, gave SIGNOFF PASS for `mdu` with 28
 checks passed, and every own check passed beside it (run "make signoff
 --record, release 1.1", `runs/release.rst` section 6). The clone was made
@@ -33,7 +93,7 @@ the frozen RTL of commit 2113a9b. The power and drop checks, which stopped
 in release 1.0 on the limits file's `power.macro_mw = 0`, pass with the
 specification's 1.5 mW for each SRAM (`runs/power_limit.rst`).
 
-**Release 1.1** (tag `v1.1`) is that build. Its release bars
+**Release 1.1** (tag `v1.1`) is that build; its figures are kept below. Its release bars
 (`signoff run signoff/mdu.toml --release`) passed on the same build at
 commit 3f3bd59 with the nine fault entries, its hand-off views carry the
 sign-off derates and an early view per corner, and a make on a finished
@@ -41,17 +101,6 @@ build does no work. The final netlist and GDS checksums are in
 `runs/release.rst`, section 6. Release 1.0 (tag `v1.0`,
 commit 385c696) is kept for reference; its figures are those of run
 "final base".
-
-A functional change, a limit of 2 on the QP step between neighboring MBs
-of a row (plan sections 6.4 and 13), is being made as an ECO on release
-1.1 for release 1.2. Its patch (`eco/qpstep.patch`) passes its own bench of
-twelve runs at 480 cycles per MB, and a first trial of its layout stage
-(plan section 11.6) put 139 cells into the released layout with setup
-+2.5 ps and hold +8.15 ps at sign-off. A full sign-off run of that trial
-passed 29 checks, frozen, equiv, bench, power and drop among them, and
-failed only `record`, which has no row for the ECO until a recording run
-(`runs/eco_qpstep.rst`). The ECO is not signed off, release 1.2 is not
-made, and `make signoff` does not build it yet.
 
 Every row below comes from the sign-off run above unless it names
 another run. Commit 0d85911 is the checkout of that run.
@@ -88,16 +137,21 @@ another run. Commit 0d85911 is the checkout of that run.
 
 | Command | Result |
 |---|---|
-| `make test` | the CI test: sign-off of lock, design, bench, coverage and mutants, the reset check and `make sim`, beside the flow through placement with early sign-off and the placement, floorplan and SLVT checks |
+| `make test` | the CI test, which `.ci/run` follows with `make eco-sim`: sign-off of lock, design, bench, coverage and mutants, the reset check and `make sim`, beside the flow through placement with early sign-off and the placement, floorplan and SLVT checks |
 | `make sim` | builds the bench with Verilator and runs every bench run |
 | `make synth`, `make place` | synthesis, floorplan and placement in `build/mdu/` |
-| `make signoff` | every stage to GDS, then the project's own checks beside the full sign-off (`SIGNOFF_FLAGS='--record -j 12'` records) |
+| `make signoff` | release 1.1 to GDS and its sign-off beside its own checks and the ECO build, then the ECO's sign-off (`signoff/mdu_qpstep.toml`) beside its own checks; `SIGNOFF_FLAGS='--record -j 10'` records both |
 | `make own-checks` | scan shift, four-state reset, stall and broadcast slack, clock report, floorplan and SLVT checks on `build/mdu/final.odb` |
 | `make views` | hand-off views in `build/mdu/views`: GDS, LEF, late and early Liberty at SS and FF, netlist, SPEF at each corner, SDC of each mode |
 | `make view-check` | the views against the floorplan and the block's own timing at each corner, after a self-test |
 | `make drop-map` | picture of each rail's drop from the pin voltages of sign-off's drop check, `build/drop_map/drop_map.png` |
 | `make eco-src`, `make eco-sim` | the QP step ECO's patched sources in `build/eco/src`, and its bench |
 | `make eco-layout` | the QP step ECO on `build/mdu/final.odb`, to `build/mdu/qpstep/final.{odb,v,gds}` |
+| `make eco-build` | `eco-src` and `eco-layout` only when the digest of the ECO's inputs changes |
+| `make eco-own-checks` | the own checks on `build/mdu/qpstep/final.odb` and the patched sources, in `build/eco/own` |
+| `make eco-views`, `make eco-view-check` | hand-off views of the ECO in `build/mdu/qpstep/views`, and their check |
+| `make eco-picture` | `runs/eco_qpstep.png`, the ECO's cells added and removed marked |
+| `python3 scripts/gds_digest.py FILE` | SHA-256 of a GDS stream with its dates set to 0, to compare rebuilds |
 | `make picture` | the README's picture from `build/mdu/final.odb` |
 
 The tools the project needs are those of the machine image: Verilator,
