@@ -93,6 +93,7 @@ CI on a clean clone                  05e76a0 passed, 756 s, at 4 and 3 threads b
                                              the route of release 1.2's clone 1
 CI on a clean clone                  31efc99 passed, 842 s, with the ECO's bench, beside
                                              the ECO's release bars
+CI on a clean clone                  738b98a passed, 672 s, alone on the machine
 ==================================== ======= ==================================================
 
 Records:

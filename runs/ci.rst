@@ -111,3 +111,7 @@ eco-sim`` after ``make test``, passed in 842 s (14.0 minutes) in the same
 way, at 4 and 3 threads beside the QP step ECO's release bars at eight.
 All twelve ECO bench runs passed with the bound checks, after the ten of
 ``make sim``.
+
+A clean clone of commit 738b98a, release 1.2's records, passed in 672 s
+(11.2 minutes) with the default thread counts (8 and 7), an empty
+``HOME`` and no other run on the machine, ``make eco-sim`` included.

@@ -71,7 +71,7 @@ run; an earlier clean clone of 05e76a0 gave the same figures.
 | Own checks on bad inputs | each own check fails on its planted fault | 9 of 9 fault entries, planted in the ECO's database, patched sources and views | release bars of `signoff/mdu_qpstep.toml`, release 1.2 (1013039) | closed |
 | Release 1.2 | `signoff run --release` passes, from a clean checkout | SIGNOFF PASS: 31 passed, faults 9 of 9, record 16 of 16 figures | release bars, release 1.2 (1013039), `runs/eco_qpstep.rst` section 6 | closed; released as tag `v1.2` |
 | Release 1.1 unchanged | `make` rebuilds release 1.1 | final netlist SHA-256 e7ebf005...; GDS digest without dates 881d8a28... as release 1.1's | `make signoff --record`, release 1.2 | closed |
-| CI time | aim 20 minutes | 842 s (14.0 minutes) on a clean clone of 31efc99, with the ECO's bench, beside an 8-thread sign-off run | CI on a clean clone, `runs/ci.rst` | met on this machine |
+| CI time | aim 20 minutes | 672 s (11.2 minutes) on a clean clone of 738b98a, with the ECO's bench and no other run; 842 s on 31efc99 beside an 8-thread sign-off run | CI on a clean clone, `runs/ci.rst` | met on this machine |
 
 Open or limited in release 1.2: the SRAM timing and power rest on
 typical-only views and are estimates; the setup margin of +2.5 ps at
