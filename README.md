@@ -24,53 +24,53 @@ logic on the east edge.
 
 **Release 1.2** (tag `v1.2`) is the current release: release 1.1's routed
 design with a limit of 2 on the QP step between neighboring MBs of a row
-(plan sections 6.4 and 13), made as an all-layer ECO on release 1.1's
-final database (plan section 11.6, patch `eco/qpstep.patch`). The ECO added
-139 cells, removed 30 gates of the old logic, moved or resized no released
-cell and routed 424 nets again. It is **signed off**: `make signoff SIGNOFF_FLAGS='--record -j 10'` on a
-clean clone of commit 1013039 with an empty `build/` built release 1.1 and
-the ECO and gave SIGNOFF PASS for `mdu` (28 checks passed) and for
-`mdu_qpstep` (29 passed) in 142 minutes. The ECO's
-own checks passed beside its sign-off. On the first clean clone, of
-05e76a0, whose build is the same, the ECO's hand-off views were built and
-checked and its release bars passed at commit 1013039
-(`runs/eco_qpstep.rst`). Release 1.1
-rebuilds unchanged in the same run: its final netlist has release 1.1's
-checksum, and its GDS equals release 1.1's with the stream's dates masked
-(`scripts/gds_digest.py`).
+(plan sections 6.4 and 13), made as an all-layer ECO on release 1.1's final
+database (plan section 11.6, patch `eco/qpstep.patch`). The ECO added 139
+cells, removed 30 gates of the old logic, moved or resized no released cell
+and routed 424 nets again.
 
-Every row below comes from that run, "make signoff --record, release 1.2"
-(clone 2 of `runs/eco_qpstep.rst`, section 1), unless it names another
-run; an earlier clean clone of 05e76a0 gave the same figures.
+It is **signed off**: `make signoff SIGNOFF_FLAGS='--record -j 10'` on a
+clean clone of commit 1013039 with an empty `build/` (clone 2) built
+release 1.1 and the ECO in 142 minutes and gave SIGNOFF PASS for `mdu` (28
+checks passed) and for `mdu_qpstep` (29 passed), with the own checks of
+both passing beside them. The ECO's hand-off views were built and checked
+and its release bars passed on clone 1, an earlier clean clone of 05e76a0
+with the same build, moved on to commit 1013039 (`runs/eco_qpstep.rst`).
+Release 1.1 rebuilds unchanged in both clones: its final netlist has
+release 1.1's checksum, and its GDS equals release 1.1's with the stream's
+dates masked (`scripts/gds_digest.py`).
+
+Each row names its run (`runs/eco_qpstep.rst`, section 1); clone 1's
+`make signoff` gave the same figures as clone 2's.
 
 | Target | Specification | Measured, release 1.2 | Run | State |
 |---|---|---|---|---|
-| QP step | QP moves at most 2 from the MB before in its row; row starts take the formula's QP | the bench runs `case=qpstep` (steps of up to 31 inside a row, up and down) and `case=qprow` (row starts up to 12 away) pass beside the ten runs of release 1.1 | `make signoff --record`, release 1.2 | closed |
-| Throughput | at most 480 cycles per MB (`mb_cycles`) | 480 | `make signoff --record`, release 1.2 | closed |
-| Bit-exact decisions | every decision equals the model's | 16 of 16 bench items (12 runs), both netlists in gate simulation (24 of 24) | `make signoff --record`, release 1.2 | closed |
-| Equivalence | the layout's netlist equals the patched RTL's | equiv 6 of 6 and rtl 6 of 6 against the patched netlist | `make signoff --record`, release 1.2 | closed |
-| Frozen layout | ports, pins, pin order, outline, clock tree and placement of release 1.1 kept | 0 changes in each; the 30 removed gates are the only exceptions | `make signoff --record`, release 1.2 | closed |
-| ECO size (goals) | cells added at most 230, removed at most 30, nets rerouted at most 460 (plan section 11.6) | 139, 30, 424 | `make signoff --record`, release 1.2 | closed |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, control 85.0% | `make signoff --record`, release 1.2 | closed; the five survivors of release 1.1 remain, listed in the plan, section 12.2 |
-| Coverage | 90% of lines and branches | 99.2% lines, 97.5% branches | `make signoff --record`, release 1.2 | closed |
-| Four-state reset | no control output unknown after reset | 5,292 checks, 0 failed | own checks of `make signoff`, release 1.2 | closed |
-| Placed cells | ceiling 200,000 | 98,044 placed (no fill or taps) | `make signoff --record`, release 1.2 | closed |
-| Die area | goal at most 36,150 um2 | 36,142 um2 (135.5 x 266.8 um), unchanged | `make signoff --record`, release 1.2 | closed |
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +2.5 ps at SS in `func`, worst at `qp_clamped[4]` | `make signoff --record`, release 1.2 | closed; the margin is thin |
-| Hold at FF | at least 5 ps, both modes | +8.15 ps at FF, both modes | `make signoff --record`, release 1.2 | closed |
-| Clock tree | sign-off: clock pin slew 60 ps at TT; project: spread 60 ps, insertion 400 ps at SS | clock items pass; spread 47.6 ps, insertion 364.0 ps at SS (38.7 and 239.7 at FF) | `make signoff --record` and its own checks, release 1.2 | closed |
-| Electrical | Liberty slew limits, a buffer at every port | 13 of 13 items | `make signoff --record`, release 1.2 | closed |
-| Stall and broadcast nets | positive slack, both corners, every mode | all positive; worst hold 15.9 ps at FF on the broadcast | own checks of `make signoff`, release 1.2 | closed |
-| Outline, keep-out, pin edges | as release 1.1 | floorplan check all passed | own checks of `make signoff`, release 1.2 | closed |
-| Routing layers | M1 to M7 signals, M8 and M9 power | no signal above M7; no router violation, no open or short | `make signoff --record`, release 1.2 | closed |
-| DRC and LVS | kit deck clean, pins on their nets | DRC 3 of 3 items, LVS 7 of 7 | `make signoff --record`, release 1.2 | closed |
-| SLVT share | at most 28% of cells | 8.2% (8,017 of 98,044) | own checks of `make signoff`, release 1.2 | closed |
-| Power | (figure only) | 82.55 mW on the workload, 41.0 mW of it in the SRAMs | `make signoff --record`, release 1.2 | closed; SRAM figures are estimates from typical-only views |
-| IR drop | 3% static per rail | VDD 1.27% (8.88 mV), VSS 1.16% (8.10 mV) | `make signoff --record`, release 1.2 | closed; estimate, as the SRAM power |
-| Hand-off views | Liberty with the sign-off derates, earliest and latest arcs | late and early view per corner; view check 284 items PASS after its self-test, largest difference 0.001 ps | `make eco-views` and `make eco-view-check`, release 1.2 (1013039) | closed; SRAM arcs from typical-only views are estimates |
-| Own checks on bad inputs | each own check fails on its planted fault | 9 of 9 fault entries, planted in the ECO's database, patched sources and views | release bars of `signoff/mdu_qpstep.toml`, release 1.2 (1013039) | closed |
-| Release 1.2 | `signoff run --release` passes, from a clean checkout | SIGNOFF PASS: 31 passed, faults 9 of 9, record 16 of 16 figures | release bars, release 1.2 (1013039), `runs/eco_qpstep.rst` section 6 | closed; released as tag `v1.2` |
-| Release 1.1 unchanged | `make` rebuilds release 1.1 | final netlist SHA-256 e7ebf005...; GDS digest without dates 881d8a28... as release 1.1's | `make signoff --record`, release 1.2 | closed |
+| QP step | QP moves at most 2 from the MB before in its row; row starts take the formula's QP | the bench runs `case=qpstep` (steps of up to 31 inside a row, up and down) and `case=qprow` (row starts up to 12 away) pass beside the ten runs of release 1.1 | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
+| Throughput | at most 480 cycles per MB (`mb_cycles`) | 480 | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
+| Bit-exact decisions | every decision equals the model's | 16 of 16 bench items (12 runs), both netlists in gate simulation (24 of 24) | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
+| Equivalence | the layout's netlist equals the patched RTL's | equiv 6 of 6 and rtl 6 of 6 against the patched netlist | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
+| Frozen layout | ports, pins, pin order, outline, clock tree and placement of release 1.1 kept | 0 changes in each; the 30 removed gates are the only exceptions | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
+| ECO size (goals) | cells added at most 230, removed at most 30, nets rerouted at most 460 (plan section 11.6) | 139, 30, 424 | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, control 85.0% | `make signoff --record`, release 1.2, clone 2 (1013039) | closed; the five survivors of release 1.1 remain, listed in the plan, section 12.2 |
+| Coverage | 90% of lines and branches | 99.2% lines, 97.5% branches | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
+| Four-state reset | no control output unknown after reset | 5,292 checks, 0 failed | own checks of `make signoff`, release 1.2, clone 2 (1013039) | closed |
+| Placed cells | ceiling 200,000 | 98,044 placed (no fill or taps) | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
+| Die area | goal at most 36,150 um2 | 36,142 um2 (135.5 x 266.8 um), unchanged | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +2.5 ps at SS in `func`, worst at `qp_clamped[4]` | `make signoff --record`, release 1.2, clone 2 (1013039) | closed; the margin is thin |
+| Hold at FF | at least 5 ps, both modes | +8.15 ps at FF, both modes | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
+| Clock tree | sign-off: clock pin slew 60 ps at TT; project: spread 60 ps, insertion 400 ps at SS | clock items pass; spread 47.6 ps, insertion 364.0 ps at SS (38.7 and 239.7 at FF) | `make signoff --record` and its own checks, release 1.2, clone 2 (1013039) | closed |
+| Electrical | Liberty slew limits, a buffer at every port | 13 of 13 items | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
+| Stall and broadcast nets | positive slack, both corners, every mode | all positive; worst hold 15.9 ps at FF on the broadcast | own checks of `make signoff`, release 1.2, clone 2 (1013039) | closed |
+| Outline, keep-out, pin edges | as release 1.1 | floorplan check all passed | own checks of `make signoff`, release 1.2, clone 2 (1013039) | closed |
+| Routing layers | M1 to M7 signals, M8 and M9 power | no signal above M7; no router violation, no open or short | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
+| DRC and LVS | kit deck clean, pins on their nets | DRC 3 of 3 items, LVS 7 of 7 | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
+| SLVT share | at most 28% of cells | 8.2% (8,017 of 98,044) | own checks of `make signoff`, release 1.2, clone 2 (1013039) | closed |
+| Power | (figure only) | 82.55 mW on the workload, 41.0 mW of it in the SRAMs | `make signoff --record`, release 1.2, clone 2 (1013039) | closed; SRAM figures are estimates from typical-only views |
+| IR drop | 3% static per rail | VDD 1.27% (8.88 mV), VSS 1.16% (8.10 mV) | `make signoff --record`, release 1.2, clone 2 (1013039) | closed; estimate, as the SRAM power |
+| Hand-off views | Liberty with the sign-off derates, earliest and latest arcs | late and early view per corner; view check 284 items PASS after its self-test, largest difference 0.001 ps | `make eco-views` and `make eco-view-check`, release 1.2, clone 1 at 1013039 | closed; SRAM arcs from typical-only views are estimates |
+| Own checks on bad inputs | each own check fails on its planted fault | 9 of 9 fault entries, planted in the ECO's database, patched sources and views | release bars of `signoff/mdu_qpstep.toml`, release 1.2, clone 1 at 1013039 | closed |
+| Release 1.2 | `signoff run --release` passes, from a clean checkout | SIGNOFF PASS: 31 passed, faults 9 of 9, record 16 of 16 figures | release bars, release 1.2, clone 1 at 1013039, `runs/eco_qpstep.rst` section 6 | closed; released as tag `v1.2` |
+| Release 1.1 unchanged | `make` rebuilds release 1.1 | final netlist SHA-256 e7ebf005...; GDS digest without dates 881d8a28... as release 1.1's | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
 | CI time | aim 20 minutes | 672 s (11.2 minutes) on a clean clone of 738b98a, with the ECO's bench and no other run; 842 s on 31efc99 beside an 8-thread sign-off run | CI on a clean clone, `runs/ci.rst` | met on this machine |
 
 Open or limited in release 1.2: the SRAM timing and power rest on
