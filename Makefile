@@ -318,23 +318,14 @@ sim:
 # Sign-off and CI
 # ============================================================================
 
-# Both the released design and the QP step ECO on it are signed off. The
-# base's own checks and the ECO's layout stage run beside the base's
-# sign-off; the ECO's own checks then run beside its sign-off. Their output
-# is in build/own_checks.log, build/eco_layout.log and
-# build/own_checks_qpstep.log, and the target fails if any of them did.
-# SIGNOFF_FLAGS such as '--record -j 10' go to both sign-off runs.
+# The own checks run beside sign-off. Their output is in
+# build/own_checks.log, and the target fails if they did. SIGNOFF_FLAGS
+# such as '--record -j 10' go to the sign-off run.
 SIGNOFF_FLAGS ?=
 signoff: gds
-	@$(MAKE) -k -j5 own-checks > build/own_checks.log 2>&1 & own=$$!; \
-	$(MAKE) eco-build > build/eco_layout.log 2>&1 & eco=$$!; status=0; \
+	@$(MAKE) -k -j5 own-checks > build/own_checks.log 2>&1 & own=$$!; status=0; \
 	signoff run signoff/mdu.toml $(SIGNOFF_FLAGS) || status=1; \
 	wait $$own || { status=1; echo "own checks failed, see build/own_checks.log"; }; \
-	if wait $$eco; then \
-	  $(MAKE) -k -j5 eco-own-checks > build/own_checks_qpstep.log 2>&1 & ecoown=$$!; \
-	  signoff run signoff/mdu_qpstep.toml $(SIGNOFF_FLAGS) || status=1; \
-	  wait $$ecoown || { status=1; echo "ECO own checks failed, see build/own_checks_qpstep.log"; }; \
-	else status=1; echo "ECO layout failed, see build/eco_layout.log; the ECO is not signed off"; fi; \
 	exit $$status
 
 # CI runs two halves side by side on 15 cores: the sign-off groups on
@@ -363,13 +354,6 @@ test-layout: place
 
 test:
 	$(MAKE) -j2 test-function test-layout
-
-# ============================================================================
-# QP step ECO
-# ============================================================================
-
-include eco/eco.mk
-include eco/layout.mk
 
 # ============================================================================
 # Picture

@@ -74,7 +74,9 @@
       "+test=apb_reset",
       "+test=frame_skew",
       "+test=config",
-      "+test=switch +case=wide"
+      "+test=switch +case=wide",
+      "+test=random +seed=4 +case=qpstep",
+      "+test=random +seed=5 +case=qprow"
     ],
     "timescale": "1ns/1ps"
   },

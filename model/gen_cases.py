@@ -47,6 +47,13 @@ CASES = [
                   lag=3, target=3000, shift=8),
      regs(width=65, height=2, refresh=27, slice_rows=2, qp_init=1, qp_min=1, qp_max=1,
           lag=3, target=3000, shift=8), 2, 116, 8, 19),
+    # Cheap MBs with a few expensive ones and a small shift make the rate
+    # formula's QP jump far more than 2 inside a row. In qprow the rows end
+    # far from qp_init, so most row starts step by 5 or more.
+    ("qpstep", regs(width=8, height=4, refresh=2, slice_rows=2, qp_init=28, lag=2, target=60, shift=3),
+     None, 0, 64, 320, 21),
+    ("qprow", regs(width=8, height=4, refresh=2, slice_rows=2, qp_init=30, lag=2, target=100, shift=5),
+     None, 0, 64, 192, 23),
 ]
 
 # stream MBs of the wrap case carry mostly far vectors
@@ -384,6 +391,9 @@ is 0), ``dec.hex`` (one expected 128-bit decision record per MB) and
 ``act.hex`` (the 16-bit actual bits to report for each MB). Every case starts
 from a core reset, with its first stream MB as MB (0, 0) of frame 0.
 
+The cases qpstep and qprow come from the generator as changed by the QP step
+ECO, which limits the QP step inside a row, and only the ECO's bench runs them.
+
 The cases are listed below.
 
 %s
@@ -421,6 +431,17 @@ def summarize(name, results):
     qps = [r["qp"] for r in results]
     ups = sum(1 for a, b in zip(qps, qps[1:]) if b > a)
     downs = sum(1 for a, b in zip(qps, qps[1:]) if b < a)
+
+    # steps of the rate formula's QP from the QP of the MB before
+    steps = {"limited up": 0, "limited down": 0, "row start up": 0, "row start down": 0}
+    for before, r in zip(results, results[1:]):
+        step = r["formula_qp"] - before["qp"]
+        where = "row start" if r["x"] == 0 else "limited"
+        if step >= 3:
+            steps[where + " up"] += 1
+        elif step <= -3:
+            steps[where + " down"] += 1
+
     for r in results:
         types[r["type"]] += 1
         if r["type"] == model.MB_I4:
@@ -450,11 +471,12 @@ def summarize(name, results):
     print("  ties       %d MBs with an equal-cost runner-up" % ties)
     print("  block 5    %d MBs without modes 3 and 7, %d where one would have won" % (limits, limit_hits))
     print("  qp         %d..%d, %d rises, %d falls" % (min(qps), max(qps), ups, downs))
+    print("  qp steps   " + "  ".join("%s %d" % item for item in steps.items()))
     ests = [r["est"] for r in results]
     print("  est        %d..%d, mean %d" % (min(ests), max(ests), sum(ests) // len(ests)))
     return {"types": types, "i4": i4_modes, "i16": i16_modes, "shapes": shapes,
             "rejected": rejected, "forced": forced, "ups": ups, "downs": downs, "ties": ties,
-            "limit_hits": limit_hits}
+            "limit_hits": limit_hits, "steps": list(steps.values())}
 
 
 # ----------------------------------------------------------------------------
@@ -509,10 +531,15 @@ def main():
         missing.append("block 5 refresh restriction changing a mode")
     if totals["ups"] == 0 or totals["downs"] == 0:
         missing.append("QP change in both directions")
+    for label, count in zip(("QP step limited upwards", "QP step limited downwards",
+                             "row start stepping up by 3 or more", "row start stepping down by 3 or more"),
+                            totals["steps"]):
+        if count == 0:
+            missing.append(label)
     if missing:
         print("coverage gaps: " + ", ".join(missing))
         return 1
-    print("coverage: every mode, shape, rejection and QP direction occurs")
+    print("coverage: every mode, shape, rejection, QP direction and QP step occurs")
     return 0
 
 

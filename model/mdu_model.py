@@ -158,6 +158,13 @@ def forward4(x):
     return w
 
 
+def limit_step(qp, previous, row_start):
+    # QP of an MB from the rate formula's value and the QP of the MB before
+    if row_start:
+        return qp
+    return min(max(qp, previous - 2), previous + 2)
+
+
 def quant_offset(qp, intra):
     qbits = 15 + qp // 6
     return (1 << qbits) // 3 if intra else (1 << qbits) // 6
@@ -487,6 +494,7 @@ class CoreState:
         self.left_modes = None
         self.deficit = 0
         self.applied = 0
+        self.qp = 0
         self.est = []
         self.act = []
 
@@ -676,7 +684,9 @@ def process_mb(state, src_mb, me_mb, cfg_first, cfg_second, second_from, act_sou
         if n - m <= x:
             state.deficit += state.act[m] - state.est[m]
         state.applied += 1
-    qp = min(max(cfg["qp_init"] + (state.deficit >> cfg["shift"]), cfg["qp_min"]), cfg["qp_max"])
+    formula_qp = min(max(cfg["qp_init"] + (state.deficit >> cfg["shift"]), cfg["qp_min"]), cfg["qp_max"])
+    qp = limit_step(formula_qp, state.qp, x == 0)
+    state.qp = qp
     lam = LAMBDA[qp]
 
     # availability and neighbor pixels
@@ -821,7 +831,7 @@ def process_mb(state, src_mb, me_mb, cfg_first, cfg_second, second_from, act_sou
 
     return {
         "record": record, "n": n, "x": x, "y": y, "frame": state.frame,
-        "type": mb_type, "sub": sub, "qp": qp, "forced": forced, "clean": clean,
+        "type": mb_type, "sub": sub, "qp": qp, "formula_qp": formula_qp, "forced": forced, "clean": clean,
         "rejected": rejected, "est": est, "i4_modes": i4_modes, "column": column,
         "tie": tie, "restricted": restricted, "block5_limit": block5_limit, "limit_hit": limit_hit,
     }
@@ -950,6 +960,13 @@ def selftest():
     expect("exp-golomb", [exp_golomb_bits(d) for d in (0, 1, -1, 2, -2, 3, -3, 4, -7, 8)],
            [1, 3, 3, 5, 5, 5, 5, 7, 7, 9])
     expect("exp-golomb far", exp_golomb_bits(-16382), 29)
+
+    # QP step limit
+    expect("step up", limit_step(35, 28, False), 30)
+    expect("step down", limit_step(20, 28, False), 26)
+    expect("step inside", [limit_step(q, 28, False) for q in (26, 27, 29, 30)], [26, 27, 29, 30])
+    expect("step at row start", limit_step(40, 28, True), 40)
+    expect("step below 2", limit_step(0, 1, False), 0)
 
     # flat residual 10 at QP 28
     w = forward4([10] * 16)

@@ -226,6 +226,7 @@ module mdu_rate (
   logic [5:0]         stage;
   logic signed [25:0] shifted;
   logic signed [26:0] unclamped;
+  logic [5:0]         qp_formula;
   logic [5:0]         qp_clamped;
   logic [6:0]         lambda_next;
 
@@ -242,14 +243,32 @@ module mdu_rate (
   always_ff @(posedge clk) begin
     shifted   <= deficit >>> shift_held;
     unclamped <= $signed({21'd0, qp_init_held}) + 27'(shifted);
+  end
+
+  always_comb begin
     if (qp_min_held > qp_max_held) begin
-      qp_clamped <= qp_max_held;
+      qp_formula = qp_max_held;
     end else if (unclamped < $signed({21'd0, qp_min_held})) begin
-      qp_clamped <= qp_min_held;
+      qp_formula = qp_min_held;
     end else if (unclamped > $signed({21'd0, qp_max_held})) begin
-      qp_clamped <= qp_max_held;
+      qp_formula = qp_max_held;
     end else begin
-      qp_clamped <= unclamped[5:0];
+      qp_formula = unclamped[5:0];
+    end
+  end
+
+  // Step limit inside a row. qp still holds the MB before until stage[5].
+  // lag is 1 from a row start to the next start and at least 2 otherwise,
+  // since K is never below 2, so it stands in for a row flag.
+  always_ff @(posedge clk) begin
+    if (lag == 4'd1) begin
+      qp_clamped <= qp_formula;
+    end else if ({1'b0, qp_formula} > {1'b0, qp} + 7'd2) begin
+      qp_clamped <= qp + 6'd2;
+    end else if ({1'b0, qp_formula} + 7'd2 < {1'b0, qp}) begin
+      qp_clamped <= qp - 6'd2;
+    end else begin
+      qp_clamped <= qp_formula;
     end
   end
 

@@ -136,3 +136,9 @@ max = 480
 [[goal]]
 figure = "die_area_um2"
 max = 36150
+
+# Power on the workload at the signed-off period, SRAM allowances included:
+# the power-recovery target, a fifth below the 82.5 mW of the first releases
+[[goal]]
+figure = "power_mw"
+max = 65

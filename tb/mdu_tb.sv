@@ -140,6 +140,7 @@ module mdu_tb;
   logic [128:0] stage_dec [CASE_MBS];
   logic [16:0]  stage_act [CASE_MBS];
 
+  string        case_root;
   string        case_name   [2];
   int           case_n      [2];
   int           case_first  [2];
@@ -268,13 +269,13 @@ module mdu_tb;
   task automatic load_streams();
     for (int i = 0; i < SRC_WORDS; i++) src_mem[i] = {1'b1, 128'h0};
     for (int i = 0; i < ME_WORDS; i++)  me_mem[i]  = {1'b1, 192'h0};
-    $readmemh("tests/cases/stream_src.hex", src_mem);
-    $readmemh("tests/cases/stream_me.hex", me_mem);
-    if (!stream_mb_loaded(0)) fail("tests/cases/stream_src.hex or stream_me.hex missing or empty");
+    $readmemh({case_root, "/stream_src.hex"}, src_mem);
+    $readmemh({case_root, "/stream_me.hex"}, me_mem);
+    if (!stream_mb_loaded(0)) fail({case_root, "/stream_src.hex or stream_me.hex missing or empty"});
   endtask
 
   task automatic load_case(int slot, string name);
-    string dir = {"tests/cases/", name, "/"};
+    string dir = {case_root, "/", name, "/"};
     int    count, first, change, frame, position, size;
     bit    second;
 
@@ -1269,6 +1270,7 @@ module mdu_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
     rng_state = 32'h9E37_79B9 ^ 32'(seed * 747796405);
     if (rng_state == 0) rng_state = 32'h1;
     mode = (test_name == "random") ? RANDOM : (test_name == "stall") ? STALL : STEADY;
