@@ -294,9 +294,10 @@ TIMESCALE  = $(shell python3 -c 'import json; print(json.load(open("design.json"
 # tb/mdu_bind.sv are bound into the RTL here only, since sign-off's bench
 # may not reach inside the design. A bind whose target is renamed drops its
 # checks without a word, so a run whose log lacks their two summary lines
-# fails.
+# fails. Each SRAM port's gate check prints a line too, eleven in all.
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_BIND  = tb/mdu_bind.sv
+BOUND_LINES = 13
 SIM_JOBS   ?= 4
 
 sim:
@@ -308,10 +309,10 @@ sim:
 	  args=$${run//,/ }; log=$(OUT)/sim/$$(echo $$run | tr -c 'a-z0-9\n' _ | sed 's/^_*//').log; \
 	  $(OUT)/sim/$(BENCH_TOP) $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	  last=$$(sed '/^- .*Verilog \$$finish/q' $$log | grep -v '^- ' | tail -n 1); \
-	  checks=$$(grep -c '^\(RECON\|FREEZE\) CHECK ' $$log); \
+	  checks=$$(grep -c '^\(RECON\|FREEZE\|GATE\) CHECK ' $$log); \
 	  if [ "$$last" != "BENCH PASS" ]; then echo "FAIL $$args: $$last"; status=1; \
-	  elif [ "$$checks" != 2 ]; then echo "FAIL $$args: bound checks missing"; status=1; \
-	  else echo "PASS $$args $$(grep -h '^\(RECON\|FREEZE\) CHECK ' $$log | tr '\n' ' ')"; fi; \
+	  elif [ "$$checks" != $(BOUND_LINES) ]; then echo "FAIL $$args: bound checks missing"; status=1; \
+	  else echo "PASS $$args $$(grep -h '^\(RECON\|FREEZE\) CHECK ' $$log | tr '\n' ' ')GATE CHECKS $$(grep -c '^GATE CHECK ' $$log)"; fi; \
 	done; exit $$status
 
 # ============================================================================

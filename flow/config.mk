@@ -116,7 +116,6 @@ export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets \
 export PRE_CTS_TCL         = flow/cts_pre.tcl
 export POST_CTS_TCL        = flow/cts_post.tcl
 export MDU_SDC             = constraints/func.sdc
-export MDU_SRAM_CLOCK_CELL = BUFx12f_ASAP7_75t_SL
 
 # On top of the SDC's 8 ps hold uncertainty. The routed block's worst
 # hold came out 9 ps under the flow's estimate, and the block leaves at

@@ -1,13 +1,13 @@
 # ----------------------------------------------------------------------------
-# cts_post.tcl  SRAM clocks, constraints on the built tree, timing repair
+# cts_post.tcl  SRAM clock gates, constraints on the built tree, repair
 # ----------------------------------------------------------------------------
 
 # ============================================================================
-# SRAM clock pins onto the register tree
+# SRAM clock gates onto the register tree
 # ============================================================================
 
 # Leaf nets below a root net, through clock buffers and inverters but not
-# through clock gates, so that a macro stays on the free clock. A leaf net
+# through clock gates, so that a macro's gate stays on the free clock. A leaf net
 # drives at least one flop.
 proc clock_leaf_nets {root} {
   set leaves {}
@@ -50,17 +50,17 @@ proc driver_location {net} {
 
 set block [ord::get_db_block]
 
-# A leaf that also drove an SRAM clock pin was slowed by its load, so
-# its flops and the SRAM came 30 to 50 ps after every other leaf. Each
-# SRAM clock pin gets a buffer of its own beside the nearest leaf's
-# driver, fed from the net that feeds that driver, so that it arrives
-# one buffer below the same branch as that leaf's flops.
-set sram_master [[ord::get_db] findMaster $::env(MDU_SRAM_CLOCK_CELL)]
+# A leaf that also drove an SRAM clock was slowed by its load, so its
+# flops and the SRAM came 30 to 50 ps after every other leaf. Each SRAM
+# gate is fed instead from the net that feeds the driver of the leaf
+# nearest its macro's clock pin, and is placed beside that driver. The
+# macro is then clocked one cell below the same branch as that leaf's
+# flops.
 set moved 0
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name root_name
-  set inst  [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
+foreach entry $::sram_clock_gates {
+  lassign $entry gate_name root_name inst_name pin_name
+  set gate  [$block findInst $gate_name]
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
@@ -77,26 +77,20 @@ foreach entry $::sram_clock_pins {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 901 "no leaf of $root_name found for $inst_name/$pin_name"
+    utl::error FLW 901 "no leaf of $root_name found for $gate_name"
   }
   set leaf_driver [[$best getFirstOutput] getInst]
   if {![string match BUF* [[$leaf_driver getMaster] getName]]} {
-    utl::error FLW 903 "leaf [$best getName] of $inst_name/$pin_name is not driven by a buffer"
+    utl::error FLW 903 "leaf [$best getName] of $gate_name is not driven by a buffer"
   }
-  set feed [[$leaf_driver findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $sram_master "sram_clkbuf_$moved"]
-  set net [odb::dbNet_create $block "sram_clknet_$moved"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation {*}[$leaf_driver getLocation]
-  $buffer setPlacementStatus PLACED
+  [$gate findITerm CLK] connect [[$leaf_driver findITerm A] getNet]
+  $gate setLocation {*}[$leaf_driver getLocation]
+  $gate setPlacementStatus PLACED
   incr moved
-  puts "cts_post: $inst_name/$pin_name on [$buffer getName] beside [$leaf_driver getName], [expr {$best_distance / 1000.0}] um from the pin"
+  puts "cts_post: $gate_name for $inst_name/$pin_name beside [$leaf_driver getName], [expr {$best_distance / 1000.0}] um from the pin"
 }
-if {$moved != [llength $::sram_clock_pins]} {
-  utl::error FLW 902 "$moved of [llength $::sram_clock_pins] SRAM clock pins reconnected"
+if {$moved != [llength $::sram_clock_gates]} {
+  utl::error FLW 902 "$moved of [llength $::sram_clock_gates] SRAM clock gates reconnected"
 }
 global_connect
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts_pre.tcl  Clock gate clones, wire estimate and SRAM clock pins
+# cts_pre.tcl  Clock gate clones, wire estimate and SRAM clock gates
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -102,14 +102,17 @@ check_placement
 set_wire_rc -clock -layer M5
 
 # ============================================================================
-# SRAM clock pins
+# SRAM clock gates
 # ============================================================================
 
-# The tree builder puts macros on a tree of their own, which clocks them
-# well before the flops and costs hundreds of hold buffers on their
-# inputs. Their clock pins leave the net here, and cts_post.tcl hangs
-# each one on the nearest leaf of the register tree.
-set ::sram_clock_pins {}
+# Each SRAM clock pin is driven by a gate of its own. The tree builder
+# would put the gates on a tree apart from the flops, which clocks the
+# macros well before the flops and costs hundreds of hold buffers on
+# their inputs. Each gate's clock pin leaves the net here, and
+# cts_post.tcl hangs it on the nearest leaf of the register tree. The
+# gate takes the stronger cell of the stall gate clones, since it drives
+# the macro's pin alone.
+set ::sram_clock_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -122,8 +125,16 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
       continue
     }
-    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-    $iterm disconnect
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      utl::error FLW 904 "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    set clock_pin [$gate findITerm CLK]
+    $gate swapMaster $gate_master
+    lappend ::sram_clock_gates [list [$gate getName] [[$clock_pin getNet] getName] \
+                                     [$inst getName] [[$iterm getMTerm] getName]]
+    $clock_pin disconnect
   }
 }
-puts "cts_pre: [llength $::sram_clock_pins] SRAM clock pins taken off their nets"
+puts "cts_pre: [llength $::sram_clock_gates] SRAM clock gates taken off the clock net"

@@ -317,43 +317,47 @@ module mdu #(
   );
 
   mdu_sram_64x64 u_src_buf0 (
-    .clk   (clk),
-    .ren   (src_port_ren),
-    .raddr (src_port_raddr),
-    .rdata (src0_rdata),
-    .wen   (buf0_wen),
-    .waddr (buf0_waddr),
-    .wdata (buf0_wdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (src_port_ren),
+    .raddr   (src_port_raddr),
+    .rdata   (src0_rdata),
+    .wen     (buf0_wen),
+    .waddr   (buf0_waddr),
+    .wdata   (buf0_wdata)
   );
 
   mdu_sram_64x64 u_src_buf1 (
-    .clk   (clk),
-    .ren   (src_port_ren),
-    .raddr (src_port_raddr),
-    .rdata (src1_rdata),
-    .wen   (buf1_wen),
-    .waddr (buf1_waddr),
-    .wdata (buf1_wdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (src_port_ren),
+    .raddr   (src_port_raddr),
+    .rdata   (src1_rdata),
+    .wen     (buf1_wen),
+    .waddr   (buf1_waddr),
+    .wdata   (buf1_wdata)
   );
 
   mdu_sram_128x64 u_pred_buf0 (
-    .clk   (clk),
-    .ren   (pred0_port_ren),
-    .raddr (pred_port_raddr),
-    .rdata (pred0_rdata),
-    .wen   (pb0_wen),
-    .waddr (pb0_waddr),
-    .wdata (pb0_wdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (pred0_port_ren),
+    .raddr   (pred_port_raddr),
+    .rdata   (pred0_rdata),
+    .wen     (pb0_wen),
+    .waddr   (pb0_waddr),
+    .wdata   (pb0_wdata)
   );
 
   mdu_sram_128x64 u_pred_buf1 (
-    .clk   (clk),
-    .ren   (pred1_port_ren),
-    .raddr (pred_port_raddr),
-    .rdata (pred1_rdata),
-    .wen   (pb1_wen),
-    .waddr (pb1_waddr),
-    .wdata (pb1_wdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (pred1_port_ren),
+    .raddr   (pred_port_raddr),
+    .rdata   (pred1_rdata),
+    .wen     (pb1_wen),
+    .waddr   (pb1_waddr),
+    .wdata   (pb1_wdata)
   );
 
   // ==========================================================================
@@ -496,12 +500,13 @@ module mdu #(
   );
 
   mdu_sram_256x128 u_line_buf (
-    .clk   (clk),
-    .ce    (line_port_ce),
-    .we    (line_port_we),
-    .addr  (line_port_addr),
-    .wdata (line_wdata),
-    .rdata (line_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (line_port_ce),
+    .we      (line_port_we),
+    .addr    (line_port_addr),
+    .wdata   (line_wdata),
+    .rdata   (line_rdata)
   );
 
   // ==========================================================================
@@ -603,21 +608,23 @@ module mdu #(
   );
 
   mdu_sram_256x128 u_map0 (
-    .clk   (clk),
-    .ce    (map0_ce),
-    .we    (map0_we),
-    .addr  (map0_addr),
-    .wdata (map0_wdata),
-    .rdata (map0_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (map0_ce),
+    .we      (map0_we),
+    .addr    (map0_addr),
+    .wdata   (map0_wdata),
+    .rdata   (map0_rdata)
   );
 
   mdu_sram_256x128 u_map1 (
-    .clk   (clk),
-    .ce    (map1_ce),
-    .we    (map1_we),
-    .addr  (map1_addr),
-    .wdata (map1_wdata),
-    .rdata (map1_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (map1_ce),
+    .we      (map1_we),
+    .addr    (map1_addr),
+    .wdata   (map1_wdata),
+    .rdata   (map1_rdata)
   );
 
   // ==========================================================================

@@ -85,9 +85,10 @@ module mdu_stall #(
   // ==========================================================================
   // Held SRAM ports
   // ==========================================================================
-  // The macros run on the free clock. While the stall holds the read stage,
-  // each port repeats the access it made last, so the read-out still shows
-  // the word the frozen stage has not yet taken. A write is not repeated.
+  // Each macro is clocked only in a cycle in which its port is enabled.
+  // While the stall holds the read stage, each port repeats the access it
+  // made last, so the read-out still shows the word the frozen stage has not
+  // yet taken. A write is not repeated.
 
   logic       src_last_ren;
   logic [5:0] src_last_raddr;

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// mdu_bind.sv  Reconstruction, tail timing and freeze checks
+// mdu_bind.sv  Reconstruction, tail timing, freeze and clock gate checks
 // ----------------------------------------------------------------------------
 `timescale 1ns/1ps
 
@@ -780,6 +780,59 @@ module mdu_freeze_check #(
 
 endmodule
 
+// ============================================================================
+// SRAM clock gates
+// ============================================================================
+// A macro's gated clock must tick in exactly the cycles in which its port
+// enable is high, or scan_en holds the gate open. The enable is sampled at
+// the falling edge, while the gate's latch is open, and the tick count one
+// cycle later.
+module mdu_sram_gate_check (
+  input logic clk,
+  input logic scan_en,
+  input logic enable,
+  input logic gclk
+);
+
+  int  ticks;
+  int  ticks_seen;
+  bit  expect_tick;
+  bit  started;
+  int  open_cycles;
+  int  closed_cycles;
+
+  initial begin
+    ticks         = 0;
+    ticks_seen    = 0;
+    expect_tick   = 1'b0;
+    started       = 1'b0;
+    open_cycles   = 0;
+    closed_cycles = 0;
+  end
+
+  always @(posedge gclk) ticks++;
+
+  always @(negedge clk) begin
+    if (started) begin
+      if (expect_tick) begin
+        open_cycles++;
+        opened: assert (ticks == ticks_seen + 1)
+          else mdu_tb.fail($sformatf("%m: access without a clock edge"));
+      end else begin
+        closed_cycles++;
+        closed: assert (ticks == ticks_seen)
+          else mdu_tb.fail($sformatf("%m: clock edge without an access"));
+      end
+    end
+    started     = !$isunknown(enable);
+    expect_tick = enable || scan_en;
+    ticks_seen  = ticks;
+  end
+
+  final $display("GATE CHECK %m open cycles %0d closed cycles %0d", open_cycles, closed_cycles);
+
+endmodule
+
 bind mdu_recon mdu_recon_check u_recon_check (
   .clk,
   .rst,
@@ -806,4 +859,39 @@ bind mdu_stall mdu_freeze_check #(.GATES (GATES)) u_freeze_check (
   .stall_q,
   .gate_rst,
   .gclk
+);
+
+bind mdu_sram_256x128 mdu_sram_gate_check u_gate_check (
+  .clk,
+  .scan_en,
+  .enable (ce),
+  .gclk   (macro_clk)
+);
+
+bind mdu_sram_64x64 mdu_sram_gate_check u_read_gate_check (
+  .clk,
+  .scan_en,
+  .enable (ren),
+  .gclk   (read_clk)
+);
+
+bind mdu_sram_64x64 mdu_sram_gate_check u_write_gate_check (
+  .clk,
+  .scan_en,
+  .enable (wen),
+  .gclk   (write_clk)
+);
+
+bind mdu_sram_128x64 mdu_sram_gate_check u_read_gate_check (
+  .clk,
+  .scan_en,
+  .enable (ren),
+  .gclk   (read_clk)
+);
+
+bind mdu_sram_128x64 mdu_sram_gate_check u_write_gate_check (
+  .clk,
+  .scan_en,
+  .enable (wen),
+  .gclk   (write_clk)
 );
