@@ -139,9 +139,9 @@ Bits      Field       Meaning
 23:16     mb_y        MB row
 25:24     mb_type     0 inter, 1 intra 16x16, 2 intra 4x4
 27:26     sub         inter shape, or intra 16x16 mode; 0 for intra 4x4
-33:28     qp          QP of the MB, which from the ECO release differs
-                      by at most 2 from that of the MB before in its
-                      row (specification section 6.4)
+33:28     qp          QP of the MB, which differs by at most 2 from
+                      that of the MB before in its row (specification
+                      section 6.4)
 34        forced      MB lies in the refresh column
 35        first       MB (0, 0) of a frame
 39:36     rejected    inter shapes rejected by the refresh check, bit s

@@ -442,19 +442,59 @@ At the start of MB n, after the correction, the rate formula gives
 where >>> is an arithmetic shift, and qp_min and qp_max are limited to 51.
 D has 26 bits, enough for 240 MBs of 16-bit differences.
 
-From the ECO release on (section 13), the QP of an MB may differ from that
-of the MB before it in the same row by at most 2. The first MB of a row
-(x = 0) takes QP = Q, and every other MB takes
+The QP of an MB differs from that of the MB before it in the same row by at
+most 2. The first MB of a row (x = 0) takes QP = Q, and every other MB takes
 
     QP(n) = min(max(Q, P - 2), P + 2)
 
-where P is the QP of MB n - 1. This is a change of the specification: the
-release before the ECO takes QP = Q for every MB, which gave visible seams
-between neighboring MBs at low bit rates. QP lies between Q and P, so it
-stays within qp_min and qp_max. Lambda (section 5.2), the quantization of
-the winner and of the intra 4x4 loop (section 5.6) and the QP of the
-decision record all use QP, and the deficit and the corrections of section
-6.2 are unchanged.
+where P is the QP of MB n - 1. Taking QP = Q for every MB gave visible seams
+between neighboring MBs at low bit rates, and the limit avoids them. QP lies
+between Q and P, so it stays within qp_min and qp_max. Lambda (section 5.2),
+the quantization of the winner and of the intra 4x4 loop (section 5.6) and
+the QP of the decision record all use QP. The deficit and the corrections of
+section 6.2 do not depend on the limit.
+
+In ``mdu_rate`` the limit is applied in the stage that writes
+``qp_clamped``, the last of the QP pipeline before ``qp`` is loaded at
+``stage[5]``, and it has no register of its own. In that stage ``qp`` still
+holds P, and ``lag`` holds the value written at the MB's start event. This
+is 1 when x = 0, and 2 or more otherwise, because ``lag`` never falls inside
+a row and K is never below 2, so ``lag`` serves as the row flag. The
+registers of the stage are listed below.
+
+============ ===== ==========================================================
+Register     Bits  Role
+============ ===== ==========================================================
+qp_clamped   6     Q when ``lag`` is 1, else Q limited to ``qp`` - 2 to
+                   ``qp`` + 2
+qp           6     holds P until ``stage[5]`` loads the new QP
+lag          4     x + 1 up to K, read as the row flag
+lambda       7     taken from ``qp_clamped`` through the table of section 5.2
+============ ===== ==========================================================
+
+The clamp of the rate formula is the combinational ``qp_formula``. It feeds
+a 7-bit comparison with ``qp`` + 2, one with ``qp`` - 2 and a three-way
+select ahead of the six ``qp_clamped`` flops. The decision side, the loop's
+quantizer and the record read ``qp`` and ``lambda``.
+
+The table below follows the stage that writes ``qp_clamped`` through MBs of
+the bench cases qpstep and qprow (section 12.2) and through the edges of the
+rule.
+
+====================== ==== ===== ======== ==== ==== =========================
+MB                     x    lag   P (qp)   Q    QP   Why
+====================== ==== ===== ======== ==== ==== =========================
+qpstep 4               4    2     22       18   20   held to P - 2
+qpstep 5               5    2     20       51   22   held to P + 2
+qpstep 14              6    2     18       16   16   step of 2 passes
+qpstep 16              0    1     14       28   28   row start, step of 14
+qprow 8                0    1     25       30   30   row start, step of 5
+qprow 48               0    1     41       30   30   row start, step of 11
+first after reset      0    1     0        Q    Q    ``qp`` is reset to 0
+Q = 0, P = 1           > 0  >= 2  1        0    0    P - 2 is below 0
+qp_min > qp_max        any  any   qp_max   Q    Q    Q is always qp_max
+W = 1                  0    1     any      Q    Q    every MB starts a row
+====================== ==== ===== ======== ==== ==== =========================
 
 7. Intra refresh
 ================
@@ -757,140 +797,11 @@ the router leaves a violation or a net without wires.
 11.6 QP step ECO layout
 -----------------------
 
-The QP step change of section 13 goes into the released final database as
-an all-layer ECO. The patched RTL is synthesized with the release's flow
-settings in the flow variant ``qpstep``, and ``eco/cone.py`` compares that
-netlist with the released one at every register, clock gate and macro input
-and every output. Registers keep their names in both netlists and in the
-layout, where the scan flops took the names of the flops they replaced.
-Only the suffix that Yosys appends for an inferred enable or reset is
-ignored, and the seven unnamed registers are paired by their simulated
-inputs. The mapper restructures logic that the change never reaches, so
-10,403 of the 27,184 inputs differ in structure. On 2,048 random patterns
-applied to both netlists, only the six D inputs of ``qp_clamped`` differ.
-
-The cone is made of the patched netlist's gates from those six inputs back
-to the first nets that the released netlist also has, in the same
-structure, with a driver still in the layout. Synthesis buffers are left
-out, as the flow drops them at the floorplan. Released gates that drive
-nothing once the six inputs are moved are removed, back to the registers.
-No register is removed, so the clock tree and the scan chains are kept.
-
-The new cells start at the mean of the pins they connect to and are
-legalized with every released cell locked. The new paths are repaired for
-setup by sizing, buffering and pin swaps, with every released cell marked
-dont_touch, and legalized again. The changed nets are then routed as in
-section 11.5. The released database keeps no routing guides, because the
-post-route stage deleted those of its held nets, so the nets to route
-lose their wires before a global route, which passes over routed nets.
-The post-route stage of section 11.5 then runs on the ECO's own
-extraction, with guides for every net from a global route in a session of
-its own. The flow fills the gaps, writes its final report and the GDS, and
-the results are copied to build/mdu/qpstep.
-
-The targets of the stage, each run after ``make eco-src``, are listed below.
-
-=========== ================================================================
-Target      Work
-=========== ================================================================
-eco-synth   synthesis of the copy's RTL in the variant ``qpstep``
-eco-cone    changed inputs, the cone and its Tcl patch, against
-            build/mdu/final.odb and build/mdu/synth.v
-eco-route   patch, placement, setup repair of the new cells and routing of
-            the changed nets
-eco-final   post-route repair, fill, final report and GDS
-eco-layout  the four targets above in order
-=========== ================================================================
-
-``make signoff`` builds the ECO after the release. Its target ``eco-build``
-keeps a SHA-256 digest of the ECO's inputs in
-``build/mdu/qpstep/inputs.sha256``: the released final database, netlist
-and final constraints that the ECO starts from, the Makefile, the patch and
-the ECO's scripts, and the flow, constraints and sources that are patched
-and synthesized. Only when the digest changes are ``eco-src`` and
-``eco-layout`` run again, so a make on a finished build leaves the ECO as
-it is. The base's sign-off, its own checks and the ECO's layout stage run
-side by side; the ECO's sign-off and its own checks follow. The other
-targets of the ECO's database are listed below.
-
-=============== =============================================================
-Target          Work
-=============== =============================================================
-eco-build       ``eco-src`` and ``eco-layout`` when the digest changes
-eco-own-checks  the own checks of section 12.3 on build/mdu/qpstep/final.odb
-                and the copy's RTL, in build/eco/own. The chains, the
-                floorplan and the placed tree are the release's.
-eco-reset-x     ``eco-src``, then the four-state reset check on the copy's RTL
-eco-views       hand-off views of the ECO's database in
-                build/mdu/qpstep/views, as ``make views``
-eco-view-check  the view check of section 12.3 on those views
-eco-picture     ``runs/eco_qpstep.png``: the ECO's database colored by unit,
-                with the cells added and removed marked against the
-                released cells
-=============== =============================================================
-
-The ECO's sign-off configuration plants the base's nine faults where the
-ECO's own checks read: the damaging scripts of ``tests/faults`` write the
-ECO's final database when ``MDU_FAULT_ODB`` names it, the RTL faults go
-into the released sources, which ``eco-sim`` and ``eco-reset-x`` copy and
-patch again, and the view fault into the ECO's views.
-
-Each step ran on the final database of release 1.1, on four threads, with
-the results below. An earlier pass without the setup repair before the
-route read 91 ps of setup short at the ``qp_clamped`` inputs on its
-extraction, and sizing alone brought that only to 7 ps short.
-
-=============================== =============================================
-Item                            Result
-=============================== =============================================
-Changed register inputs         6 (``qp_clamped`` D)
-Cone                            115 cells from the patched netlist, reading
-                                55 released nets
-Cells removed                   30 gates of the old cone
-Setup repair before the route   22 buffers, 14 new cells resized, 2 pin
-                                swaps; -106.5 ps to +0.3 ps estimated
-Nets routed again               398, of them 205 beside new cells; 97,887
-                                held, no router violation
-Post-route stage                extraction -7.0 ps setup, 8.15 ps hold; one
-                                cell swapped to SLVT, 12 nets routed again
-Fillers                         127,466 of the 127,746 released fillers in
-                                place again
-Final extraction, both corners  worst setup +1.7 ps (outside the cone),
-                                ``qp_clamped`` +2.5 ps, hold +8.15 ps
-Sign-off frozen                 passes: 139 cells added, 30 removed, none
-                                resized or moved, 424 nets rerouted
-Sign-off equiv                  passes against the patched netlist; against
-                                the released one exactly the six
-                                ``qp_clamped`` registers differ
-Sign-off slack                  passes: setup +2.5 ps (release 1.1: +5.8
-                                ps), hold +8.15 ps
-Sign-off layout checks          structure, placement and routing pass;
-                                14,081 um2 of cells (release 1.1:
-                                14,071.1), 508,990 um of wire (507,321)
-Other sign-off checks           grid, macros, electrical, clocks, drc (76
-                                of 378 windows) and lvs pass
-Time                            synthesis 4.0 min, cone 0.7 min, route
-                                16.6 min, final 9.4 min, 30.8 min in all
-=============================== =============================================
-
-Eight clock leaf nets lie beside new cells and are among the nets routed
-again, so their wiring, though not the tree's cells, differs from the
-release. ``make eco-build``, run as one command on a build of release
-1.1, gave the same netlist, DEF and SPEF as these steps, and a GDS equal
-to theirs with the stream's dates masked (``scripts/gds_digest.py``). In
-release 1.2's ``make signoff`` from a clean checkout it took 32.0 minutes
-beside the base's sign-off and gave the same cell, net, slack and wire
-figures. That run's sign-off of the ECO, with the bench, gate
-simulation, power and drop checks, is in the run record "QP step ECO on
-release 1.1, release 1.2".
-
-The sign-off configuration ``signoff/mdu_qpstep.toml`` takes the patched
-netlist as its synthesized netlist and the copy's design description. Its
-frozen table starts from the released final database and keeps ports,
-pins, pin order, outline, clock tree and placement, with the 30 removed
-gates as its only exceptions. Its goals bound the cells added to twice the
-cone, the cells removed to the 30 of the old cone and the nets rerouted to
-four for each cell of the cone.
+Release 1.2 was built with one more layout stage, which put the QP step
+limit of section 6.4 into the final database of release 1.1 as an all-layer
+ECO. The stage existed in release 1.2 only and is described with it in
+section 13. From release 2.0 the limit is part of the RTL, and the block is
+built by the stages above alone.
 
 12. Verification
 ================
@@ -961,6 +872,10 @@ case=lowqp            coefficients can be odd
 test=switch           a second set committed in the frame before it
 case=wide             applies; 65x2 frames whose refresh column ends at
                       x = 32, so checks address the second map word; QP 1
+test=random seed=4    the rate formula's QP jumps by up to 31 inside a
+case=qpstep           row, up and down, and each step is held to 2
+test=random seed=5    row starts up to 12 above or below the last QP of
+case=qprow            the row before, which take the formula's QP
 ===================== ===================================================
 
 The run ``test=apb_reset`` also ends with 65,540 reports for no outstanding
@@ -970,39 +885,21 @@ Every run also checks the end of each budget wait (section 6.3): where the
 report that MB n waits for arrives 8 or more cycles after the last transfer,
 the record of MB n must not rise earlier than 481 cycles after it.
 
-The bench of the QP step ECO (section 13) runs the ten runs above on the
-patched sources, where the patched generator has written every case again,
-and the two runs below. Their cases are committed with the released ones, but
-the released bench does not run them.
+The runs qpstep and qprow check the QP step limit of section 6.4. Both were
+seen to fail on the RTL and bench of release 1.1, which take the formula's
+QP for every MB, built without the bound checks. qpstep stopped at decision
+1, MB (1, 0), where that RTL took the formula's QP 23 and the model 26.
+qprow stopped at decision 2, where the formula's QP 35 is held to 30.
 
-===================== ===================================================
-Run                   What it shows
-===================== ===================================================
-test=random seed=4    the rate formula's QP jumps by up to 31 inside a
-case=qpstep           row, up and down, and each step is held to 2
-test=random seed=5    row starts up to 12 above or below the last QP of
-case=qprow            the row before, which take the formula's QP
-===================== ===================================================
-
-On the patched sources all twelve runs pass with the bound checks, the
-workload prints ``FIGURE mb_cycles 480``, and the random runs lose and repeat
-no decision. Sign-off's design and bench checks, run with a trial
-configuration that names the copy's design.json, pass its twelve runs too,
-with ``bench_mb_cycles`` 480.
-
-Both new runs were seen to fail on the released RTL and bench, built without
-the bound checks as sign-off's bench is (``make eco-unpatched``). qpstep
-stops at decision 1, MB (1, 0), where the released RTL takes the formula's
-QP 23 and the model 26. qprow stops at decision 2, where the formula's QP 35
-is held to 30. A scratch copy of the patched RTL that also limited every row
-start except the first after a core reset fails ten of the twelve runs,
-passing only workload and wide. Its lowqp run stops at decision 8, MB
-(0, 1), where the row before ends at QP 0, the formula gives 3 and the copy
-holds it to 2. A copy that exempts only the row starts whose P is 0 passes
-workload, lowqp and wide, and its qprow run fails at the first row start,
-MB 8, where QP 30 is held to 27. qpstep already holds three row starts that
-step down by 3 or more (MBs 40, 48 and 56, from P 38, 38 and 42 to Q 28),
-and qprow adds four more, from 6 up to 12 down.
+The runs also catch a limit applied at row starts. A scratch copy of the RTL that also limited every row start except the first
+after a core reset failed ten of the twelve runs, passing only workload and
+wide. Its lowqp run stopped at decision 8, MB (0, 1), where the row before
+ends at QP 0, the formula gives 3 and the copy held it to 2. A copy that
+exempted only the row starts whose P is 0 passed workload, lowqp and wide,
+and its qprow run failed at the first row start, MB 8, where QP 30 was held
+to 27. qpstep holds three row starts that step down by 3 or more (MBs 40,
+48 and 56, from P 38, 38 and 42 to Q 28), and qprow adds four more, from 6
+up to 12 down.
 
 The bench sees the design only at its ports, and two things leave no trace
 there: the reconstruction of a block that no later MB reads, and the
@@ -1110,93 +1007,56 @@ run.
 13. QP step ECO
 ===============
 
-The step limit of section 6.4 is made as an engineering change on the frozen
-design. The released RTL, flow scripts, constraints, model, bench and cases
-are not edited, so the released database is still rebuilt exactly from
-them. The changes to the RTL, the model, the case generator and the bench
-are one patch, ``eco/qpstep.patch``, which is applied to a copy of the
-sources.
+Release 1.2 was release 1.1 with the QP step limit of section 6.4, made as
+an all-layer ECO on the routed database of release 1.1. Releases up to 1.1
+take QP = Q for every MB. The sources of release 1.1 were not edited, so its
+database could still be rebuilt exactly from them. The changes to the RTL,
+the model and its README, the case generator, the bench, design.json and the
+cases were one patch (``eco/qpstep.patch``), which was applied to a copy of
+the sources. Only ``mdu_rate`` changed, and it gained no register. Mapped to
+simple gates by Yosys and ABC, it grew from 1,685 to 1,793 cells, with its
+501 flops unchanged.
 
-13.1 RTL change
----------------
+The patched RTL was synthesized with the release's flow settings, and only
+the six D inputs of ``qp_clamped`` differed in function from the released
+netlist. Their cone was placed with every released cell locked, repaired for
+setup with every released cell marked dont_touch, and routed with every
+other routed net held, as in section 11.5. The post-route stage, fill, final
+report and GDS followed. The ECO had a sign-off configuration of its own.
+Its frozen table kept the ports, pins, pin order, outline, clock tree and
+placement of release 1.1, with the 30 removed gates as the only exceptions,
+and its goals bounded the cells added to twice the cone, the cells removed
+to 30 and the nets rerouted to four for each cell of the cone. The results
+of release 1.2 are listed below.
 
-Only ``mdu_rate`` changes, and it gains no register. The limit is applied
-in the stage that writes ``qp_clamped``, the last of the QP pipeline before
-``qp`` is loaded at ``stage[5]``. In that stage ``qp`` still holds the QP of
-the MB before, and ``lag`` holds the value written at the MB's start event:
-1 when x = 0, and 2 or more otherwise, because ``lag`` never falls inside a
-row and K is never below 2. The registers that take part are listed below.
+=============================== ==============================================
+Item                            Release 1.2
+=============================== ==============================================
+Cone                            115 cells of the patched netlist, reading 55
+                                released nets
+Cells                           139 added, 30 removed, none resized or moved
+Nets rerouted                   424
+Setup slack at sign-off         +2.5 ps (release 1.1: +5.8 ps)
+Hold slack at sign-off          +8.15 ps, as in release 1.1
+Cell area                       14,081 um2 (release 1.1: 14,071.1 um2)
+Wire                            508,990 um (release 1.1: 507,321 um)
+ECO layout time                 30.8 min on four threads, 32.0 min beside
+                                the base's sign-off in ``make signoff``
+=============================== ==============================================
 
-============ ===== ==========================================================
-Register     Bits  Role in the ECO
-============ ===== ==========================================================
-qp_clamped   6     D input changed: Q when ``lag`` is 1, else Q limited to
-                   ``qp`` - 2 to ``qp`` + 2
-qp           6     unchanged, holds P until ``stage[5]`` loads the new QP
-lag          4     unchanged, read as the row flag
-lambda       7     unchanged, taken from ``qp_clamped`` through the table
-============ ===== ==========================================================
+The ECO's bench ran the ten runs of release 1.1 on the patched sources, with
+every case written again by the patched generator, and the runs qpstep and
+qprow of section 12.2. All twelve passed with the bound checks, and the
+workload printed ``FIGURE mb_cycles 480``. The layout, sign-off and views of
+the ECO are in the run record "QP step ECO on release 1.1, release 1.2".
 
-The clamp of the rate formula moves out of the ``qp_clamped`` register into
-a combinational ``qp_formula``. This feeds a 7-bit comparison with
-``qp`` + 2, one with ``qp`` - 2 and a three-way select ahead of the six
-``qp_clamped`` flops, and that cone is all the logic that changes. Mapped
-to simple gates by Yosys and ABC, ``mdu_rate`` grows from 1,685 to 1,793
-cells, with its 501 flops unchanged. The path from ``unclamped`` to ``qp_clamped``
-gets the comparison and the select on top of the clamp. The decision side,
-the loop's quantizer and the record read ``qp`` and ``lambda`` as before.
+From release 2.0 the limit is part of the sources. The RTL, model,
+generator, bench and cases carry the changes of the patch, design.json lists
+all twelve runs of section 12.2, and the ECO stage, its sign-off
+configuration and its make targets are gone. ``make signoff`` signs off the
+one design, built from its RTL.
 
-13.2 Worked cases
------------------
-
-The table below follows the stage that writes ``qp_clamped`` through MBs of
-the ECO's cases and through the edges of the rule.
-
-====================== ==== ===== ======== ==== ==== =========================
-MB                     x    lag   P (qp)   Q    QP   Why
-====================== ==== ===== ======== ==== ==== =========================
-qpstep 4               4    2     22       18   20   held to P - 2
-qpstep 5               5    2     20       51   22   held to P + 2
-qpstep 14              6    2     18       16   16   step of 2 passes
-qpstep 16              0    1     14       28   28   row start, step of 14
-qprow 8                0    1     25       30   30   row start, step of 5
-qprow 48               0    1     41       30   30   row start, step of 11
-first after reset      0    1     0        Q    Q    ``qp`` is reset to 0
-Q = 0, P = 1           > 0  >= 2  1        0    0    P - 2 is below 0
-qp_min > qp_max        any  any   qp_max   Q    Q    Q is always qp_max
-W = 1                  0    1     any      Q    Q    every MB starts a row
-====================== ==== ===== ======== ==== ==== =========================
-
-13.3 Sources and bench
-----------------------
-
-The patch changes ``rtl/mdu_rate.sv``, the model and its README, the case
-generator, the bench and design.json. It also holds the act.hex and dec.hex
-files of seven released cases, written again by the patched generator. Those
-of case wide keep their contents, because its QP is fixed at 1. The bench
-gains the plusarg ``+cases=DIR``, the folder of its cases, with
-``tests/cases`` as the default, and design.json gains the two runs of
-section 12.2.
-
-The make targets of the ECO are listed below.
-
-============== ==============================================================
-Target         Work
-============== ==============================================================
-eco-src        copies rtl, model, tb, tests, sim and design.json to
-               build/eco/src and applies the patch, which must apply
-               without an offset. The copy's design.json and sim/rtl.f
-               then name its files from the repository root, and every
-               bench run reads the copy's cases. The model's self-test
-               runs, and the patched generator writes the cases again,
-               which must equal the copy's.
-eco-sim        builds and runs the bench of the copy's design.json as
-               ``make sim`` does for the release, with its output in
-               build/eco/sim
-eco-unpatched  runs the two new runs on the released RTL and bench, each of
-               which must stop on a decision that differs from the model
-============== ==============================================================
-
-Sign-off runs from the repository root, so a sign-off configuration of the
-ECO can name ``build/eco/src/design.json`` as its design, and its bench then
-reads the copy's cases.
+Release 1.2 is rebuilt from commit e622f38 (tag ``v1.2``), where
+``make signoff`` builds release 1.1, then the ECO on its final database, and
+signs off both. Release 1.1 is rebuilt with ``make signoff`` from commit
+8cc009a (tag ``v1.1``).

@@ -391,8 +391,8 @@ is 0), ``dec.hex`` (one expected 128-bit decision record per MB) and
 ``act.hex`` (the 16-bit actual bits to report for each MB). Every case starts
 from a core reset, with its first stream MB as MB (0, 0) of frame 0.
 
-The cases qpstep and qprow come from the generator as changed by the QP step
-ECO, which limits the QP step inside a row, and only the ECO's bench runs them.
+The cases qpstep and qprow exercise the QP step limit inside a row and at row
+starts. They are ordinary cases, run by the bench with the others.
 
 The cases are listed below.
 
