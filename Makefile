@@ -357,6 +357,36 @@ test:
 	$(MAKE) -j2 test-function test-layout
 
 # ============================================================================
+# Power estimate before routing
+# ============================================================================
+
+# The workload's power on the placed or clock tree database. Sign-off's
+# power check is run on the placed database for its gate-level activity of
+# that netlist: it stops at extraction, since nothing is routed, after the
+# activity is written. The estimate then takes wires from the placement
+# and, on the clock tree database, propagated clocks.
+ESTIMATE_STAGE ?= place
+ESTIMATE_OUT    = build/power_estimate
+MACRO_MW        = $(shell python3 -c 'import tomllib; \
+                    limits = tomllib.load(open("signoff/mdu.limits.toml", "rb")); \
+                    print(" ".join(f"{k}={v}" for k, v in limits["power"]["macro_mw"].items()))')
+
+power-estimate:
+	@mkdir -p $(ESTIMATE_OUT)
+	-signoff run signoff/mdu.toml --only power -D stage=place -j $(SIGNOFF_CORES) --out $(ESTIMATE_OUT)/signoff \
+	  > $(ESTIMATE_OUT)/signoff.log 2>&1
+	@grep -q "extraction found no routed net" $(ESTIMATE_OUT)/signoff.log && \
+	  test -s $(ESTIMATE_OUT)/signoff/activity/activity.tcl || \
+	  { cat $(ESTIMATE_OUT)/signoff.log; echo "power-estimate: no gate-level activity of the placed netlist"; exit 1; }
+	MDU_PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MDU_ESTIMATE_ODB=$(OUT)/$(ESTIMATE_STAGE).odb \
+	  MDU_ESTIMATE_SDC=constraints/func.sdc MDU_ESTIMATE_ACTIVITY=$(ESTIMATE_OUT)/signoff/activity/activity.tcl \
+	  MDU_MACRO_MW='$(MACRO_MW)' openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/power_estimate.tcl \
+	  > $(ESTIMATE_OUT)/$(ESTIMATE_STAGE).log 2>&1 || { tail -n 20 $(ESTIMATE_OUT)/$(ESTIMATE_STAGE).log; exit 1; }
+	@sed -n '/^group /,$$p' $(ESTIMATE_OUT)/$(ESTIMATE_STAGE).log
+
+.PHONY: power-estimate
+
+# ============================================================================
 # Picture
 # ============================================================================
 
@@ -368,4 +398,11 @@ picture:
 	klayout -zz -rd boxes=build/picture/floorplan_boxes.txt -rd png=runs/floorplan_units.png \
 	  -r scripts/floorplan_picture.py
 
-.PHONY: picture
+# Every clock gate of the final database with the sinks it drives
+gate-picture:
+	@mkdir -p build/picture
+	MDU_PICTURE_ODB=$(FINAL_ODB) MDU_GATE_LINES=build/picture/gate_lines.txt \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/gate_picture.tcl
+	klayout -zz -rd lines=build/picture/gate_lines.txt -rd png=runs/clock_gates.png -r scripts/gate_picture.py
+
+.PHONY: picture gate-picture

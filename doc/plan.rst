@@ -561,7 +561,8 @@ the MB boundary.
 The register sits near the east edge. ``dec_ready`` arrives 550 ps into the
 cycle, which leaves 420 ps after the 30 ps uncertainty. Its fan-out is the
 enables of the clock gates, one for each frozen group, and the hold muxes of
-the SRAM read ports. The net is buffered as a tree and reported on its own.
+the SRAM read ports, whose outputs also enable the read ports' clock gates
+(section 14.2). The net is buffered as a tree and reported on its own.
 
 9. Memories
 ===========
@@ -585,9 +586,11 @@ a whole block. A predictor buffer holds four shapes of 16 blocks of two words:
 shape s, raster block b, half h (rows 0 and 1, or rows 2 and 3) is at address
 32s + 2b + h.
 
-Each macro sits behind a project wrapper (``mdu_sram_*``). The project writes
-its own simulation models for all three macro types, with the LEF's pins, a
-plain overwrite on write and a defined read-out on every cycle.
+Each macro sits behind a project wrapper (``mdu_sram_*``), which also holds
+a clock gate for each of its ports, enabled by the port's own enable
+(section 14.2). The project writes its own simulation models for all three
+macro types, with the LEF's pins, a plain overwrite on write and a read-out
+that holds between reads.
 
 10. Size
 ========
@@ -736,14 +739,17 @@ SLVT, which takes about an eighth off every level and is what brings the
 insertion delay under its target (section 9 of the run record "clock
 tree").
 
-The SRAM clock pins are taken off the clock net while the tree is built,
+Each SRAM clock pin is driven by a clock gate of its own (section 14.2).
+The gates' clock pins are taken off the clock net while the tree is built,
 because the tree builder would otherwise put them on a tree of their own
-that clocks them well ahead of the flops. Afterwards each pin gets a buffer
-(BUFx12f) of its own beside the driver of the nearest register leaf, fed
-from the net that feeds that driver, so that the SRAM is clocked one buffer
-below the same branch as that leaf's flops. Hanging the pin on the leaf
-itself slowed the leaf, which put the SRAM and the leaf's flops 30 to 50 ps
-after every other leaf at SS and set the tree's spread.
+that clocks the macros well ahead of the flops. Afterwards each gate takes
+the ICGx4 cell of the clones and is fed from the net that feeds the driver
+of the register leaf nearest its macro's clock pin, beside that driver, so
+that the SRAM is clocked one cell below the same branch as that leaf's
+flops. Up to release 1.2 a buffer (BUFx12f) stood in that place. Hanging
+the macro on the leaf itself slowed the leaf, which put the SRAM and the
+leaf's flops 30 to 50 ps after every other leaf at SS and set the tree's
+spread.
 
 The SDC is then read again with propagated clocks, the scan chains are
 stitched again in the order of the clock leaves, each scan port without a

@@ -9,9 +9,14 @@ design  = "design.json"
 # times a small block's time.
 patience = 3
 
+# The stage whose database is judged. An earlier one (-D stage=place)
+# serves only for the power estimate of make power-estimate.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/mdu/synth.v"
-odb   = "build/mdu/final.odb"
+odb   = "build/mdu/$stage.odb"
 gds   = "build/mdu/final.gds"
 
 # ============================================================================
