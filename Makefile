@@ -387,6 +387,26 @@ power-estimate:
 .PHONY: power-estimate
 
 # ============================================================================
+# Power analysis
+# ============================================================================
+
+# Sign-off's power by group and unit, from its instance table and the
+# clock network traced in the same database, and the workload's register
+# and SRAM port activity in an RTL run of the bench.
+POWER_SIGNOFF ?= build/signoff/mdu
+POWER_ODB     ?= $(FINAL_ODB)
+POWER_OUT     ?= build/power_analysis
+
+power-analysis:
+	@mkdir -p $(POWER_OUT)
+	MDU_POWER_ODB=$(POWER_ODB) MDU_POWER_OUT=$(POWER_OUT)/cells.tsv \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/power_clock_cells.tcl
+	python3 scripts/power_breakdown.py --signoff $(POWER_SIGNOFF) --cells $(POWER_OUT)/cells.tsv
+	python3 scripts/activity_share.py --signoff $(POWER_SIGNOFF) --work $(POWER_OUT)/activity --jobs $(SIM_JOBS) --top 25
+
+.PHONY: power-analysis
+
+# ============================================================================
 # Picture
 # ============================================================================
 

@@ -1066,3 +1066,200 @@ Release 1.2 is rebuilt from commit e622f38 (tag ``v1.2``), where
 ``make signoff`` builds release 1.1, then the ECO on its final database, and
 signs off both. Release 1.1 is rebuilt with ``make signoff`` from commit
 8cc009a (tag ``v1.1``).
+
+14. Power
+=========
+
+The power goal is 65 mW on the workload run at 1.0 GHz, with the 1.5 mW
+that sign-off adds to each SRAM, at the typical corner with extracted
+parasitics and the activity of a gate-level run of the final netlist.
+Releases 1.1 and 1.2 drew 82.5 and 82.55 mW by the same check.
+
+14.1 Power of release 1.2
+-------------------------
+
+The table below splits release 1.2's 82.55 mW by group, from the instance
+table of its sign-off run and the clock network traced in its final
+database (run record "power analysis", sections 2 and 3). The SRAMs'
+Liberty views are typical only, so their figures are estimates.
+
+======================================== ======= ====== ======================
+Group                                    Cells   mW     Note
+======================================== ======= ====== ======================
+SRAM clock pins                          7       29.59  11 pins, 2.69 mW each
+SRAM leakage                             7       0.90
+SRAM allowance                           7       10.50  added by sign-off
+Clock tree above the stall gates         989     7.69   with 11 SRAM buffers
+Stall gates and their clones             523     1.45
+Clock buffers below the stall gates      2,012   13.47
+Flops behind the stall gates             9,216   11.75
+Free-running flops                       3,789   4.43   217 of them on pclk
+Logic                                    81,467  2.72
+pclk tree                                48      0.03
+Total                                            82.55  1.17 mW leakage
+======================================== ======= ====== ======================
+
+Logic draws little, and nearly all the rest is clock. Each SRAM clock pin
+is charged 1.345 pJ on every edge, used or not. Only the four stall groups
+have clock gates, and since the workload never stalls, every flop and every
+SRAM port is clocked in every cycle. In the RTL run of the workload a flop
+takes a new value in 10.9% of its cycles, and no SRAM port is used in more
+than 14.4% of them (run record "power analysis", section 4).
+
+14.2 SRAM clock gates
+---------------------
+
+Each SRAM port is clocked through a gate of its own (``mdu_clock_gate``
+inside the SRAM wrapper), enabled by the same signal as the port's enable
+pin: ``ce`` of a single-port macro, ``ren`` and ``wen`` of a register file.
+The macros ignore an edge while their enable is low and hold the read-out,
+so a gate that passes exactly the edges with the enable high changes no
+macro's behaviour. The stall logic of section 8 is unchanged. While
+``stall_q`` is 1 a frozen read port repeats its last access, and its gate
+opens for the repeat. The input writers are not frozen, and neither are
+their gates. Every gate's test enable is ``scan_en``.
+
+The gates have no reset term. The macros hold no state that a reset
+clears, the refresh map sweep after a core reset enables its own port, and
+every read after a reset opens its gate in its own cycle.
+
+The table below gives each port's share of the workload's cycles with its
+enable high, from the gate-level activity of release 1.2's power check
+(the enables are unchanged), and its clock pin power before and after.
+
+============== ====== ======== ======== ======== =============================
+Port           Pin    Used     Before   After    Saving
+                      (%)      (mW)     (mW)     (mW)
+============== ====== ======== ======== ======== =============================
+u_line_buf     clk    0.41     2.69     0.01     2.68
+u_map0         clk    0.80     2.69     0.02     2.67
+u_map1         clk    0.80     2.69     0.02     2.67
+u_src_buf0     rclk   5.12     2.69     0.14     2.55
+u_src_buf0     wclk   3.25     2.69     0.09     2.60
+u_src_buf1     rclk   5.12     2.69     0.14     2.55
+u_src_buf1     wclk   3.25     2.69     0.09     2.60
+u_pred_buf0    rclk   14.43    2.69     0.39     2.30
+u_pred_buf0    wclk   13.01    2.69     0.35     2.34
+u_pred_buf1    rclk   14.37    2.69     0.39     2.30
+u_pred_buf1    wclk   13.01    2.69     0.35     2.34
+Total                          29.59    1.98     27.61
+============== ====== ======== ======== ======== =============================
+
+The eleven gates replace the eleven SRAM clock buffers (0.22 mW) and add
+the energy of their own clock pins, about 3 uW each, so together they take
+about 0.19 mW more off.
+
+14.3 Budget
+-----------
+
+The budget below starts from release 1.2's signed-off figure.
+
+=========================================== ======== =========================
+Step                                        mW       Source
+=========================================== ======== =========================
+Release 1.2, signed off                     82.55    sign-off power check
+SRAM clock gates                            -27.61   section 14.2
+SRAM clock buffers replaced by the gates    -0.19    section 14.2
+Estimate                                    54.75
+Goal                                        65.00    locked limits
+Margin                                      10.25    16% of the goal
+=========================================== ======== =========================
+
+A new synthesis, placement and tree move the figure of the same RTL by
+about 1 mW (releases 1.0 to 1.2 read 82.5 to 82.55 mW), so the plan keeps
+at least 5 mW of margin. The SRAM gates alone leave twice that, and no
+register gates are added (section 14.6).
+
+14.4 Cost
+---------
+
+Each gate's enable arrives where the port's enable pin was met before, but
+is checked one cell earlier, at the gate's own clock pin, and against the
+gate's setup instead of the macro's. The enables come from registers of the
+sequencer, the input writers and the refresh controller, through the stall
+muxes and a few gates at most, so the paths are short.
+Hold on the enables at FF is repaired by the flow with the same 15 ps
+margin as every other path. The stall net keeps its fan-out, since the
+read gates take the port enables after the stall muxes that it already
+drives. The eleven ICGx4 cells take the place of eleven BUFx12f buffers,
+and the area does not change measurably.
+
+Each gate's clock pin leaves the clock net while the tree is built and is
+then fed from the net that feeds the driver of the register leaf nearest
+its macro's clock pin, beside that driver (section 11.4). The macro is
+clocked one cell below the same branch as that leaf's flops, as in
+release 1.2, so the SRAM input hold and the read-out paths see the same
+clock as before.
+
+14.5 What does not change
+-------------------------
+
+The stall freezes every pipeline register of the lanes and the loop on the
+next cycle with no skid buffer, through the four stall gates, whose enables
+and clones are unchanged. Scan shift clocks every flop and every macro.
+The 24-cycle loop, the 480 cycles per MB and the decisions are unchanged.
+So are the outline, pins, macro placement and PLL keep-out of release 1.2,
+the SLVT share limit of 28% and the drop limit of 3% per rail.
+
+14.6 Measures not taken
+-----------------------
+
+The table below lists the other measures that the analysis supports, with
+an upper bound on their saving from section 14.1 and the activity of the
+workload. None is needed for the goal. Each would add gates below the
+stall gates, enable paths inside the loop's 24-cycle budget and new cases
+for the stall and the reset, so they are left for a later release.
+
+========================================== ======== ==========================
+Measure                                    Bound    Basis
+                                           (mW)
+========================================== ======== ==========================
+Gates by activity on the loop's pipeline   13.8     u_recon's gated region is
+stages                                              16.6 mW, its flops take a
+                                                    new value in 17% of cycles
+Gates by activity on the sequencer,        9.2      gated regions of u_sched,
+intra 16x16 and decision stages                     u_i16_pred and u_decide,
+                                                    10.1 mW, new values in 1%
+                                                    to 13% of cycles
+Gates on the candidate descriptors,        2.1      936 flops, 1.08 mW, new
+loaded once per MB                                  value in 0.9% of cycles,
+                                                    plus their clock share
+Operands held on idle datapaths            under 1  logic is 2.72 mW in all
+Clock tree with fewer levels above the     under 2  that tree is 7.69 mW
+gates
+========================================== ======== ==========================
+
+14.7 Estimate at placement and RTL freeze
+-----------------------------------------
+
+Each measure is judged before routing with ``make power-estimate``. Sign-off's
+power check runs the workload on the placed netlist in gate-level
+simulation and writes its activity, then stops at extraction, because
+nothing is routed. The estimate reads that activity into the placed or
+clock tree database with wires estimated from the placement, at TT, and
+adds the 1.5 mW allowance of each SRAM. On the placed database the clock
+is ideal, so the tree is missing and the flops see no clock slew. On the
+clock tree database the clocks are propagated.
+
+The method was first checked on release 1.1's own databases, whose
+sign-off figure is 82.50 mW. The table below gives both releases.
+
+====================================== =========== =========== ===============
+Database                               Release 1.1 Release 2.0 Difference
+                                       (mW)        (mW)        (mW)
+====================================== =========== =========== ===============
+Placed                                 50.17       22.58       -27.59
+Clock tree                             82.80       55.20       -27.60
+Sign-off, final                        82.50       (to come)
+====================================== =========== =========== ===============
+
+On release 1.1 the clock tree estimate came within 0.3 mW of sign-off. The
+placed estimate leaves out 32.3 mW of tree and clock slew, and the same
+difference added to release 2.0's placed figure gives 54.9 mW. The SRAM
+gates took 27.6 mW off at both stages, as section 14.2 derived.
+
+The placed database of release 2.0 had a worst setup slack of -23.6 ps at
+SS with ideal clocks and placement wires (release 1.1: +6.4 ps), within 5%
+of the period, and the clock tree stage repaired it to a worst slack of 0 ps
+with 15 ps of hold, as in release 1.2. The RTL was frozen with the SRAM
+gates alone.
