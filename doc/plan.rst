@@ -53,8 +53,9 @@ Both resets (``rst_n`` for the core, ``presetn`` for the APB side) are
 asynchronous and active low. ASAP7 has no scan flop with an asynchronous
 reset, so each reset is synchronized by two flops in its own domain and then
 applied synchronously. Each reset must be held for at least four cycles of its
-clock. The synchronized core reset is ORed into every clock gate enable, so
-that a reset during a stall reaches the gated registers. Registers that are
+clock. The synchronized core reset is ORed into the enable of every stall
+group's clock gate, so that a reset during a stall reaches the gated
+registers. The SRAM clock gates have no reset term (section 14.2). Registers that are
 always written before they are read have no reset.
 
 3. Processing of one MB
@@ -743,10 +744,12 @@ Each SRAM clock pin is driven by a clock gate of its own (section 14.2).
 The gates' clock pins are taken off the clock net while the tree is built,
 because the tree builder would otherwise put them on a tree of their own
 that clocks the macros well ahead of the flops. Afterwards each gate takes
-the ICGx4 cell of the clones and is fed from the net that feeds the driver
-of the register leaf nearest its macro's clock pin, beside that driver, so
-that the SRAM is clocked one cell below the same branch as that leaf's
-flops. Up to release 1.2 a buffer (BUFx12f) stood in that place. Hanging
+the ICGx4 cell of the clones and is fed from the net one level above the
+driver of the register leaf nearest its macro's clock pin, beside that
+driver. The gate is slower than a buffer and stands in for two, so the
+SRAM arrives among that branch's flops (section 14.4). Up to release 1.2 a
+buffer (BUFx12f) stood in the place of each gate, fed from the net that
+feeds the leaf driver. Hanging
 the macro on the leaf itself slowed the leaf, which put the SRAM and the
 leaf's flops 30 to 50 ps after every other leaf at SS and set the tree's
 spread.
@@ -1184,12 +1187,19 @@ read gates take the port enables after the stall muxes that it already
 drives. The eleven ICGx4 cells take the place of eleven BUFx12f buffers,
 and the area does not change measurably.
 
-Each gate's clock pin leaves the clock net while the tree is built and is
-then fed from the net that feeds the driver of the register leaf nearest
-its macro's clock pin, beside that driver (section 11.4). The macro is
-clocked one cell below the same branch as that leaf's flops, as in
-release 1.2, so the SRAM input hold and the read-out paths see the same
-clock as before.
+The gate (ICGx4) is about 20 ps slower at SS than the buffer (BUFx12f)
+that clocked each macro in release 1.2, and 10 ps slower at FF. Fed where
+that buffer was, it put the SRAM pins 21 ps later at SS in the estimate of
+the clock tree database, where they set the tree's spread (62.3 ps in that
+estimate, against 52.1 ps for release 1.1's tree, which signed off at
+47.6 ps). Each gate's clock pin therefore leaves the clock net while the
+tree is built and is then fed from the net one level above the driver of
+the register leaf nearest its macro's clock pin, beside that driver
+(section 11.4). The gate then stands in for two buffers. In the same
+estimate the SRAM pins arrive 14 ps ahead of the mean of the free flops at
+SS, inside the range of the gated flops, which alone set the spread. The
+SRAM inputs gain hold and lose setup, where release 1.2 left at least
+402 ps, and the read-out paths gain setup.
 
 14.5 What does not change
 -------------------------

@@ -52,10 +52,12 @@ set block [ord::get_db_block]
 
 # A leaf that also drove an SRAM clock was slowed by its load, so its
 # flops and the SRAM came 30 to 50 ps after every other leaf. Each SRAM
-# gate is fed instead from the net that feeds the driver of the leaf
-# nearest its macro's clock pin, and is placed beside that driver. The
-# macro is then clocked one cell below the same branch as that leaf's
-# flops.
+# gate is fed instead from the branch of the leaf nearest its macro's
+# clock pin, and is placed beside that leaf's driver. The gate is about
+# 20 ps slower than a buffer at SS, so it takes the net one level above
+# the leaf driver, where it stands in for two buffers. Fed beside the
+# leaf driver, it put the SRAM pins 21 ps after their place in release
+# 1.2 and the spread of the tree over its 60 ps.
 set moved 0
 foreach entry $::sram_clock_gates {
   lassign $entry gate_name root_name inst_name pin_name
@@ -83,11 +85,17 @@ foreach entry $::sram_clock_gates {
   if {![string match BUF* [[$leaf_driver getMaster] getName]]} {
     utl::error FLW 903 "leaf [$best getName] of $gate_name is not driven by a buffer"
   }
-  [$gate findITerm CLK] connect [[$leaf_driver findITerm A] getNet]
+  set branch_driver [[[$leaf_driver findITerm A] getNet] getFirstOutput]
+  if {$branch_driver eq "NULL" || ![string match BUF* [[[$branch_driver getInst] getMaster] getName]]} {
+    utl::error FLW 905 "the leaf driver [$leaf_driver getName] of $gate_name has no buffer above it"
+  }
+  set feed [[[$branch_driver getInst] findITerm A] getNet]
+  [$gate findITerm CLK] connect $feed
   $gate setLocation {*}[$leaf_driver getLocation]
   $gate setPlacementStatus PLACED
   incr moved
-  puts "cts_post: $gate_name for $inst_name/$pin_name beside [$leaf_driver getName], [expr {$best_distance / 1000.0}] um from the pin"
+  puts "cts_post: $gate_name for $inst_name/$pin_name on [$feed getName] beside [$leaf_driver getName],\
+        [expr {$best_distance / 1000.0}] um from the pin"
 }
 if {$moved != [llength $::sram_clock_gates]} {
   utl::error FLW 902 "$moved of [llength $::sram_clock_gates] SRAM clock gates reconnected"
