@@ -20,7 +20,19 @@ request, made as an ECO on the frozen design, and finding 24 comes from
 the independent review of that change request and its ECO plan, which
 worked row starts, the QP limits, a reconfiguration at a frame start, a
 budget wait, a large report correction, a core reset and the row flag
-through the patched RTL and model, and found no other fault. Each row names
+through the patched RTL and model, and found no other fault. Findings 25
+and 26 come from the independent review of the power section of the
+specification (section 14) for release 2.0. It worked a stall in the cycle
+a gate opens or closes for every port, a core reset with a gate open and
+closed, the map sweep, a read in the first cycle after its gate opens,
+back-to-back reads, a read after a write to the same word, a stall with a
+gate closed, scan shift and capture, the enable paths at SS and FF, and
+the workload's activity against each saving claimed, and recomputed the
+savings to 0.01 mW. Forced random stalls of 1 to 6 cycles inside windows
+in a scratch copy kept every decision and every bound check in eleven of
+twelve runs, and the twelfth failed only its own count of natural stalls.
+Scan shift and capture through the gates were worked by reasoning, not
+simulated at gate level, since no database with the gates existed then. Each row names
 the bench run (``tb/mdu_tb.sv``, specification section 12.2) or flow run
 that covers it.
 
@@ -108,17 +120,27 @@ No.  Failing case                            Severity Fix                       
      complete, the last block is stored in            stage, and pass 1 is released two     16x16 winners; stored
      cycle 479 and the MB takes 487 cycles            gathers before the last, so the tail  edges compared with the
                                                       ends in cycle 469                     RTL before the change
-23   Change request: a QP step of 3 or more  serious  From the ECO release, QP moves at     ECO bench: test=random
-     between neighboring MBs of one row               most 2 from the MB before in its row, seed=4 case=qpstep,
-     shows as a seam at low bit rates                 and a row's first MB takes the rate   test=random seed=5
-                                                      formula's QP (sections 6.4 and 13)    case=qprow, and the ten
-                                                                                            released runs on cases
-                                                                                            written again
+23   Change request: a QP step of 3 or more  serious  QP moves at most 2 from the MB       test=random seed=4
+     between neighboring MBs of one row               before in its row, and a row's first  case=qpstep, test=random
+     shows as a seam at low bit rates                 MB takes the rate formula's QP        seed=5 case=qprow, and
+                                                      (section 6.4), first as an ECO        the other ten runs on
+                                                      (section 13)                          cases written again
 24   The ECO plan's bench record misstated  minor    Section 12.2 gives the measured       the mutant of the
      two results: a copy limiting every row           result of each copy (ten runs fail,   paragraph run on all
      start but the first fails lowqp too              lowqp at MB (0, 1), QP 3 held to 2)   twelve runs; the
      (decision 8), and qpstep already has             and the three down-steps of qpstep    generator's QP step
      row starts stepping down by 3 or more            at row starts (MBs 40, 48, 56)        count without qprow
+25   SRAM clock gate fed where release 1.2's serious  Each gate is fed one level above the  clock report of the own
+     buffer stood: the ICGx4 is 20 ps slower          leaf driver, so the SRAM pins arrive  checks at SS and FF; FF
+     than the BUFx12f at SS and 10 ps at FF,          among the branch's flops (sections    hold in sign-off's slack
+     so the SRAM pins come 21 ps later at SS,         11.4 and 14.4)                        check
+     the spread passes 60 ps and FF hold on
+     the macro inputs shrinks by 10 ps
+26   Section 2 ORs the core reset into every minor    Section 2 names the stall groups'     test=core_reset with the
+     clock gate enable, but the SRAM gates            gates, and section 14.2 says why the  gate checks of the bench
+     have none: a check written from section          SRAM gates need no reset term
+     2 fails on the line buffer's gate in
+     each of the 124 reset cycles
 ==== ======================================= ======== ===================================== ========================
 
 3. Worked case of finding 22
