@@ -130,17 +130,18 @@ No.  Failing case                            Severity Fix                       
      start but the first fails lowqp too              lowqp at MB (0, 1), QP 3 held to 2)   twelve runs; the
      (decision 8), and qpstep already has             and the three down-steps of qpstep    generator's QP step
      row starts stepping down by 3 or more            at row starts (MBs 40, 48, 56)        count without qprow
-25   SRAM clock gate fed where release 1.2's serious  Each gate is fed one level above the  clock report of the own
-     buffer stood: the ICGx4 is 20 ps slower          leaf driver, so the SRAM pins arrive  checks at SS and FF; FF
-     than the BUFx12f at SS and 10 ps at FF,          among the branch's flops (sections    hold in sign-off's slack
-     so the SRAM pins come 21 ps later at SS,         11.4 and 14.4)                        check
-     the spread passes 60 ps and FF hold on
-     the macro inputs shrinks by 10 ps
-26   Section 2 ORs the core reset into every minor    Section 2 names the stall groups'     test=core_reset with the
-     clock gate enable, but the SRAM gates            gates, and section 14.2 says why the  gate checks of the bench
-     have none: a check written from section          SRAM gates need no reset term
-     2 fails on the line buffer's gate in
-     each of the 124 reset cycles
+25   SRAM clock gate fed where the buffer    serious  Each gate is fed one level above the  clock report of the own
+     of release 1.2 stood: the ICGx4 is 20            leaf driver, so the SRAM pins arrive  checks at SS and FF; FF
+     ps slower than the BUFx12f at SS and             among the branch's flops (sections    hold in sign-off's slack
+     10 ps at FF, so the SRAM pins come 21            11.4 and 14.4)                        check
+     ps later at SS, the spread passes 60
+     ps and FF hold on the macro inputs
+     shrinks by 10 ps
+26   Section 2 ORs the core reset into       minor    Section 2 names the stall groups'     test=core_reset with the
+     every clock gate enable, but the SRAM            gates, and section 14.2 says why the  gate checks of the bench
+     gates have none: a check written from            SRAM gates need no reset term
+     section 2 fails on the line buffer's
+     gate in each of the 124 reset cycles
 ==== ======================================= ======== ===================================== ========================
 
 3. Worked case of finding 22
