@@ -120,12 +120,12 @@ No.  Failing case                            Severity Fix                       
      complete, the last block is stored in            stage, and pass 1 is released two     16x16 winners; stored
      cycle 479 and the MB takes 487 cycles            gathers before the last, so the tail  edges compared with the
                                                       ends in cycle 469                     RTL before the change
-23   Change request: a QP step of 3 or more  serious  QP moves at most 2 from the MB       test=random seed=4
+23   Change request: a QP step of 3 or more  serious  QP moves at most 2 from the MB        test=random seed=4
      between neighboring MBs of one row               before in its row, and a row's first  case=qpstep, test=random
      shows as a seam at low bit rates                 MB takes the rate formula's QP        seed=5 case=qprow, and
                                                       (section 6.4), first as an ECO        the other ten runs on
                                                       (section 13)                          cases written again
-24   The ECO plan's bench record misstated  minor    Section 12.2 gives the measured       the mutant of the
+24   The ECO plan's bench record misstated   minor    Section 12.2 gives the measured       the mutant of the
      two results: a copy limiting every row           result of each copy (ten runs fail,   paragraph run on all
      start but the first fails lowqp too              lowqp at MB (0, 1), QP 3 held to 2)   twelve runs; the
      (decision 8), and qpstep already has             and the three down-steps of qpstep    generator's QP step
