@@ -115,3 +115,13 @@ All twelve ECO bench runs passed with the bound checks, after the ten of
 A clean clone of commit 738b98a, release 1.2's records, passed in 672 s
 (11.2 minutes) with the default thread counts (8 and 7), an empty
 ``HOME`` and no other run on the machine, ``make eco-sim`` included.
+
+A clean clone of commit 252ee0d, where the QP step is in the sources, the
+ECO's targets are gone, ``make sim`` counts the eleven SRAM gate checks and
+the power estimate and analysis targets are new, passed in 848 s (14.1
+minutes) with an empty ``HOME`` and only ``PATH`` and ``PDK_ROOT`` set, run
+as ``.ci/run NUM_CORES=4 SIGNOFF_CORES=3`` beside the detailed routing of
+release 2.0's first clean build at 13 threads and the synthesis of its
+second. All twelve bench runs passed with their bound checks. The
+mutation check passed with six survivors, one of them new (plan, section
+12.2).

@@ -137,22 +137,23 @@ another run. Commit 0d85911 is the checkout of that run.
 
 | Command | Result |
 |---|---|
-| `make test` | the CI test, which `.ci/run` follows with `make eco-sim`: sign-off of lock, design, bench, coverage and mutants, the reset check and `make sim`, beside the flow through placement with early sign-off and the placement, floorplan and SLVT checks |
-| `make sim` | builds the bench with Verilator and runs every bench run |
-| `make synth`, `make place` | synthesis, floorplan and placement in `build/mdu/` |
-| `make signoff` | release 1.1 to GDS and its sign-off beside its own checks and the ECO build, then the ECO's sign-off (`signoff/mdu_qpstep.toml`) beside its own checks; `SIGNOFF_FLAGS='--record -j 10'` records both |
+| `make test` | the CI test: sign-off of lock, design, bench, coverage and mutants, the reset check and `make sim`, beside the flow through placement with early sign-off and the placement, floorplan and SLVT checks |
+| `make sim` | builds the bench with its bound checks (freeze, reconstruction, SRAM clock gates) and runs every bench run |
+| `make synth`, `make place`, `make cts` | synthesis, floorplan, placement and clock tree in `build/mdu/` |
+| `make signoff` | the flow to GDS, then sign-off (`signoff/mdu.toml`) beside the own checks; `SIGNOFF_FLAGS='--record -j 10'` records the figures |
 | `make own-checks` | scan shift, four-state reset, stall and broadcast slack, clock report, floorplan and SLVT checks on `build/mdu/final.odb` |
+| `make power-estimate` | the workload's power on `build/mdu/place.odb` (or `ESTIMATE_STAGE=cts`), from sign-off's gate-level activity of the placed netlist |
+| `make power-analysis` | sign-off's power by group, clock network part and unit, and the workload's register and SRAM port activity |
 | `make views` | hand-off views in `build/mdu/views`: GDS, LEF, late and early Liberty at SS and FF, netlist, SPEF at each corner, SDC of each mode |
 | `make view-check` | the views against the floorplan and the block's own timing at each corner, after a self-test |
 | `make drop-map` | picture of each rail's drop from the pin voltages of sign-off's drop check, `build/drop_map/drop_map.png` |
-| `make eco-src`, `make eco-sim` | the QP step ECO's patched sources in `build/eco/src`, and its bench |
-| `make eco-layout` | the QP step ECO on `build/mdu/final.odb`, to `build/mdu/qpstep/final.{odb,v,gds}` |
-| `make eco-build` | `eco-src` and `eco-layout` only when the digest of the ECO's inputs changes |
-| `make eco-own-checks` | the own checks on `build/mdu/qpstep/final.odb` and the patched sources, in `build/eco/own` |
-| `make eco-views`, `make eco-view-check` | hand-off views of the ECO in `build/mdu/qpstep/views`, and their check |
-| `make eco-picture` | `runs/eco_qpstep.png`, the ECO's cells added and removed marked |
+| `make picture`, `make gate-picture` | the README's picture and `runs/clock_gates.png`, every clock gate with its sinks, from `build/mdu/final.odb` |
 | `python3 scripts/gds_digest.py FILE` | SHA-256 of a GDS stream with its dates set to 0, to compare rebuilds |
-| `make picture` | the README's picture from `build/mdu/final.odb` |
+
+Each release is rebuilt from its own commit with an empty `build/`:
+`make signoff` at tag `v1.2` (commit e622f38) builds release 1.1 and the
+QP step ECO on it and signs off both, and at tag `v1.1` (commit 8cc009a) it
+builds and signs off release 1.1.
 
 The tools the project needs are those of the machine image: Verilator,
 Yosys with `read_slang`, OpenROAD-flow-scripts with the ASAP7 platform,
