@@ -938,16 +938,28 @@ reset_empties   no block is stored after the first cycle of a core reset
 frozen          no gated clock of a stall group ticks in the cycle after
                 one with ``stall_q`` set, unless the group's reset holds
                 its gate open
+opened          each SRAM port's gated clock ticks in every cycle that
+                follows one with the port's enable or ``scan_en`` high
+closed          each SRAM port's gated clock ticks in no other cycle
 =============== ==========================================================
 
-Each check was seen to fail on a scratch copy of the RTL with a small edit
-of its own, which no run of the bench alone detects.
+Each check up to frozen was seen to fail on a scratch copy of the RTL
+with a small edit of its own, which no run of the bench alone detects. The
+gate checks were seen to fail in every run on two scratch edits: the
+enable of the gate of each single-port SRAM tied to 0 failed opened
+(``u_map0``, cycle 5), and the enable of the predictor buffers' read gate
+tied to 1 failed closed (``u_pred_buf0``, cycle 2). The second changes no
+port, since the macro ignores an edge with its enable low.
+The eleven gate checks print one line each, and ``make sim`` fails a run
+whose log lacks any of the thirteen summary lines.
 
-Five mutants of the default draw survive every run of the bench. Each was
+Six mutants of the default draw survive every run of the bench. Each was
 traced through the RTL and the model, and no input sequence was found in
 which it changes a port, but none is proved equivalent, so sign-off counts
 them as survivors. The same change made by hand in a scratch copy of the
-RTL is caught by a bound check for three of them:
+RTL is caught by a bound check for four of them. The draw of release 2.0
+numbers them as below. Mutants 99 and 102 are those numbered 100 and 103
+up to release 1.2, and mutant 109 is new in the draw.
 
 ======== ======================= ============== ===============================
 Mutant   Place                   Bound check    Why no run of the bench sees it
@@ -960,18 +972,33 @@ Mutant   Place                   Bound check    Why no run of the bench sees it
 93       ``inverse_valid`` reset reset_empties  a core reset of four cycles or
                                                 more empties the three-stage
                                                 register anyway
-100      Hadamard source load    none           the wrong word is overwritten
+99       Hadamard source load    none           the wrong word is overwritten
                                                 by the next MB before it is
                                                 read
-103      ``record_ready`` clear  none           the flag is always set again
+102      ``record_ready`` clear  none           the flag is always set again
                                                 before the decision reads it
+109      loop reset              reset_empties, the loop's valid flags empty
+         (``rst_loop``)          release_point  within 23 cycles, its other
+                                                state is cleared at the MB
+                                                start or decision, and no MB
+                                                starts before the 256-cycle
+                                                map sweep after the reset
 ======== ======================= ============== ===============================
 
 Mutant 17 fails every run, and mutant 19 the random, stall and core reset
 runs. Mutant 93 fails only ``test=core_reset``, because its second core
-reset falls while a block is in the inverse pipeline. Mutants 100 and 103
-leave no difference that a later cycle reads, so no check is written for
-them.
+reset falls while a block is in the inverse pipeline. Mutant 109 fails
+``test=core_reset`` (raster block 7 stored in the reset, cycle 21269) and
+``test=frame_skew`` (pass 1 released with no DC gather to come, cycle
+15153). Its stall gate term is redundant, since ``stall_q`` is already 0
+whenever ``rst_loop`` is 1. The bound checks take the loop's reset from the
+core reset itself, one cycle later, because with the loop's own reset port
+a loop that is never reset also switched the reconstruction check off.
+Mutant 109 was run in 180 pairs against the design from zero, all-ones and
+random starts, with resets of 1 to 12 cycles in windows, tails and stalls,
+in a scratch bench that is not one of the repository's, and every port
+matched. Mutants 99 and 102 leave no difference that a later cycle reads,
+so no check is written for them.
 
 12.3 Own checks
 ---------------

@@ -8,7 +8,6 @@
 
 module mdu_recon_check (
   input logic              clk,
-  input logic              rst,
   input logic              mb_start,
   input logic              decided,
   input logic [1:0]        decided_type,
@@ -631,6 +630,12 @@ module mdu_recon_check (
     reset_cycles = 0;
   end
 
+  // The loop's reset is rebuilt from the core reset, one cycle later as for
+  // every frozen group, so that a loop that misses its reset is still checked.
+  logic loop_reset;
+
+  always @(posedge clk) loop_reset <= mdu_tb.dut.rst_core;
+
   always @(posedge clk) begin
     // The reset clears the three-stage inverse pipeline in its first cycle
     if (in_reset) begin
@@ -638,9 +643,9 @@ module mdu_recon_check (
       reset_empties: assert (!store_write)
         else mdu_tb.fail($sformatf("raster block %0d stored in the core reset", store_blk));
     end
-    in_reset = rst;
+    in_reset = loop_reset;
 
-    if (rst) begin
+    if (loop_reset) begin
       reset_seen = 1'b1;
       clear_reference();
     end else if (reset_seen) begin
@@ -696,7 +701,7 @@ module mdu_recon_check (
   assign feed = tail_blk_valid && tail_pass;
 
   always @(posedge clk) begin
-    if (rst || mb_start) begin
+    if (loop_reset || mb_start) begin
       dc_ready_q  = 1'b0;
       release_age = -1;
       fed         = 1'b0;
@@ -835,7 +840,6 @@ endmodule
 
 bind mdu_recon mdu_recon_check u_recon_check (
   .clk,
-  .rst,
   .mb_start,
   .decided,
   .decided_type,
