@@ -46,7 +46,6 @@ def tint(color, share):
 
 die = core = None
 blockages, macros, cells, nets = [], [], [], []
-eco_added, eco_removed = [], []
 with open(boxes) as lines:
     for line in lines:
         field = line.split()
@@ -62,10 +61,6 @@ with open(boxes) as lines:
             cells.append((field[2], [float(value) for value in field[3:]]))
         elif field[0] == "net":
             nets.append([int(value) for value in field[1:]])
-        elif field[0] == "eco_added":
-            eco_added.append([float(value) for value in field[1:]])
-        elif field[0] == "eco_removed":
-            eco_removed.append([float(value) for value in field[1:]])
         else:
             raise ValueError("unparsed line in %s: %s" % (boxes, line.strip()))
 
@@ -128,10 +123,6 @@ core_layer     = layer(None, "#808080")
 die_layer      = layer(None, outline_color, width=2)
 label_layer    = layer("#ffffff")
 legend_layer   = layer(outline_color)
-eco_marked     = bool(eco_added or eco_removed)
-if eco_marked:
-    removed_layer = layer(None, "#ff0000", width=2)
-    added_layer   = layer("#ffd700", outline_color)
 
 # The wrappers' own cells tie the write masks high, drawn as macro
 macro_units = {name for name, _ in macros}
@@ -155,17 +146,6 @@ for box in blockages:
 rect(core_layer, core)
 rect(die_layer, die)
 
-# An ECO's cells are a few tenths of a micron, so each is marked by a
-# square of 2 um around its center.
-def marker(box, size=2.0):
-    x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-    return [x - size / 2, y - size / 2, x + size / 2, y + size / 2]
-
-for box in eco_removed:
-    rect(removed_layer, marker(box))
-for box in eco_added:
-    rect(added_layer, marker(box))
-
 # ============================================================================
 # Legend
 # ============================================================================
@@ -176,9 +156,6 @@ swatch = 5.0
 entries = [(label, full_layers[number]) for number, (label, _, _) in enumerate(groups)]
 entries += [("SRAM macro", macro_layer), ("PLL keep-out", keepout_layer),
             ("no unit: buffers\nadded by the flow,\ntop-level flops", unplaced_layer)]
-if eco_marked:
-    entries += [("ECO: %d cells\nadded" % len(eco_added), added_layer),
-                ("ECO: %d cells\nremoved" % len(eco_removed), removed_layer)]
 for label, shapes in entries:
     rect(shapes, [x, y - swatch, x + swatch, y])
     text(legend_layer, label, x + swatch + 2.5, y - swatch + 0.8, 3.5)
@@ -200,9 +177,6 @@ for number, (label, _, units) in enumerate(groups):
 print("%-12s %8d" % ("macro ties", sum(1 for unit, _ in cells if unit in macro_units)))
 print("%-12s %8d" % ("flow, top", sum(1 for unit, _ in cells if unit == "top")))
 print("%-12s %8d" % ("untraced", sum(1 for (unit, _), estimate in zip(cells, traced) if unit == "-" and estimate is None)))
-if eco_marked:
-    print("%-12s %8d" % ("ECO added", len(eco_added)))
-    print("%-12s %8d" % ("ECO removed", len(eco_removed)))
 
 # ============================================================================
 # Picture

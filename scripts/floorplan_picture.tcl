@@ -75,44 +75,5 @@ foreach net [$block getNets] {
   }
 }
 
-# ============================================================================
-# ECO cells
-# ============================================================================
-
-# Given the list of the cells that an ECO started from (name, master and
-# place, as eco/edit.tcl writes it), the cells that the ECO added and the
-# places of those that it removed are listed too, for the picture to mark.
-if {[info exists ::env(MDU_PICTURE_BASE_CELLS)] && $::env(MDU_PICTURE_BASE_CELLS) ne ""} {
-  set base [dict create]
-  set file [open $::env(MDU_PICTURE_BASE_CELLS)]
-  while {[gets $file line] >= 0} {
-    if {[llength $line] < 10} {
-      error "floorplan_picture: unparsed line in $::env(MDU_PICTURE_BASE_CELLS): $line"
-    }
-    dict set base [lindex $line 0] $line
-  }
-  close $file
-  set added 0
-  set kept  [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    dict set kept $name 1
-    if {[$inst getMaster] ne "NULL" && [regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} continue
-    if {![dict exists $base $name]} {
-      puts $out "eco_added [box [$inst getBBox]]"
-      incr added
-    }
-  }
-  set removed 0
-  dict for {name line} $base {
-    if {[dict exists $kept $name] || [regexp {^(TAPCELL|FILLER|DECAP)} [lindex $line 1]]} continue
-    lassign [lrange $line 6 9] x0 y0 x1 y1
-    puts $out [format "eco_removed %.3f %.3f %.3f %.3f" \
-      [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}]]
-    incr removed
-  }
-  puts "floorplan_picture: $added cells added and $removed removed against $::env(MDU_PICTURE_BASE_CELLS)"
-}
-
 close $out
 puts "floorplan_picture: $index cells to $::env(MDU_PICTURE_BOXES)"
