@@ -318,11 +318,12 @@ and are estimates.
 Release 1.2 is release 1.1 with the QP step change of plan section 13,
 made as an ECO on release 1.1's routed database. Its runs, figures before
 and after, tool lines, views, release bars and picture are in the run
-record "QP step ECO on release 1.1, release 1.2". ``make signoff`` now
-builds release 1.1 and the ECO and signs off both; the ECO's own
-sign-off configuration is ``signoff/mdu_qpstep.toml``, and its release
-bars plant the nine faults of release 1.1 in the ECO's database, sources
-and views.
+record "QP step ECO on release 1.1, release 1.2". At commit e622f38
+``make signoff`` builds release 1.1 and the ECO and signs off both. The
+ECO's own sign-off configuration is ``signoff/mdu_qpstep.toml``, and its
+release bars plant the nine faults of release 1.1 in the ECO's database,
+sources and views. From release 2.0 the QP step is in the sources and the
+ECO stage is gone (plan, section 13).
 
 The final files of the ECO, from clone 1 of that record, have these
 checksums. The GDS and database carry the date of the run, so the GDS is
