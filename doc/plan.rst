@@ -638,8 +638,13 @@ with every flop counted at the area of its scan twin:
 At ``LANES`` = 2 the cells take 12,980.7 um2 as scan cells and the macros
 5,243.4 um2, which gives a core of 131.2 x 262.4 um standing upright (2:1)
 and a die of 135.5 x 266.8 um (36,142 um2), 2.16 um larger on each side.
-The die must not exceed 36,150 um2. The outline is recomputed from the
-netlist at every synthesis.
+The die must not exceed 36,150 um2. This outline, sized from release
+1.1's frozen RTL, is kept in every later release, so that the chip's slot,
+the pins and the macro places do not move. The floorplan script still
+sizes the core from each netlist and stops when that needs more than 2%
+over the kept core. Release 2.0's netlist sized to 130.8 x 261.9 um, and a
+clean build that used it had a die of 35,983 um2 (run record "power
+recovery", section 3).
 
 11.2 Macros and pins
 --------------------

@@ -56,9 +56,12 @@ export SYNTH_REPEATABLE_BUILD = 1
 # ============================================================================
 
 # The outline is sized in floorplan.tcl from the synthesized cell area,
-# with every flop counted as its scan twin.
+# with every flop counted as its scan twin. The core of release 1.1's
+# frozen RTL, sized so, is kept from then on.
 export MDU_UTILIZATION  = 53
 export MDU_ASPECT       = 2
+export MDU_CORE_WIDTH   = 131.166
+export MDU_CORE_HEIGHT  = 262.440
 export MDU_CORE_MARGIN  = 2.16
 export MDU_PLL_KEEPOUT  = 30
 export MDU_HOLD_BUFFERS = 5

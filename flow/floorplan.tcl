@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# floorplan.tcl  Outline sized from the synthesized netlist
+# floorplan.tcl  Outline kept, and sized from the synthesized netlist
 # ----------------------------------------------------------------------------
 
 set db    [ord::get_db]
@@ -41,9 +41,19 @@ foreach lib [$db getLibs] {
 set site_w     [expr {[$site getWidth] / double($dbu)}]
 set row_h      [expr {[$site getHeight] / double($dbu)}]
 set core_area  [expr {($cell_area + $macro_area) * 100.0 / $::env(MDU_UTILIZATION)}]
-set core_w     [expr {sqrt($core_area / $::env(MDU_ASPECT))}]
-set core_w     [expr {ceil($core_w / $site_w) * $site_w}]
-set core_h     [expr {ceil($core_w * $::env(MDU_ASPECT) / $row_h) * $row_h}]
+set sized_w    [expr {sqrt($core_area / $::env(MDU_ASPECT))}]
+set sized_w    [expr {ceil($sized_w / $site_w) * $site_w}]
+set sized_h    [expr {ceil($sized_w * $::env(MDU_ASPECT) / $row_h) * $row_h}]
+puts [format "Floorplan: sized core %.3f x %.3f um" $sized_w $sized_h]
+
+# The outline sized so from release 1.1's frozen RTL is kept in every
+# later release, so that the chip's slot, the pins and the macro places
+# stay where they are. A netlist that would need more room fails here.
+set core_w     $::env(MDU_CORE_WIDTH)
+set core_h     $::env(MDU_CORE_HEIGHT)
+if {$sized_w * $sized_h > $core_w * $core_h * 1.02} {
+  utl::error FLW 906 [format "the netlist needs a core of %.3f x %.3f um, beyond the kept outline" $sized_w $sized_h]
+}
 set margin     $::env(MDU_CORE_MARGIN)
 set die_w      [expr {$core_w + 2 * $margin}]
 set die_h      [expr {$core_h + 2 * $margin}]
