@@ -186,6 +186,16 @@ cells:
 	   done; } > $(WORK)/cells.txt
 	cat $(WORK)/cells.txt
 
+# The signal pins of release 1.2, kept from release 2.0 on. PIN_ODB is
+# release 1.2's final database, built by make signoff at tag v1.2.
+PIN_ODB ?= build/mdu/qpstep/final.odb
+
+pin-list:
+	MDU_PIN_ODB=$(PIN_ODB) MDU_PIN_LIST=flow/pins_release.tcl MDU_PIN_SOURCE="release 1.2" \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/pin_list.tcl
+
+.PHONY: pin-list
+
 # ============================================================================
 # Checks on the placed database
 # ============================================================================

@@ -669,7 +669,13 @@ u_src_buf0, 1     side by side at the west edge, in the upper half, beside
 Pins are placed by edge: ``src_`` and ``me_`` on the west edge, ``dec_`` and
 ``bits_`` on the east edge, ``apb_``, ``pclk``, the resets and ``clk`` on the
 north edge with ``clk`` next to the keep-out, and ``scan_`` on the south
-edge. The 30 x 30 um PLL keep-out at the northeast corner of the die has a
+edge. Up to release 1.2 the pin placer ordered the pins inside regions of
+their edges (the ``src_`` pins beside the source buffers, the ``me_`` pins
+beside the predictor buffers, the ``dec_`` pins facing the stall register).
+From release 2.0 every signal pin is placed where release 1.2 has it, from
+a list that ``make pin-list`` writes from release 1.2's final database
+(``flow/pins_release.tcl``), and the pin placer is not run, so the chip's
+connections to the block do not move. The 30 x 30 um PLL keep-out at the northeast corner of the die has a
 hard placement blockage and routing obstructions on M1 to M5.
 
 11.3 Power grid

@@ -69,7 +69,9 @@ export MDU_HOLD_BUFFERS = 5
 export PRE_FLOORPLAN_TCL    = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL   = flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = flow/macros.tcl
-export POST_MACRO_PLACE_TCL = flow/pins.tcl
+# The signal pins stand where release 1.2 has them, and the pin placer is
+# not run.
+export FOOTPRINT_TCL        = flow/pins_release.tcl
 export TAPCELL_TCL          = flow/tapcell.tcl
 export PDN_TCL              = flow/pdn.tcl
 
@@ -158,7 +160,6 @@ $(MDU_RESULTS)/lanes_$(LANES).stamp:
 $(MDU_RESULTS)/1_1_yosys_canonicalize.rtlil: $(MDU_RESULTS)/lanes_$(LANES).stamp
 
 $(MDU_RESULTS)/2_1_floorplan.odb:       flow/floorplan.tcl flow/scan_swap.tcl
-$(MDU_RESULTS)/2_2_floorplan_macro.odb: flow/pins.tcl
 $(MDU_RESULTS)/3_3_place_gp.odb:        flow/scan_stitch.tcl
 $(MDU_RESULTS)/3_4_place_resized.odb:   flow/scan_enable.tcl
 $(MDU_RESULTS)/3_5_place_dp.odb:        flow/connect.tcl
