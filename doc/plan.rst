@@ -674,8 +674,8 @@ their edges (the ``src_`` pins beside the source buffers, the ``me_`` pins
 beside the predictor buffers, the ``dec_`` pins facing the stall register).
 From release 2.0 every signal pin is placed where release 1.2 has it, from
 a list that ``make pin-list`` writes from release 1.2's final database
-(``flow/pins_release.tcl``), and the pin placer is not run, so the chip's
-connections to the block do not move. The 30 x 30 um PLL keep-out at the northeast corner of the die has a
+(``flow/pins_release.tcl``). The pin placer then finds no pin left to
+place, so the chip's connections to the block do not move. The 30 x 30 um PLL keep-out at the northeast corner of the die has a
 hard placement blockage and routing obstructions on M1 to M5.
 
 11.3 Power grid

@@ -69,8 +69,8 @@ export MDU_HOLD_BUFFERS = 5
 export PRE_FLOORPLAN_TCL    = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL   = flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = flow/macros.tcl
-# The signal pins stand where release 1.2 has them, and the pin placer is
-# not run.
+# The signal pins stand where release 1.2 has them, placed in the floorplan
+# step, so the pin placer finds none left to place.
 export FOOTPRINT_TCL        = flow/pins_release.tcl
 export TAPCELL_TCL          = flow/tapcell.tcl
 export PDN_TCL              = flow/pdn.tcl
