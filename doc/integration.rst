@@ -22,38 +22,35 @@ one flat level. The core clock ``clk`` runs at 1.0 GHz, and the block needs
 ``pclk`` at 100 MHz, asynchronous to ``clk``. Ports, fields and registers
 are given in the interface document, and the function in the plan.
 
-The block is signed off. Release 1.1 is the final routed block of the
-frozen RTL (commit 2113a9b), built with flow variant ``base`` from a clean
-checkout with an empty build folder, and its sign-off passed every check
-with the SRAM power of section 11 (run record "SRAM power in sign-off").
-Its final netlist, layout and figures are those of run "final base" of
-release 1.0, and every figure measured on a layout names the run that made
-it.
-
-Release 1.2 is the block to integrate. It is release 1.1 with the QP step
-limit of the plan, sections 6.4 and 13, made as an ECO on release 1.1's
-routed database (the plan, section 11.6), and signed off with its own
-configuration (run record "QP step ECO on release 1.1, release 1.2"). The
-ECO kept the ports, pins, pin order, outline, clock tree and placement of
-release 1.1, so sections 2 to 9 hold for it. Eight clock leaf nets lie
-beside new cells and were routed again, so its clock latencies and skews
-differ from those of section 5 by at most 0.2 ps (own clock reports of
-both databases in the same run). Its views are built by ``make eco-views``
-into ``build/mdu/qpstep/views``, as section 13 describes for ``make
-views``. Where its layout figures differ from those given below for
-release 1.1, they are:
+Release 2.0 is the block to integrate. It is a respin of the whole block
+from RTL, with the function of release 1.2 (the QP step limit of the plan,
+section 6.4, now in the sources) and a clock gate on each SRAM port, which
+cuts the power on the workload from 82.55 to 54.95 mW (the plan, section
+14). Its outline, pins, pin order, macro places and PLL keep-out are those
+of release 1.2, compared item by item with release 1.2's final database,
+so sections 2 to 4 and 6 to 9 hold unchanged. It was built from a clean
+checkout of commit d74cf73 with an empty build folder and signed off
+there, with every own check passing (run record "power recovery, release
+2.0"). Its clock tree, latencies, slacks, power and drop differ from
+release 1.2's, and the figures below and in sections 5, 10, 11 and 12 are
+release 2.0's.
 
 =============================== ================ ================
-Figure                          Release 1.1      Release 1.2
+Figure                          Release 1.2      Release 2.0
 =============================== ================ ================
-Standard cells, without fill    97,935           98,044
+Standard cells, without fill    98,044           97,394
 and taps
-Cell area                       14,071.1 um2     14,081.5 um2
-Setup slack, SS, ``func``       +5.8 ps          +2.5 ps
-Hold slack, FF, both modes      +8.15 ps         +8.15 ps
-Power on the workload           82.55 mW         82.55 mW
-Static drop, VDD and VSS        1.27%, 1.16%     1.27%, 1.16%
+Cell area                       14,081.5 um2     13,997.9 um2
+Setup slack, SS, ``func``       +2.5 ps          +6.8 ps
+Hold slack, FF, both modes      +8.15 ps         +7.9 ps
+Power on the workload           82.55 mW         54.95 mW
+Static drop, VDD and VSS        1.27%, 1.16%     1.28%, 1.06%
 =============================== ================ ================
+
+Release 1.2 (tag ``v1.2``) was release 1.1 with the QP step made as an ECO
+on release 1.1's routed database (the plan, section 13), and release 1.1
+(tag ``v1.1``) the first signed-off block. Both are rebuilt from their
+own commits.
 
 2. Outline and pins
 ===================
@@ -214,45 +211,48 @@ block's mean comes out of the port budgets, of setup on one side of each
 interface and of hold on the other. Sign-off allows a port register at most
 30 ps from the mean.
 
-The arrivals at the clock pins of run "final base", routed and extracted,
-are given below in ps for each group of sinks (run record "clock tree",
-section 10). Gated sinks take their clock through a stall clock gate, and
-free sinks straight from the tree.
+The arrivals at the clock pins of release 2.0's final database, routed and
+extracted, are given below in ps for each group of sinks (own clock report
+of clone 4, run record "power recovery, release 2.0", section 4). Gated
+sinks take their clock through a stall clock gate, free sinks straight from
+the tree, and each SRAM clock pin through its own clock gate.
 
 ====== ====== ========== ====== ========= ====== =======
 Clock  Corner Sinks      Count  Earliest  Mean   Latest
 ====== ====== ========== ====== ========= ====== =======
-clk    SS     free       3,572  324.6     347.0  364.0
-clk    SS     gated      9,216  316.4     337.9  359.5
-clk    SS     SRAM pins  11     346.3     353.2  357.9
-clk    FF     free       3,572  209.3     221.4  239.7
-clk    FF     gated      9,216  201.0     214.7  230.9
-clk    FF     SRAM pins  11     220.0     225.5  230.5
-pclk   SS     free       217    91.0      93.3   94.9
-pclk   FF     free       217    56.1      57.8   59.0
+clk    SS     free       3,568  313.7     348.1  375.5
+clk    SS     gated      9,216  307.9     341.1  362.0
+clk    SS     SRAM pins  11     331.7     338.4  355.2
+clk    FF     free       3,568  203.1     223.0  246.5
+clk    FF     gated      9,216  196.0     217.2  230.8
+clk    FF     SRAM pins  11     206.5     212.8  227.8
+pclk   SS     free       217    90.1      92.1   94.6
+pclk   FF     free       217    55.5      57.2   59.2
 ====== ====== ========== ====== ========= ====== =======
 
-Weighted by count, the mean arrival at the 12,799 ``clk`` sinks is 340.5 ps
-at SS and 216.6 ps at FF. The figures are those of the final database.
+Weighted by count, the mean arrival at the 12,795 ``clk`` sinks is 343.0 ps
+at SS and 218.8 ps at FF.
 
 The project's targets for the tree are a spread of at most 60 ps at every
-corner and an insertion delay of at most 400 ps at SS. Run "final base"
-meets both, as given below in ps. The tree has 3,001 buffers and inverters
-on ``clk`` and 48 on ``pclk``.
+corner and an insertion delay of at most 400 ps at SS. Release 2.0 meets
+the insertion delay and misses the spread at SS, as given below in ps. The
+free flops alone spread over 61.8 ps there. Sign-off's own clock items
+pass, with every port register within 30 ps of the mean. The tree has
+3,046 buffers and inverters on ``clk`` and 49 on ``pclk``.
 
 ====== ====== ======= =========
 Clock  Corner Spread  Insertion
 ====== ====== ======= =========
-clk    SS     47.6    364.0
-clk    FF     38.7    239.7
-pclk   SS     3.9     94.9
-pclk   FF     3.0     59.0
+clk    SS     67.6    375.5
+clk    FF     50.4    246.5
+pclk   SS     4.6     94.6
+pclk   FF     3.7     59.2
 ====== ====== ======= =========
 
-Each SRAM clock pin has a buffer of its own below the branch of the nearest
-register leaf, and the tree is built of SLVT buffers (the plan, section
-11.4), so the SRAM pins arrive within the range of the register pins. The
-``pclk`` budgets leave wide room at 5 ns.
+Each SRAM clock pin has a clock gate of its own, fed one level above the
+driver of the nearest register leaf (the plan, section 11.4), and the tree
+is built of SLVT buffers, so the SRAM pins arrive within the range of the
+register pins. The ``pclk`` budgets leave wide room at 5 ns.
 
 6. Port budgets
 ===============
@@ -418,15 +418,15 @@ SDC views (section 13) carry these exceptions.
 9. Scan
 =======
 
-Every flop of the block is a rising-edge scan flop, 13,005 of them in run
-"final base", on eight chains. No chain mixes clocks, so the block has no
-lockup latch. The chains of that run are given below.
+Every flop of the block is a rising-edge scan flop, 13,001 of them in
+release 2.0, on eight chains. No chain mixes clocks, so the block has no
+lockup latch. The chains are given below.
 
 ======== ====== =============================== ===================================
 Chains   Clock  Ports                           Flops
 ======== ====== =============================== ===================================
-0 to 6   clk    scan_in[0:6], scan_out[0:6]     1,826 on chain 0 and 1,827 on each
-                                                of the others, 12,788 in all
+0 to 6   clk    scan_in[0:6], scan_out[0:6]     1,827 on chains 3 and 6 and 1,826
+                                                on the others, 12,784 in all
 7        pclk   scan_in[7], scan_out[7]         217, every ``pclk`` flop
 ======== ====== =============================== ===================================
 
@@ -467,18 +467,18 @@ loss and the 5 ps (the plan, section 11.4). After routing, the post-route
 ECO repairs every endpoint that the block's own extraction holds under 8 ps
 (the plan, section 11.5).
 
-The full sign-off of the final block of run "final base" read the slacks
-below in ps, each the worse of ``func`` and ``shift``.
+The sign-off of release 2.0 read the slacks below in ps, each the worse of
+``func`` and ``shift``.
 
 ====== ====== ======
 Check  Corner Slack
 ====== ====== ======
-setup  SS     +5.8
-hold   FF     +8.2
+setup  SS     +6.8
+hold   FF     +7.9
 ====== ====== ======
 
 The block meets the target at FF in both modes, and the chip can expect
-to read +2.2 to +4.2 ps of hold on it.
+to read +1.9 to +3.9 ps of hold on it.
 
 11. Power
 =========
@@ -488,31 +488,33 @@ to read +2.2 to +4.2 ps of hold on it.
 
 The specification assumes 1.5 mW for each SRAM. The power check adds that
 figure to each SRAM's own Liberty power on the workload, so that every SRAM
-draws at least the assumed power. The figures below are those of the power
-check's instance list on the build of release 1.1.
+draws at least the assumed power. Each SRAM port is clocked only in the
+cycles in which it is used (the plan, section 14.2), so the Liberty part is
+small. The figures below are those of the power check's instance list on
+release 2.0.
 
-=================== ======================== ============ ========== ==========
-Macro               Instances                Liberty,     Analysed   Current,
-                                             workload     (mW)       analysed
-                                             (mW)                    (mA)
-=================== ======================== ============ ========== ==========
-fakeram_256x128     u_line_buf, u_map0,      2.82         4.32       6.2
-                    u_map1
-fakeregfile_64x64   u_src_buf0, u_src_buf1   5.51         7.01       10.0
-fakeregfile_128x64  u_pred_buf0, u_pred_buf1 5.51         7.01       10.0
-=================== ======================== ============ ========== ==========
+=================== ================= ============ ========== ==========
+Macro               Instances         Liberty,     Analysed   Current,
+                                      workload     (mW)       analysed
+                                      (mW)                    (mA)
+=================== ================= ============ ========== ==========
+fakeram_256x128     u_line_buf        0.14         1.64       2.3
+fakeram_256x128     u_map0, u_map1    0.15         1.65       2.4
+fakeregfile_64x64   u_src_buf0, 1     0.36         1.86       2.7
+fakeregfile_128x64  u_pred_buf0, 1    0.87         2.37       3.4
+=================== ================= ============ ========== ==========
 
-The seven SRAMs are analysed at 41.0 mW on the workload, 30.5 mW of it
-from their Liberty views. A register file draws its current from an
-outline 8.4 um wide, about ten times the density of the logic around it.
-The SRAM views are typical only, so these figures are estimates.
+The seven SRAMs are analysed at 13.4 mW on the workload, 2.9 mW of it from
+their Liberty views (41.0 and 30.5 mW in release 1.2). The SRAM views are
+typical only, so these figures are estimates.
 
 11.2 Block power
 ----------------
 
-Sign-off's power check gives 82.5 mW for the whole block on the workload
-at 1.0 GHz, of which the SRAMs take 41.0 mW, the clock network 22.6 mW and
-leakage 1.2 mW. The chip's power budget takes this figure.
+Sign-off's power check gives 54.95 mW for the whole block on the workload
+at 1.0 GHz, of which the SRAMs take 13.4 mW, the clock network 22.7 mW, the
+flops 16.2 mW and leakage 1.2 mW. The chip's power budget takes this
+figure. Release 1.2 drew 82.55 mW.
 
 12. Static drop
 ===============
@@ -524,21 +526,19 @@ the levels add, so a chip whose static budget is B per rail keeps its own
 drop, from its supply to the block's M9 pins, within B less 3%.
 
 Sign-off's drop check loads the grid with the power of section 11.2 and
-feeds each rail at the block's M9 pins. On the build of release 1.1 it
-gives the following worst points.
+feeds each rail at the block's M9 pins. On release 2.0 it gives the
+following worst points.
 
 ====== ======= ======= ==========================================
 Rail   Drop    Drop    Place
        (%)     (mV)
 ====== ======= ======= ==========================================
-VDD    1.27    8.88    clock leaf buffer at (31.6, 216.8) um
-VSS    1.16    8.10    clock buffer at (32.2, 217.1) um
+VDD    1.28    8.95    clock buffer at (23.1, 207.6) um
+VSS    1.06    7.42    clock buffer at (26.4, 206.3) um
 ====== ======= ======= ==========================================
 
-The worst points lie between the two pairs of west register files, which
-draw 10.0 mA each from small outlines. With the grid of an earlier run,
-before the register files had grids of their own, the same place read
-5.5%.
+The worst points lie between the two pairs of west register files, as in
+release 1.2 (1.27% and 1.16%).
 
 13. Views and corners
 =====================
@@ -609,7 +609,11 @@ view as its minimum library (in OpenSTA, ``read_liberty -max`` and
 already hold the block's derates, so the chip sets its cell derate on the
 ``mdu`` cell to 1.0, early and late, to avoid derating them twice.
 
-On the final database of a clean checkout of commit 9b229f5, the LEF gives
+Release 2.0's views, built from the final database of clone 4 of commit
+d74cf73, pass the same view check (284 items, largest difference 0.001 ps,
+after its self-test), and its LEF has release 1.2's outline and pins. The
+figures of this section's next paragraph and table were read on release
+1.1's views and were not read again. On the final database of a clean checkout of commit 9b229f5, the LEF gives
 an outline of 135.486 x 266.76 um with 602 signal pins. Each of the four
 Liberty views holds 399 setup arcs, 397 hold arcs and 161 clock-to-output
 arcs. At SS the derates add 4.9 to 35.2 ps to the setup figures, 6.5 to
@@ -653,10 +657,9 @@ derate of section 5.1.
 14. Open items
 ==============
 
-Every sign-off check passes on release 1.1 (tag ``v1.1``, whose sign-off
-and release bars ran on the checkouts of commits 0d85911 and 3f3bd59) and
-on release 1.2 (tag ``v1.2``, run record "QP step ECO on release 1.1,
-release 1.2"), and the items below stay open for the chip team.
+Every sign-off check passes on release 2.0 (run record "power recovery,
+release 2.0"), as on releases 1.1 and 1.2 (tags ``v1.1`` and ``v1.2``), and
+the items below stay open for the chip team.
 
 =============== ========================================= ================================
 Item            Where                                     State
@@ -664,6 +667,7 @@ Item            Where                                     State
 SRAM views      sections 11.1 and 13                      typical only, so SRAM power and
                                                           timing are estimates
 Chip drop share section 12                                the chip's budget B is not set
-Setup margin    section 1, release 1.2                    +2.5 ps at SS in release 1.2,
-                                                          worst at ``qp_clamped[4]``
+Clock spread    section 5.2                               67.6 ps at SS in release 2.0,
+                                                          over the project's 60 ps;
+                                                          sign-off's clock items pass
 =============== ========================================= ================================

@@ -1311,3 +1311,10 @@ SS with ideal clocks and placement wires (release 1.1: +6.4 ps), within 5%
 of the period, and the clock tree stage repaired it to a worst slack of 0 ps
 with 15 ps of hold, as in release 1.2. The RTL was frozen with the SRAM
 gates alone.
+
+The clean build of commit d74cf73 signed off at 54.95 mW, 27.60 mW under
+release 1.2 and within 0.05 mW of the placed estimate (run record "power
+recovery, release 2.0"). Its own clock report read a spread of 67.6 ps at
+SS, over the 60 ps of section 11.4, set by the free flops of a tree that
+the builder made for the placement with release 1.2's pins. The same RTL
+with the pins that the placer chose had read 55.1 ps.

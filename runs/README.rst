@@ -44,6 +44,11 @@ release 1.2 clone 1     05e76a0 final    2     +5.8    0      +8.2     0    0 de
 release 1.2 ECO clone 1 05e76a0 eco      2     +2.5    0      +8.2     0    0 deck    +139 -30, 14,081.5
 release 1.2 clone 2     1013039 final    2     +5.8    0      +8.2     0    0 deck    97,935, 14,071.1
 release 1.2 ECO clone 2 1013039 eco      2     +2.5    0      +8.2     0    0 deck    +139 -30, 14,081.5
+release 2.0 placement   b882cf9 place    2     -23.6   -2,290 n/a      n/a  not run   see record
+release 2.0 clone 1     b882cf9 drt      2     +0.0    0      +15.0    0    not run   stopped, iteration 1
+release 2.0 clone 2     f02c388 final    2     +16.7   0      +9.5     0    0 deck    97,076, 13,974.3
+release 2.0 clone 3     48d53f6 cts      2     +0.0    0      +15.0    n/a  not run   stopped after the tree
+release 2.0 clone 4     d74cf73 final    2     +6.8    0      +7.9     0    0 deck    97,394, 13,997.9
 ======================= ======= ======== ===== ======= ====== ======== ==== ========= ====================
 
 The sign-off, check and CI runs on the finished databases are listed
@@ -94,9 +99,35 @@ CI on a clean clone                  05e76a0 passed, 756 s, at 4 and 3 threads b
 CI on a clean clone                  31efc99 passed, 842 s, with the ECO's bench, beside
                                              the ECO's release bars
 CI on a clean clone                  738b98a passed, 672 s, alone on the machine
+power estimate, release 1.1 placed   8cc009a 50.17 mW (sign-off of the final: 82.50)
+power estimate, release 1.1 tree     8cc009a 82.80 mW
+power estimate, 2.0 clone 1 placed   b882cf9 22.58 mW
+power estimate, 2.0 clone 1 tree     b882cf9 55.20 mW
+clock report, 2.0 clone 1 tree       b882cf9 FAIL on estimated wires: spread 62.3 ps, SRAM
+                                             pins 21 ps late (release 1.1's tree: 52.1)
+CI on a clean clone                  252ee0d passed, 848 s, at 4 and 3 threads beside
+                                             the route of release 2.0's clone 1
+power estimate, 2.0 clone 2 placed   f02c388 22.58 mW
+power estimate, 2.0 clone 2 tree     f02c388 55.18 mW
+make signoff --record, 2.0 clone 2   f02c388 PASS: 28 passed, 54.95 mW; own checks pass;
+                                             die 35,983 um2, not release 1.2's outline
+release bars, 2.0 clone 2            f02c388 stopped for memory beside clone 4's route,
+                                             before its faults; its sign-off folder was
+                                             emptied by the start
+make signoff --record, 2.0 clone 4   d74cf73 PASS: 28 passed, 54.95 mW; own clock report
+                                             FAIL, spread 67.6 ps at SS; other own checks pass
+views and view check, 2.0 clone 4    d74cf73 PASS: 284 items, after its self-test
+release bars, 2.0 clone 4            d74cf73 running when this table was written
 ==================================== ======= ==================================================
 
 Records:
+
+* ``power_analysis.rst``: where release 1.2's 82.55 mW goes, by group,
+  clock network part and unit, and the workload's register and SRAM port
+  activity.
+* ``power_recovery.rst``: release 2.0, the SRAM clock gates, the estimates
+  before routing, the four clean builds and the sign-off with power by group
+  and unit before and after.
 
 * ``trial_synthesis.rst``: cell counts at two and three lanes, choice of
   ``LANES``.

@@ -1,0 +1,302 @@
+.. ---------------------------------------------------------------------------
+.. power_recovery.rst  Run record: power recovery, release 2.0
+.. ---------------------------------------------------------------------------
+
+=======================================
+Run record: power recovery, release 2.0
+=======================================
+
+1. Change
+=========
+
+Release 1.2 drew 82.55 mW on the workload, and 29.59 mW of it was the
+SRAMs' clock pins, charged on every edge whether the port was used or not
+(run record "power analysis"). Release 2.0 clocks each SRAM port through a
+clock gate of its own in the SRAM wrapper, enabled by the port's own enable
+and by ``scan_en`` (plan, section 14.2). The QP step of release 1.2 is in
+the sources (commit e2a14ca), and nothing else in the function changed.
+The RTL was frozen at commit b882cf9. The flow hangs each gate on the
+register tree after the tree is built, from commit f02c388 one level above
+the nearest leaf driver (section 3).
+
+2. Estimates before routing
+===========================
+
+``make power-estimate`` runs sign-off's power check on the placed
+database, whose gate-level run of the workload writes the activity of the
+placed netlist before the check stops at extraction:
+
+::
+
+    ERROR power        0 of 1 items passed, 157 s
+            error run: extraction found no routed net; see .../power_estimate/signoff/parasitics/SS.log
+
+The estimate then reads that activity into the placed or clock tree
+database with wires estimated from the placement, at TT, and adds the
+1.5 mW allowance of each SRAM. It was first run on release 1.1's own
+databases (commit 8cc009a, the placed activity from the same check),
+whose sign-off figure is 82.50 mW. The table below gives the estimate of
+each database in mW.
+
+=============================== =========== =========== ========== ==========
+Database                        Release 1.1 Release 2.0 Release    Saving
+                                            clone 1     2.0 clone
+                                                        2
+=============================== =========== =========== ========== ==========
+placed                          50.17       22.58       22.58      27.59
+clock tree                      82.80       55.20       55.18      27.62
+=============================== =========== =========== ========== ==========
+
+The groups of the clock tree estimates, from the script's own lines:
+
+::
+
+    release 1.1, clock tree database
+    group             cells         mW leakage_mW
+    sram                  7     30.496      0.902
+    clock_tree         3016     21.158      0.064
+    clock_gates         523      1.463      0.018
+    flops             13005     16.187      0.034
+    logic             86787      2.992      0.148
+    allowance             7     10.500
+    ESTIMATE power_mw 82.796
+
+    release 2.0, clone 2, clock tree database
+    group             cells         mW leakage_mW
+    sram                  7      2.885      0.902
+    clock_tree         3053     20.947      0.064
+    clock_gates         534      1.478      0.019
+    flops             13001     16.183      0.034
+    logic             85889      3.190      0.151
+    allowance             7     10.500
+    ESTIMATE power_mw 55.183
+
+The clock tree estimate of release 1.1 lay 0.3 mW above its sign-off
+figure. The placed estimate has no tree, and its flops see an ideal clock
+with no slew, so it leaves out 32.3 mW on release 1.1. Added to release
+2.0's placed figure, that gives 54.9 mW, and the plan's budget was
+54.75 mW (plan, section 14.3). The SRAM gates took 27.6 mW off at both
+stages, as the plan derived from the activity.
+
+Placed timing at SS, with ideal clocks and placement wires, had a worst
+slack of -23.6 ps and a total of -2,290 ps (release 1.1: +6.4 ps), within
+5% of the period. The worst path ran inside ``u_recon`` from
+``neighbor_mpm`` to ``entry_coefficient``, not through a gate's enable.
+With the placed estimate at 54.9 mW against a goal of 65 mW and the plan's
+margin of 5 mW, the RTL was frozen with the SRAM gates alone.
+
+3. Clean builds
+===============
+
+Four clean clones were built with an empty ``build/``, each by ``make
+signoff SIGNOFF_FLAGS='--record -j 10'``. The first three found what the
+design review and the comparison with release 1.2 asked for, and each was
+stopped or set aside when the next commit changed a flow input.
+
+Clone 1 (commit b882cf9) fed each SRAM gate where release 1.2's buffer
+stood, on the net that feeds the nearest leaf driver. The own clock report
+on its clock tree database, with placement wires, put the SRAM pins 21 ps
+later than in release 1.1's database by the same report, where they set
+the spread:
+
+::
+
+    release 1.1, clock tree database
+    clk   slow  free     3572    371.8    397.3    419.1
+    clk   slow  gated    9216    367.0    388.5    405.1
+    clk   slow  sram       11    391.5    400.4    409.0
+    clock corner  spread ps insertion ps
+    clk   slow        52.1        419.1
+
+    clone 1, clock tree database
+    clk   slow  free     3568    381.3    397.8    416.9
+    clk   slow  gated    9216    363.2    391.9    423.7
+    clk   slow  sram       11    407.3    421.5    425.5
+    clk   slow        62.3        425.5
+
+The gate (ICGx4) is about 20 ps slower at SS than that buffer (BUFx12f).
+The tree stage also took 4,824 hold buffers against 4,296 for release
+1.1, most of them on the macro inputs. Commit f02c388 feeds each gate from
+the net one level above the leaf driver. On clone 1's own tree, moved so by
+hand, the SRAM pins came to 379.5 to 388.4 ps and the spread to 60.5 ps,
+set by the gated flops alone. Clone 1 was stopped in detailed routing to
+free the machine for clone 2.
+
+Clone 2 (commit f02c388) took 3,578 hold buffers at the tree stage and
+signed off:
+
+::
+
+    SIGNOFF PASS mdu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_mb_cycles=480 synth_cells=90620 die_area_um2=35983 core_area_um2=34268
+      cell_area_um2=13974 wire_length_um=5.0594e+05 power_mw=54.951 period_ns=1
+      setup_slack_ns=0.016707 hold_slack_ns=0.009526
+
+Its own clock report read a spread of 55.1 ps and an insertion delay of
+372.5 ps at SS, with the SRAM pins at 328.7 to 335.3 ps, 14 ps ahead of
+the free flops' mean. But its die was 135.162 x 266.22 um, not release
+1.2's 135.486 x 266.76 um. The floorplan script sized the outline from
+each synthesized netlist, and release 2.0's netlist is 0.7% smaller. The
+plan keeps release 1.2's outline, pins and macro places, so commit 48d53f6
+takes release 1.1's core from the configuration and still sizes the
+netlist, failing when that needs more than 2% over it.
+
+Clone 3 (commit 48d53f6) had release 1.2's die, core, macro places and
+keep-out exactly, compared item by item with release 1.2's final database.
+Its placed pins, though, differed: the pin placer had reordered 412 of
+the 602 signal pins inside their edge regions (``apb_paddr[0]`` at x =
+78.444 um, against 77.100 um in release 1.2). Commit d74cf73 places every signal pin from a list that ``make
+pin-list`` writes from release 1.2's final database and does not run the
+pin placer. Clone 3 was stopped at its tree stage, and clone 4 (commit
+d74cf73) is the release build.
+
+4. Sign-off of release 2.0
+==========================
+
+Clone 4 (commit d74cf73) was built by ``make signoff SIGNOFF_FLAGS='--record
+-j 10'`` from an empty ``build/``. The router took 89.5 minutes at 13
+threads, and the post-route stage read:
+
+::
+
+    eco: extracted worst setup 5.26 ps, hold 7.64 ps, 16 pins over their slew limit
+    eco: 17 instances new, resized or moved, 72 nets routed again (41 of them beside changed cells), 97526 held
+    eco: 0 routing violations on the changed nets
+
+Its floorplan and placed databases hold release 1.2's die (135.486 x
+266.76 um), core, macro places and orientations, keep-out blockage and
+every pin shape, item by item against release 1.2's final database. The
+pin placer found no pin left to place:
+
+::
+
+    [INFO PPL-0002] Number of I/O             0
+
+Sign-off gave:
+
+::
+
+    PASS  power        4 of 4 items passed, 844 s
+    PASS  ir           2 of 2 items passed, 1077 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_mb_cycles=480 synth_cells=90620 die_area_um2=36142 core_area_um2=34423
+      cell_area_um2=13998 wire_length_um=5.0702e+05 power_mw=54.952 period_ns=1
+      setup_slack_ns=0.006751 hold_slack_ns=0.007898
+    SIGNOFF PASS mdu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst setup path at SS runs from ``u_recon.neighbor_above[9]`` to
+``u_recon.u_i4_pred.pred_blk[13]`` (+6.8 ps, release 1.2: +2.5 ps at
+``qp_clamped[4]``), and the worst hold at FF from
+``u_refresh.write_word[65]`` to the ``wd_in[65]`` pin of ``u_map1`` (+7.9
+ps). The drop is 1.28% on VDD and 1.06% on VSS.
+
+Every own check passed beside it but one. The clock report failed on the
+spread at SS:
+
+::
+
+    clock corner sinks   count   min ps  mean ps   max ps
+    clk   slow  free     3568    313.7    348.1    375.5
+    clk   slow  gated    9216    307.9    341.1    362.0
+    clk   slow  sram       11    331.7    338.4    355.2
+    clk   fast  free     3568    203.1    223.0    246.5
+    clk   fast  gated    9216    196.0    217.2    230.8
+    clk   fast  sram       11    206.5    212.8    227.8
+    clock corner  spread ps insertion ps
+    clk   slow        67.6        375.5
+    clk   fast        50.4        246.5
+    fail: clk slow: spread 67.6 ps over the limit of 60 ps
+    CLOCK REPORT FAIL
+
+The SRAM pins lie inside the range of the register pins, as the plan
+intends, and the spread is set by the free flops, whose range alone is
+61.8 ps. Clone 2, with the same RTL and tree scripts but the pins that
+the placer chose, read 55.1 ps (free 337.2 to 361.2 ps). The tree builder
+balances the free branches of this placement less well, and no change was
+tried in the time of this release. The miss stands in ``signoff/pending``
+as ``clock_report``. Sign-off's own clock items pass: port registers lie
+within 30 ps of the mean, and the clock pin slew is 37.5 ps at TT against
+60 ps. The views and the view check passed (284 items, largest difference
+0.001 ps, after the self-test).
+
+5. Power before and after
+=========================
+
+The table below compares release 1.2's sign-off figures with release
+2.0's, by group, from ``make power-analysis`` (``scripts/power_breakdown.py``)
+on each sign-off folder. Every SRAM figure is an estimate, since the SRAM
+views are typical only.
+
+=========================================== ========== ========== ==========
+Group                                       Release    Release    Change
+                                            1.2 (mW)   2.0 (mW)   (mW)
+=========================================== ========== ========== ==========
+SRAM clock pins                             29.59      1.98       -27.61
+SRAM leakage and signal pins                0.91       0.91       0.00
+SRAM allowance, 1.5 mW each                 10.50      10.50      0.00
+Clock tree above the stall gates            7.69       7.68       -0.01
+Stall gates and their clones                1.45       1.45       0.00
+SRAM clock gates                            -          0.02       +0.02
+Clock buffers below the stall gates         13.47      13.47      0.00
+pclk tree                                   0.03       0.03       0.00
+Flops                                       16.18      16.18      0.00
+Logic                                       2.72       2.73       +0.01
+Total                                       82.55      54.95      -27.60
+=========================================== ========== ========== ==========
+
+By top-level unit, from the same script:
+
+======================= ========== ==========
+Unit                    Release    Release
+                        1.2 (mW)   2.0 (mW)
+======================= ========== ==========
+u_recon                 16.84      16.95
+u_sched                 6.06       6.04
+clock network, shared   6.12       6.16
+u_me_in                 3.24       3.26
+u_i16_pred              2.74       2.75
+u_src_in                1.83       1.93
+u_decide                1.76       1.73
+u_refresh               1.37       1.34
+u_rate                  1.02       1.03
+u_pred_buf0, 1 each     7.08       2.41
+u_src_buf0, 1 each      7.06       1.87
+u_line_buf, u_map0, 1   4.34       1.65
+each
+other units             0.26       0.26
+======================= ========== ==========
+
+The saving of the SRAM clock gates was estimated at 27.6 mW in the plan
+(section 14.2), measured at 27.59 mW on the placed database and 27.62 mW
+on the clock tree database, and signed off at 27.60 mW against release
+1.2. The clock network, the flops and the logic are within 0.11 mW of
+release 1.2's, since no register gate was added.
+
+6. Pictures
+===========
+
+``runs/floorplan_units.png`` (``make picture``) shows the placed cells of
+clone 4's final database by unit. ``runs/clock_gates.png`` (``make
+gate-picture``) shows every clock gate with the sinks that it drives:
+
+::
+
+    group       gates  sinks    mean um     max um
+    stall_0       128   1609        6.0       51.7
+    stall_1        64    805        3.6       32.6
+    stall_2       299   6187        3.8       31.8
+    stall_3        32    615        9.0       61.6
+    sram           11     11        8.2       19.7
+
+7. Not run or open
+==================
+
+The full rebuilds of releases 1.2 and 1.1 were not run again in this
+work. ``make synth`` at tag ``v1.1`` gave a synthesized netlist equal to
+that of release 1.2's build of release 1.1 (SHA-256 57d70f10...), and
+``signoff lock`` at both tags now fails against the lock of release 2.0,
+whose limits hold the power goal. The register clock gates of plan
+section 14.6 were not made. Scan shift through the SRAM gates was
+reasoned, and is simulated only as far as the own scan shift check runs
+the chains, which hold no macro.

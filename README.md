@@ -13,8 +13,9 @@ ASAP7 hard macro at 1.0 GHz with seven SRAMs.
 
 ![Placed cells of the final mdu colored by top-level unit: the register files on the west edge beside the stream intakes, the three SRAMs along the south edge, the reconstruction loop in the middle and the PLL keep-out at the northeast corner](runs/floorplan_units.png)
 
-The picture is the final database of run "final base", drawn by
-`make picture` (`scripts/floorplan_picture.tcl` and `.py`): each placed
+The picture is the final database of release 2.0 (clone 4 of commit
+d74cf73), drawn by `make picture` (`scripts/floorplan_picture.tcl` and
+`.py`): each placed
 cell is colored by the top-level unit it belongs to, the macros are dark
 and the keep-out is hatched. The data flow runs from the stream intakes on
 the west edge through the reconstruction loop to the decision and rate
@@ -22,14 +23,78 @@ logic on the east edge.
 
 ## Targets and measured results
 
-**Release 1.2** (tag `v1.2`) is the current release: release 1.1's routed
+**Release 2.0** (tag `v2.0`) is the current release: a respin of the whole
+block from RTL that cuts its power on the locked workload from 82.55 mW to
+54.95 mW, at the same clock, outline, pins, macro places and function as
+release 1.2. Each SRAM port is clocked through a clock gate of its own,
+enabled by the port's own enable, because the SRAM views charge every edge
+of every clock pin whether the port is used or not (plan section 14,
+`runs/power_analysis.rst`, `runs/power_recovery.rst`). The QP step of
+release 1.2 is now in the sources.
+
+Sign-off passes, but one own check does not, so release 2.0 is **not
+fully signed off**: `make signoff SIGNOFF_FLAGS='--record -j 10'` on a
+clean clone of commit d74cf73 with an empty `build/` (clone 4) gave
+SIGNOFF PASS for `mdu`, 28 checks passed, with `power_mw` 54.95 against
+the goal of 65. Every own check passed beside it but the clock report,
+whose spread of 67.6 ps at SS misses the project's 60 ps (row
+`clock_report` of `signoff/pending`). The same RTL in clone 2, whose
+outline and pins were not yet release 1.2's, read 55.1 ps, so the miss is
+the tree that the builder made for this placement. Its views and view
+check passed. Its release bars had not finished when this record was written. Later commits change documents, records and
+the comments of two flow files only. Release 2.0 is not tagged.
+
+Every row comes from that sign-off run of clone 4 (d74cf73) unless it names
+another run.
+
+| Target | Specification | Measured, release 2.0 | Run | State |
+|---|---|---|---|---|
+| Power | at most 65 mW on the workload (goal of the locked limits) | 54.95 mW, of it SRAMs 13.39 mW (1.5 mW each included), clock network 22.65 mW, flops 16.18 mW | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed; SRAM figures are estimates from typical-only views |
+| Power saving | SRAM clock gates, 27.6 mW by the plan (section 14.3) | 27.60 mW against release 1.2; estimates before routing 54.9 mW (placed) and 55.2 mW (clock tree) | `make power-estimate` on clone 2, `runs/power_recovery.rst` | closed |
+| Throughput | at most 480 cycles per MB (`mb_cycles`) | 480 | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
+| Bit-exact decisions | every decision equals the model's | 16 of 16 bench items (12 runs), both netlists in gate simulation (24 of 24) | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
+| QP step | QP moves at most 2 from the MB before in its row; row starts take the formula's QP | runs `case=qpstep` and `case=qprow` pass among the twelve | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
+| Equivalence | final netlist equals the synthesized one and the RTL | equiv 6 of 6, rtl 6 of 6 | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, control 80.0% | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed; six survivors, listed with their reasons in the plan, section 12.2 |
+| Coverage | 90% of lines and branches | 99.2% lines, 97.5% branches | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
+| SRAM gates open when used | each gate ticks in exactly its port's access cycles | eleven gate checks pass in all twelve runs; each fails on its scratch edit | `make sim` | closed |
+| Four-state reset | no control output unknown after reset | 5,292 checks, 0 failed | own checks of `make signoff`, release 2.0, clone 4 (d74cf73) | closed |
+| Placed cells | ceiling 200,000 | 97,394 placed (no fill or taps) | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
+| Outline, pins, macros | release 1.2's kept | die 135.486 x 266.76 um (36,142 um2), every pin, macro place and the keep-out as in release 1.2 | floorplan and placed database of clone 4 compared with release 1.2's final database, `runs/power_recovery.rst` section 3 | closed |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +6.8 ps at SS in `func`, worst at `u_recon.u_i4_pred.pred_blk[13]` (from `neighbor_above[9]`) | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
+| Hold at FF | at least 5 ps, both modes | +7.9 ps at FF, both modes | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
+| Clock tree | sign-off: clock pin slew 60 ps at TT; project: spread 60 ps, insertion 400 ps at SS | sign-off's clock items pass; own clock report: spread 67.6 ps at SS, over 60, insertion 375.5 ps (50.4 and 246.5 at FF) | `make signoff --record` and its own checks, release 2.0, clone 4 (d74cf73) | **open**: the spread misses the project's 60 ps (`signoff/pending`); clone 2 of the same RTL read 55.1 ps |
+| Electrical | Liberty slew limits, a buffer at every port | 13 of 13 items | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
+| Stall and broadcast nets | positive slack, both corners, every mode | all positive | own checks of `make signoff`, release 2.0, clone 4 (d74cf73) | closed |
+| Floorplan checks | utilization, keep-out, pin edges, macros, chains, layers | all passed | own checks of `make signoff`, release 2.0, clone 4 (d74cf73) | closed |
+| Routing layers | M1 to M7 signals, M8 and M9 power | no signal above M7; no router violation, no open or short | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
+| DRC and LVS | kit deck clean, pins on their nets | DRC 3 of 3 items, LVS 7 of 7 | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
+| SLVT share | at most 28% of cells | 8.5% (8,256 of 97,394) | own checks of `make signoff`, release 2.0, clone 4 (d74cf73) | closed |
+| IR drop | 3% static per rail | VDD 1.28% (8.95 mV), VSS 1.06% (7.42 mV) | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed; estimate, as the SRAM power |
+| Hand-off views | Liberty with the sign-off derates, earliest and latest arcs | late and early view per corner; view check 284 items PASS after its self-test | `make views` and `make view-check`, release 2.0, clone 4 (d74cf73) | closed; SRAM arcs from typical-only views are estimates |
+| Own checks on bad inputs | each own check fails on its planted fault | not known yet; the clock report's fault entry cannot pass while the design fails that report | release bars, release 2.0, clone 4 (d74cf73) | open |
+| Release 2.0 | `signoff run --release` passes, from a clean checkout | running when this was written; `signoff/pending` holds the clock report's row, so the release bars cannot pass | release bars, release 2.0, clone 4 (d74cf73) | open |
+| Releases 1.2 and 1.1 | rebuild from their commits | `make synth` at tag `v1.1` gives the synthesized netlist of release 1.2's build of release 1.1 (SHA-256 57d70f10...); the full rebuilds were last run in release 1.2's session | `make synth` at 8cc009a, this session | open in part; the full rebuild was not run again, and `signoff lock` at both tags now fails on the new lock |
+| CI time | aim 20 minutes | 848 s (14.1 minutes) on a clean clone of 252ee0d beside a routing run | CI on a clean clone, `runs/ci.rst` | met on this machine |
+
+Open or limited in release 2.0: the SRAM timing and power rest on
+typical-only views and are estimates; six mutants survive (plan section
+12.2); the views carry no clock reconvergence pessimism removal (their
+limits are in the integration datasheet, section 13, and the chip's open
+items in section 14); the register clock gates of plan section 14.6 are
+not made; the full rebuilds of releases 1.2 and 1.1 were not run again.
+The CI time is met on this machine only.
+
+### Release 1.2
+
+**Release 1.2** (tag `v1.2`) was release 1.1's routed
 design with a limit of 2 on the QP step between neighboring MBs of a row
 (plan sections 6.4 and 13), made as an all-layer ECO on release 1.1's final
-database (plan section 11.6, patch `eco/qpstep.patch`). The ECO added 139
+database (plan section 13, patch `eco/qpstep.patch` at that tag). The ECO added 139
 cells, removed 30 gates of the old logic, moved or resized no released cell
 and routed 424 nets again.
 
-It is **signed off**: `make signoff SIGNOFF_FLAGS='--record -j 10'` on a
+It was **signed off**: `make signoff SIGNOFF_FLAGS='--record -j 10'` on a
 clean clone of commit 1013039 with an empty `build/` (clone 2) built
 release 1.1 and the ECO in 142 minutes and gave SIGNOFF PASS for `mdu` (28
 checks passed) and for `mdu_qpstep` (29 passed), with the own checks of
@@ -50,7 +115,7 @@ Each row names its run (`runs/eco_qpstep.rst`, section 1); clone 1's
 | Bit-exact decisions | every decision equals the model's | 16 of 16 bench items (12 runs), both netlists in gate simulation (24 of 24) | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
 | Equivalence | the layout's netlist equals the patched RTL's | equiv 6 of 6 and rtl 6 of 6 against the patched netlist | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
 | Frozen layout | ports, pins, pin order, outline, clock tree and placement of release 1.1 kept | 0 changes in each; the 30 removed gates are the only exceptions | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
-| ECO size (goals) | cells added at most 230, removed at most 30, nets rerouted at most 460 (plan section 11.6) | 139, 30, 424 | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
+| ECO size (goals) | cells added at most 230, removed at most 30, nets rerouted at most 460 (plan section 13) | 139, 30, 424 | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, control 85.0% | `make signoff --record`, release 1.2, clone 2 (1013039) | closed; the five survivors of release 1.1 remain, listed in the plan, section 12.2 |
 | Coverage | 90% of lines and branches | 99.2% lines, 97.5% branches | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
 | Four-state reset | no control output unknown after reset | 5,292 checks, 0 failed | own checks of `make signoff`, release 1.2, clone 2 (1013039) | closed |
@@ -73,9 +138,9 @@ Each row names its run (`runs/eco_qpstep.rst`, section 1); clone 1's
 | Release 1.1 unchanged | `make` rebuilds release 1.1 | final netlist SHA-256 e7ebf005...; GDS digest without dates 881d8a28... as release 1.1's | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
 | CI time | aim 20 minutes | 672 s (11.2 minutes) on a clean clone of 738b98a, with the ECO's bench and no other run; 842 s on 31efc99 beside an 8-thread sign-off run | CI on a clean clone, `runs/ci.rst` | met on this machine |
 
-Open or limited in release 1.2: the SRAM timing and power rest on
+Open or limited in release 1.2 were: the SRAM timing and power rest on
 typical-only views and are estimates; the setup margin of +2.5 ps at
-`qp_clamped[4]` is thin; five mutants survive (plan section 12.2); the
+`qp_clamped[4]` is thin; five mutants survive (plan section 12.2 of that release); the
 views carry no clock reconvergence pessimism removal (their limits are in
 the integration datasheet, section 13, and the chip's open items in
 section 14). The CI time is met on this machine only.
