@@ -212,9 +212,15 @@ spread at SS:
 The SRAM pins lie inside the range of the register pins, as the plan
 intends, and the spread is set by the free flops, whose range alone is
 61.8 ps. Clone 2, with the same RTL and tree scripts but the pins that
-the placer chose, read 55.1 ps (free 337.2 to 361.2 ps). The tree builder
-balances the free branches of this placement less well, and no change was
-tried in the time of this release. The miss stands in ``signoff/pending``
+the placer chose, read 55.1 ps (free 337.2 to 361.2 ps). The latest free flops at SS
+(374.3 to 375.5 ps) are ``u_me_in.desc_set0`` and ``desc_set1`` bits and
+``u_stall.pred_last_raddr``, which lie beside the predictor buffers. The
+two predictor buffers' SRAM gates hang on the net one level above that
+branch's leaf drivers, and their wire from that net to the gates beside
+the macros loads it. That this sets the late branch is a reading of the
+placement, not a measured fact: no run with the gates placed beside the
+branch driver, or fed from the leaf level through a smaller cell, was made
+in the time of this release. The miss stands in ``signoff/pending``
 as ``clock_report``. Sign-off's own clock items pass: port registers lie
 within 30 ps of the mean, and the clock pin slew is 37.5 ps at TT against
 60 ps. The views and the view check passed (284 items, largest difference
