@@ -139,7 +139,14 @@ the free flops' mean. But its die was 135.162 x 266.22 um, not release
 each synthesized netlist, and release 2.0's netlist is 0.7% smaller. The
 plan keeps release 1.2's outline, pins and macro places, so commit 48d53f6
 takes release 1.1's core from the configuration and still sizes the
-netlist, failing when that needs more than 2% over it.
+netlist, failing when that needs more than 2% over it. Run by hand on
+release 2.0's synthesized database with a kept core of 120.042 x 240.03 um,
+the script stopped:
+
+::
+
+    Floorplan: sized core 130.842 x 261.900 um
+    [ERROR FLW-0906] the netlist needs a core of 130.842 x 261.900 um, beyond the kept outline
 
 Clone 3 (commit 48d53f6) had release 1.2's die, core, macro places and
 keep-out exactly, compared item by item with release 1.2's final database.
