@@ -612,8 +612,8 @@ already hold the block's derates, so the chip sets its cell derate on the
 Release 2.0's views, built from the final database of clone 4 of commit
 d74cf73, pass the same view check (284 items, largest difference 0.001 ps,
 after its self-test), and its LEF has release 1.2's outline and pins. The
-figures of this section's next paragraph and table were read on release
-1.1's views and were not read again. On the final database of a clean
+figures that follow, up to the view check's self-test, were read on
+release 1.1's views and were not read again. On the final database of a clean
 checkout of commit 9b229f5, the LEF gives an outline of 135.486 x 266.76 um
 with 602 signal pins. Each of the four Liberty views holds 399 setup arcs,
 397 hold arcs and 161 clock-to-output arcs. At SS the derates add 4.9 to
