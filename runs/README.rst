@@ -117,6 +117,8 @@ release bars, 2.0 clone 2            f02c388 stopped for memory beside clone 4's
 make signoff --record, 2.0 clone 4   d74cf73 PASS: 28 passed, 54.95 mW; own clock report
                                              FAIL, spread 67.6 ps at SS; other own checks pass
 views and view check, 2.0 clone 4    d74cf73 PASS: 284 items, after its self-test
+CI on a clean clone                  9bcd56c passed, 1,168 s, at 4 and 3 threads beside
+                                             release 2.0's release bars
 release bars, 2.0 clone 4            d74cf73 running when this table was written
 ==================================== ======= ==================================================
 

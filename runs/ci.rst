@@ -125,3 +125,9 @@ release 2.0's first clean build at 13 threads and the synthesis of its
 second. All twelve bench runs passed with their bound checks. The
 mutation check passed with six survivors, one of them new (plan, section
 12.2).
+
+A clean clone of commit 9bcd56c, release 2.0's records, whose flow keeps
+release 1.2's outline and pins and whose Makefile has the pin list target,
+passed in 1,168 s (19.5 minutes) with an empty ``HOME`` and only ``PATH``
+and ``PDK_ROOT`` set, run as ``.ci/run NUM_CORES=4 SIGNOFF_CORES=3`` beside
+release 2.0's release bars at twelve threads.

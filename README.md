@@ -75,7 +75,7 @@ another run.
 | Own checks on bad inputs | each own check fails on its planted fault | not known yet; the clock report's fault entry cannot pass while the design fails that report | release bars, release 2.0, clone 4 (d74cf73) | open |
 | Release 2.0 | `signoff run --release` passes, from a clean checkout | running when this was written; `signoff/pending` holds the clock report's row, so the release bars cannot pass | release bars, release 2.0, clone 4 (d74cf73) | open |
 | Releases 1.2 and 1.1 | rebuild from their commits | `make synth` at tag `v1.1` gives the synthesized netlist of release 1.2's build of release 1.1 (SHA-256 57d70f10...); the full rebuilds were last run in release 1.2's session | `make synth` at 8cc009a, this session | open in part; the full rebuild was not run again, and `signoff lock` at both tags now fails on the new lock |
-| CI time | aim 20 minutes | 848 s (14.1 minutes) on a clean clone of 252ee0d beside a routing run | CI on a clean clone, `runs/ci.rst` | met on this machine |
+| CI time | aim 20 minutes | 1,168 s (19.5 minutes) on a clean clone of 9bcd56c beside the release bars at 12 threads; 848 s on 252ee0d beside a routing run | CI on a clean clone, `runs/ci.rst` | met on this machine, with little room while other runs share it |
 
 Open or limited in release 2.0: the SRAM timing and power rest on
 typical-only views and are estimates; six mutants survive (plan section
