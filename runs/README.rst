@@ -119,7 +119,9 @@ make signoff --record, 2.0 clone 4   d74cf73 PASS: 28 passed, 54.95 mW; own cloc
 views and view check, 2.0 clone 4    d74cf73 PASS: 284 items, after its self-test
 CI on a clean clone                  9bcd56c passed, 1,168 s, at 4 and 3 threads beside
                                              release 2.0's release bars
-release bars, 2.0 clone 4            d74cf73 running when this table was written
+release bars, 2.0 clone 4            d74cf73 FAIL: 29 passed, record 16 of 16, faults 8 of 9
+                                             (clock_tree_lvt: the clean copy fails the
+                                             clock report)
 ==================================== ======= ==================================================
 
 Records:

@@ -302,6 +302,20 @@ gate-picture``) shows every clock gate with the sinks that it drives:
     stall_3        32    615        9.0       61.6
     sram           11     11        8.2       19.7
 
+The release bars, ``signoff run signoff/mdu.toml --release -j 12 --out
+build/signoff_release`` on the same build, ended:
+
+::
+
+    ERROR faults       8 of 9 items passed, 563 s
+            error clock_tree_lvt: the command fails without the fault: make: *** [Makefile:274: clock-report] Error 1
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL mdu (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels
+
+The fault entry of the clock report must pass on a clean copy, which the
+spread prevents, so release 2.0 is not released and not tagged until the
+spread is mended.
+
 7. Not run or open
 ==================
 

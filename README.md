@@ -41,7 +41,7 @@ whose spread of 67.6 ps at SS misses the project's 60 ps (row
 `clock_report` of `signoff/pending`). The same RTL in clone 2, whose
 outline and pins were not yet release 1.2's, read 55.1 ps, so the miss is
 the tree that the builder made for this placement. Its views and view
-check passed. Its release bars had not finished when this record was written. Later commits change documents, records and
+check passed. Its release bars (`signoff run --release`) passed 29 checks with record 16 of 16 and failed only faults, 8 of 9: the clock report's fault entry cannot pass while the clean design fails that report. Later commits change documents, records and
 the comments of two flow files only. Release 2.0 is not tagged.
 
 Every row comes from that sign-off run of clone 4 (d74cf73) unless it names
@@ -72,8 +72,8 @@ another run.
 | SLVT share | at most 28% of cells | 8.5% (8,256 of 97,394) | own checks of `make signoff`, release 2.0, clone 4 (d74cf73) | closed |
 | IR drop | 3% static per rail | VDD 1.28% (8.95 mV), VSS 1.06% (7.42 mV) | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed; estimate, as the SRAM power |
 | Hand-off views | Liberty with the sign-off derates, earliest and latest arcs | late and early view per corner; view check 284 items PASS after its self-test | `make views` and `make view-check`, release 2.0, clone 4 (d74cf73) | closed; SRAM arcs from typical-only views are estimates |
-| Own checks on bad inputs | each own check fails on its planted fault | not known yet; the clock report's fault entry cannot pass while the design fails that report | release bars, release 2.0, clone 4 (d74cf73) | open |
-| Release 2.0 | `signoff run --release` passes, from a clean checkout | running when this was written; `signoff/pending` holds the clock report's row, so the release bars cannot pass | release bars, release 2.0, clone 4 (d74cf73) | open |
+| Own checks on bad inputs | each own check fails on its planted fault | 8 of 9 fault entries; `clock_tree_lvt` errors because `make clock-report` fails without the fault | release bars, release 2.0, clone 4 (d74cf73) | open, with the clock spread |
+| Release 2.0 | `signoff run --release` passes, from a clean checkout | SIGNOFF FAIL: 29 passed, record 16 of 16, faults 8 of 9 | release bars, release 2.0, clone 4 (d74cf73) | open; release 2.0 is not tagged |
 | Releases 1.2 and 1.1 | rebuild from their commits | `make synth` at tag `v1.1` gives the synthesized netlist of release 1.2's build of release 1.1 (SHA-256 57d70f10...); the full rebuilds were last run in release 1.2's session | `make synth` at 8cc009a, this session | open in part; the full rebuild was not run again, and `signoff lock` at both tags now fails on the new lock |
 | CI time | aim 20 minutes | 1,168 s (19.5 minutes) on a clean clone of 9bcd56c beside the release bars at 12 threads; 848 s on 252ee0d beside a routing run | CI on a clean clone, `runs/ci.rst` | met on this machine, with little room while other runs share it |
 
