@@ -23,26 +23,29 @@ logic on the east edge.
 
 ## Targets and measured results
 
-**Release 2.0** (tag `v2.0`) is the current release: a respin of the whole
-block from RTL that cuts its power on the locked workload from 82.55 mW to
-54.95 mW, at the same clock, outline, pins, macro places and function as
-release 1.2. Each SRAM port is clocked through a clock gate of its own,
-enabled by the port's own enable, because the SRAM views charge every edge
-of every clock pin whether the port is used or not (plan section 14,
-`runs/power_analysis.rst`, `runs/power_recovery.rst`). The QP step of
+**Release 2.0**, not yet released or tagged, is the current build: a respin
+of the whole block from RTL that cuts its power on the locked workload from
+82.55 mW to 54.95 mW, at the same clock, outline, pins, macro places and
+function as release 1.2. Each SRAM port is clocked through a clock gate of
+its own, enabled by the port's own enable, because the SRAM views charge
+every edge of every clock pin whether the port is used or not (plan section
+14, `runs/power_analysis.rst`, `runs/power_recovery.rst`). The QP step of
 release 1.2 is now in the sources.
 
-Sign-off passes, but one own check does not, so release 2.0 is **not
-fully signed off**: `make signoff SIGNOFF_FLAGS='--record -j 10'` on a
-clean clone of commit d74cf73 with an empty `build/` (clone 4) gave
-SIGNOFF PASS for `mdu`, 28 checks passed, with `power_mw` 54.95 against
-the goal of 65. Every own check passed beside it but the clock report,
-whose spread of 67.6 ps at SS misses the project's 60 ps (row
-`clock_report` of `signoff/pending`). The same RTL in clone 2, whose
-outline and pins were not yet release 1.2's, read 55.1 ps, so the miss is
-the tree that the builder made for this placement. Its views and view
-check passed. Its release bars (`signoff run --release`) passed 29 checks with record 16 of 16 and failed only faults, 8 of 9: the clock report's fault entry cannot pass while the clean design fails that report. Later commits change documents, records and
-the comments of two flow files only. Release 2.0 is not tagged.
+Sign-off passes, but one own check does not, so release 2.0 is **not fully
+signed off**: `make signoff SIGNOFF_FLAGS='--record -j 10'` on a clean
+clone of commit d74cf73 with an empty `build/` (clone 4) gave SIGNOFF PASS
+for `mdu`, 28 checks passed, with `power_mw` 54.95 against the goal of 65.
+Every own check passed beside it but the clock report, whose spread of 67.6
+ps at SS misses the project's 60 ps (row `clock_report` of
+`signoff/pending`). The same RTL in clone 2, whose outline and pins were
+not yet release 1.2's, read 55.1 ps, so the miss is the tree that the
+builder made for this placement. Its views and view check passed. Its
+release bars (`signoff run --release`) passed 29 checks with record 16 of
+16 and failed only faults, 8 of 9: the clock report's fault entry cannot
+pass while the clean design fails that report. Later commits change
+documents, records and the comments of two flow files only. Release 2.0 is
+not tagged.
 
 Every row comes from that sign-off run of clone 4 (d74cf73) unless it names
 another run.
@@ -57,7 +60,7 @@ another run.
 | Equivalence | final netlist equals the synthesized one and the RTL | equiv 6 of 6, rtl 6 of 6 | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, control 80.0% | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed; six survivors, listed with their reasons in the plan, section 12.2 |
 | Coverage | 90% of lines and branches | 99.2% lines, 97.5% branches | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
-| SRAM gates open when used | each gate ticks in exactly its port's access cycles | eleven gate checks pass in all twelve runs; each fails on its scratch edit | `make sim` | closed |
+| SRAM gates open when used | each gate ticks in exactly its port's access cycles | eleven gate checks pass in all twelve runs; each fails on its scratch edit | `make sim` in CI on a clean clone of 9bcd56c | closed |
 | Four-state reset | no control output unknown after reset | 5,292 checks, 0 failed | own checks of `make signoff`, release 2.0, clone 4 (d74cf73) | closed |
 | Placed cells | ceiling 200,000 | 97,394 placed (no fill or taps) | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
 | Outline, pins, macros | release 1.2's kept | die 135.486 x 266.76 um (36,142 um2), every pin, macro place and the keep-out as in release 1.2 | floorplan and placed database of clone 4 compared with release 1.2's final database, `runs/power_recovery.rst` section 3 | closed |
