@@ -229,12 +229,10 @@ def main():
 
     # Stall gate regions
     region_rows = []
-    for gate in sorted({row["region"] for row in cells.values() if row["region"].startswith("leaf:")}):
+    for gate in sorted({row["region"] for row in cells.values() if row["region"].startswith("leaf:u_stall.")}):
         inside = [name for name, row in cells.items() if row["region"] == gate]
         clones = [name for name, row in cells.items() if row["role"] == "gate" and re.sub(r"_clone\d+$", "", name) == gate[5:]]
         region_flops = [name for name in inside if cells[name]["kind"] == "flop"]
-        if not gate[5:].startswith("u_stall."):
-            continue
         flop_units = {cells[name]["unit"] for name in region_flops}
         gate_mw = sum(instances[name][4] for name in clones)
         leaf_mw = sum(instances[name][4] for name in inside if cells[name]["kind"] == "clock")
