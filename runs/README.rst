@@ -119,6 +119,8 @@ make signoff --record, 2.0 clone 4   d74cf73 PASS: 28 passed, 54.95 mW; own cloc
 views and view check, 2.0 clone 4    d74cf73 PASS: 284 items, after its self-test
 CI on a clean clone                  9bcd56c passed, 1,168 s, at 4 and 3 threads beside
                                              release 2.0's release bars
+make synth at tag v1.1               8cc009a netlist equal to release 1.2's build of release
+                                             1.1 (SHA-256 57d70f10...)
 release bars, 2.0 clone 4            d74cf73 FAIL: 29 passed, record 16 of 16, faults 8 of 9
                                              (clock_tree_lvt: the clean copy fails the
                                              clock report)
