@@ -140,6 +140,13 @@ export PRE_FILLCELL_TCL     = flow/eco.tcl
 export MDU_ECO_HOLD_MARGIN  = 8
 export MDU_ECO_SETUP_MARGIN = 0
 export MDU_ECO_SLEW_MARGIN  = 10
+# Goal of the clock tree trim on the routed block (flow/clock_balance.tcl),
+# in ps of spread at SS, where the clock report's limit is 60, and its
+# number of rounds. Its own timing of a delayed branch reads 5 to 7 ps
+# early until the branch is routed, so a second round delayed branches that
+# were already inside the window.
+export MDU_ECO_CLOCK_SPREAD = 50
+export MDU_ECO_CLOCK_ROUNDS = 1
 export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl
 
 # The stock timing reports take about seven minutes a stage at this size,
@@ -166,5 +173,5 @@ $(MDU_RESULTS)/3_5_place_dp.odb:        flow/connect.tcl
 $(MDU_RESULTS)/4_1_cts.odb:             flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl \
                                         constraints/func.sdc constraints/mdu_common.tcl
 $(MDU_RESULTS)/5_1_grt.odb:             flow/grt_pre.tcl
-$(MDU_RESULTS)/5_3_fillcell.odb:        flow/eco.tcl flow/extract.tcl
+$(MDU_RESULTS)/5_3_fillcell.odb:        flow/eco.tcl flow/extract.tcl flow/clock_balance.tcl
 $(WORK_HOME)/logs/asap7/mdu/$(or $(FLOW_VARIANT),base)/6_report.log: flow/final_rc.tcl

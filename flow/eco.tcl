@@ -1,10 +1,16 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  Timing repair on the routed block's own parasitics
+# eco.tcl  Clock trim and timing repair on the routed block's own parasitics
 # ----------------------------------------------------------------------------
 
-# Sourced ahead of filler placement, on the routed database. It does nothing
-# unless extracted timing misses, and then repairs, routes the changed nets
-# again and leaves the rest of the routing as it was.
+# Sourced ahead of filler placement, on the routed database, in two passes
+# that each change cells, route the changed nets again and leave the rest
+# of the routing as it was:
+#   - clock: where the clock's spread at SS is over its goal, the clock
+#     tree is trimmed (flow/clock_balance.tcl), the changed nets are routed
+#     and the block is extracted again, so that the next pass times the new
+#     clock arrivals on their routed wires;
+#   - timing: where extracted timing misses, it is repaired.
+# Neither pass runs when its figure is met.
 
 set eco_hold_margin  $::env(MDU_ECO_HOLD_MARGIN)
 set eco_setup_margin $::env(MDU_ECO_SETUP_MARGIN)
@@ -16,154 +22,21 @@ set eco_setup_margin $::env(MDU_ECO_SETUP_MARGIN)
 # The kit has one set of extraction rules, so both corners read the same
 # parasitics, as sign-off's do. Extraction runs in a session of its own,
 # because it drops the router's patches from the database in memory.
-set spef $::env(RESULTS_DIR)/5_2_route.spef
-exec env MDU_EXTRACT_ODB=$::env(RESULTS_DIR)/5_2_route.odb MDU_EXTRACT_SPEF=$spef \
-  openroad -no_init -no_splash -exit flow/extract.tcl >& $::env(LOG_DIR)/5_3_extract.log
+proc eco_extract {odb spef log} {
+  exec env MDU_EXTRACT_ODB=$odb MDU_EXTRACT_SPEF=$spef \
+    openroad -no_init -no_splash -exit flow/extract.tcl >& $log
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-
-set setup_before [sta::worst_slack -max]
-set hold_before  [sta::worst_slack -min]
-
-# The SDC holds scan_en at 0, so no repair after the tree sees the slew on
-# its net, and the routed wires push the clock gate clones' SE pins over
-# their limit. Slew is counted and repaired with the enable free.
-unset_case_analysis [get_ports scan_en]
-set slew_before [sta::max_slew_violation_count]
-set_case_analysis 0 [get_ports scan_en]
-puts [format "eco: extracted worst setup %.2f ps, hold %.2f ps, %d pins over their slew limit" \
-  $setup_before $hold_before $slew_before]
-
-if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && $slew_before == 0} {
-  puts "eco: nothing to repair"
-  return
-}
+eco_extract $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.spef \
+  $::env(LOG_DIR)/5_3_extract.log
 
 # ============================================================================
-# Repair
+# Routing of the changed nets
 # ============================================================================
 
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-global_route -start_incremental
-
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $::env(MDU_ECO_SLEW_MARGIN) -verbose
-set_case_analysis 0 [get_ports scan_en]
-
-# Pin swaps, clones and removed buffers change nets without a trace in the
-# instance list, so only sizing and new buffers are allowed. Rebuffering
-# for setup stops on the routed block (RSZ-0074, no global route to a
-# pin), so setup is mended by sizing only. Hold buffers are not affected.
-repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
-
-# Unchanged cells stay where they are while new and resized ones are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
-    continue
-  }
-  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus FIRM
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ============================================================================
-# Changed nets
-# ============================================================================
-
-# Each changed cell is listed under the 10 um squares it covers, widened
-# by the spacing of the layers its pins and obstructions use. The layer
-# above them counts too, since its pins are reached from there.
-set tech   [ord::get_db_tech]
-set square [expr {10 * [$block getDbUnitsPerMicron]}]
-set changed_cells [dict create]
-set changed_nets  [dict create]
-set changed_insts 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [$inst getMaster]
-  set now [list [$master getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  incr changed_insts
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-  set layers [lmap box [$master getObstructions] {[$box getTechLayer] getName}]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      lappend layers {*}[lmap box [$mpin getGeometry] {[$box getTechLayer] getName}]
-    }
-  }
-  set top [tcl::mathfunc::max {*}[lmap layer $layers {[$tech findLayer $layer] getRoutingLevel}]]
-  foreach layer [$tech getLayers] {
-    set level [$layer getRoutingLevel]
-    if {[$layer getType] eq "CUT"} {
-      set level [[$layer getLowerLayer] getRoutingLevel]
-    }
-    if {$level > 0 && $level <= $top + 1} {
-      lappend layers [$layer getName]
-    }
-  }
-  set layers [lsort -unique $layers]
-  set gap [tcl::mathfunc::max {*}[lmap layer $layers {[$tech findLayer $layer] getSpacing}]]
-  set box [$inst getBBox]
-  set outline [list [expr {[$box xMin] - $gap}] [expr {[$box yMin] - $gap}] \
-                    [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]]
-  lassign $outline xl yl xh yh
-  for {set x [expr {$xl / $square}]} {$x <= $xh / $square} {incr x} {
-    for {set y [expr {$yl / $square}]} {$y <= $yh / $square} {incr y} {
-      dict lappend changed_cells $x,$y [list {*}$outline $layers]
-    }
-  }
-}
-# Wires of the changed nets
-foreach net [dict values $changed_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
-global_connect
-global_route -end_incremental
-
-# ============================================================================
-# Held nets
-# ============================================================================
-
-# The router checks and repairs every routed net in each tile of the die,
-# and on the routed block its first pass alone took over an hour. Every
-# other routed net is therefore held as a special net for the route, its
-# shapes copied into special wiring that the router takes as fixed. Its
-# own wire is detached meanwhile, because the router deletes the wires of
-# special nets, and its guides are deleted, because on a special net they
-# stop the router (DRT-0218). Held nets are never router nets, so their
-# pins cannot stop it for want of an access point (DRT-1231).
-#
 # Two fixed shapes are never checked against each other, so a held net
 # with a shape over a changed cell on one of that cell's layers is routed
 # again instead.
@@ -206,122 +79,306 @@ proc wire_patches {wire} {
   return $patches
 }
 
-# Hold or release every other routed net
-set path_itr  [odb::dbWirePathItr]
-set path      [odb::dbWirePath]
-set path_item [odb::dbWirePathShape]
-set via_boxes [dict create]
-set held      [dict create]
-set released  0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} {
-    continue
+# Legalizes the cells that are new or changed against the instance list
+# taken before the pass, and routes again the nets on them. The pass name
+# goes into the names of its reports.
+proc eco_route {before pass} {
+  set block [ord::get_db_block]
+  # Unchanged cells stay where they are while new and resized ones are
+  # legalized.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+      continue
+    }
+    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus FIRM
+      lappend locked $inst
+    }
   }
-  set rects [wire_patches $wire]
-  set vias {}
-  set meets 0
-  $path_itr begin $wire
-  while {[$path_itr getNextPath $path]} {
-    while {[$path_itr getNextShape $path_item]} {
-      set shape [$path_item cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        lappend vias $via $x $y
-        if {![dict exists $via_boxes $via]} {
-          dict set via_boxes $via [lmap box [$via getBoxes] {
-            list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-          }]
-        }
-        foreach box [dict get $via_boxes $via] {
-          lassign $box layer bxl byl bxh byh
-          set meets [expr {$meets || [meets_changed_cell $changed_cells $square $layer \
-            [expr {$x + $bxl}] [expr {$y + $byl}] [expr {$x + $bxh}] [expr {$y + $byh}]]}]
-        }
-      } else {
-        lappend rects [$shape getTechLayer] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Changed nets
+  # Each changed cell is listed under the 10 um squares it covers, widened
+  # by the spacing of the layers its pins and obstructions use. The layer
+  # above them counts too, since its pins are reached from there.
+  set tech   [ord::get_db_tech]
+  set square [expr {10 * [$block getDbUnitsPerMicron]}]
+  set changed_cells [dict create]
+  set changed_nets  [dict create]
+  set changed_insts 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    set now [list [$master getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed_insts
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+    set layers [lmap box [$master getObstructions] {[$box getTechLayer] getName}]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend layers {*}[lmap box [$mpin getGeometry] {[$box getTechLayer] getName}]
+      }
+    }
+    set top [tcl::mathfunc::max {*}[lmap layer $layers {[$tech findLayer $layer] getRoutingLevel}]]
+    foreach layer [$tech getLayers] {
+      set level [$layer getRoutingLevel]
+      if {[$layer getType] eq "CUT"} {
+        set level [[$layer getLowerLayer] getRoutingLevel]
+      }
+      if {$level > 0 && $level <= $top + 1} {
+        lappend layers [$layer getName]
+      }
+    }
+    set layers [lsort -unique $layers]
+    set gap [tcl::mathfunc::max {*}[lmap layer $layers {[$tech findLayer $layer] getSpacing}]]
+    set box [$inst getBBox]
+    set outline [list [expr {[$box xMin] - $gap}] [expr {[$box yMin] - $gap}] \
+                      [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]]
+    lassign $outline xl yl xh yh
+    for {set x [expr {$xl / $square}]} {$x <= $xh / $square} {incr x} {
+      for {set y [expr {$yl / $square}]} {$y <= $yh / $square} {incr y} {
+        dict lappend changed_cells $x,$y [list {*}$outline $layers]
       }
     }
   }
-  foreach {layer box} $rects {
-    set meets [expr {$meets || [meets_changed_cell $changed_cells $square [$layer getName] {*}$box]}]
-  }
-  if {$meets} {
-    odb::dbWire_destroy $wire
-    dict set changed_nets [$net getName] $net
-    incr released
-    continue
+  # Wires of the changed nets
+  foreach net [dict values $changed_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 
-  set special [odb::dbSWire_create $net ROUTED]
-  foreach {layer box} $rects {
-    odb::dbSBox_create $special $layer {*}$box STRIPE
+  global_connect
+  global_route -end_incremental
+
+  # Held nets
+  # The router checks and repairs every routed net in each tile of the die,
+  # and on the routed block its first pass alone took over an hour. Every
+  # other routed net is therefore held as a special net for the route, its
+  # shapes copied into special wiring that the router takes as fixed. Its
+  # own wire is detached meanwhile, because the router deletes the wires of
+  # special nets, and its guides are deleted, because on a special net they
+  # stop the router (DRT-0218). Held nets are never router nets, so their
+  # pins cannot stop it for want of an access point (DRT-1231).
+
+  # Hold or release every other routed net
+  set path_itr  [odb::dbWirePathItr]
+  set path      [odb::dbWirePath]
+  set path_item [odb::dbWirePathShape]
+  set via_boxes [dict create]
+  set held      [dict create]
+  set held_guides [dict create]
+  set released  0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set rects [wire_patches $wire]
+    set vias {}
+    set meets 0
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_item]} {
+        set shape [$path_item cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          lappend vias $via $x $y
+          if {![dict exists $via_boxes $via]} {
+            dict set via_boxes $via [lmap box [$via getBoxes] {
+              list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }]
+          }
+          foreach box [dict get $via_boxes $via] {
+            lassign $box layer bxl byl bxh byh
+            set meets [expr {$meets || [meets_changed_cell $changed_cells $square $layer \
+              [expr {$x + $bxl}] [expr {$y + $byl}] [expr {$x + $bxh}] [expr {$y + $byh}]]}]
+          }
+        } else {
+          lappend rects [$shape getTechLayer] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    foreach {layer box} $rects {
+      set meets [expr {$meets || [meets_changed_cell $changed_cells $square [$layer getName] {*}$box]}]
+    }
+    if {$meets} {
+      odb::dbWire_destroy $wire
+      dict set changed_nets [$net getName] $net
+      incr released
+      continue
+    }
+
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach {layer box} $rects {
+      odb::dbSBox_create $special $layer {*}$box STRIPE
+    }
+    foreach {via x y} $vias {
+      odb::dbSBox_create $special $via $x $y STRIPE
+    }
+    $wire detach
+    dict set held_guides $net [lmap guide [$net getGuides] {
+      list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isJumper] [$guide isConnectedToTerm]
+    }]
+    $net clearGuides
+    $net setSpecial
+    dict set held $net $wire
   }
-  foreach {via x y} $vias {
-    odb::dbSBox_create $special $via $x $y STRIPE
-  }
-  $wire detach
-  $net clearGuides
-  $net setSpecial
-  dict set held $net $wire
-}
-puts "eco: $changed_insts instances new, resized or moved, [dict size $changed_nets] nets routed again\
-  ($released of them beside changed cells), [dict size $held] held"
+  puts "eco, $pass pass: $changed_insts instances new, resized or moved, [dict size $changed_nets] nets\
+    routed again ($released of them beside changed cells), [dict size $held] held"
 
-# Nets routed again
-set file [open $::env(REPORTS_DIR)/5_3_eco_nets.rpt w]
-puts $file [join [lsort [dict keys $changed_nets]] "\n"]
-close $file
+  # Nets routed again
+  set file [open $::env(REPORTS_DIR)/5_3_eco_${pass}_nets.rpt w]
+  puts $file [join [lsort [dict keys $changed_nets]] "\n"]
+  close $file
 
-# ============================================================================
-# Detailed routing
-# ============================================================================
-
-# The routed block's stored access points crash the router when it writes
-# its own back (SIGSEGV in dbITerm::setAccessPoint), so they are cleared.
-# Pin access is then found again only for cells on the nets to route.
-set pin_patterns [expr {[tcl::mathfunc::max {*}[lmap inst [$block getInsts] {$inst getPinAccessIdx}]] + 1}]
-foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      for {set index 0} {$index < $pin_patterns} {incr index} {
-        $mpin clearPinAccess $index
+  # Detailed routing
+  # The routed block's stored access points crash the router when it writes
+  # its own back (SIGSEGV in dbITerm::setAccessPoint), so they are cleared.
+  # Pin access is then found again only for cells on the nets to route.
+  set pin_patterns [expr {[tcl::mathfunc::max {*}[lmap inst [$block getInsts] {$inst getPinAccessIdx}]] + 1}]
+  foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index < $pin_patterns} {incr index} {
+          $mpin clearPinAccess $index
+        }
       }
     }
   }
-}
-foreach inst [$block getInsts] {
-  $inst setPinAccessIdx -1
-}
-foreach point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $point
-}
-
-set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-
-# Held nets back on their own wires
-dict for {net wire} $held {
-  foreach special [$net getSWires] {
-    odb::dbSWire_destroy $special
+  foreach inst [$block getInsts] {
+    $inst setPinAccessIdx -1
   }
-  $net clearSpecial
-  $wire attach $net
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+
+  set drc_report $::env(REPORTS_DIR)/5_3_eco_${pass}_drc.rpt
+  detailed_route -output_drc $drc_report -verbose 1
+
+  # Held nets back on their own wires and guides. Incremental global
+  # routing in a later pass routes a net without guides again and drops
+  # its wire, so that the router then met nets whose new guides missed
+  # their pins (DRT-0218).
+  dict for {net wire} $held {
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    $wire attach $net
+    foreach guide [dict get $held_guides $net] {
+      lassign $guide layer via_layer box congested jumper connected
+      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $restored setIsJumper $jumper
+      $restored setIsConnectedToTerm $connected
+    }
+  }
+
+  # The router's report covers every shape of the routed nets, and only
+  # those, since held shapes are not checked against each other.
+  set file [open $drc_report]
+  set violations [regexp -all {violation type} [read $file]]
+  close $file
+  puts "eco, $pass pass: $violations routing violations on the changed nets"
+  if {$violations > 0} {
+    error "eco, $pass pass: detailed routing left $violations violations, see $drc_report"
+  }
+  if {![design_is_routed]} {
+    error "eco, $pass pass: nets left without wires after the route"
+  }
 }
 
-# The router's report covers every shape of the routed nets, and only
-# those, since held shapes are not checked against each other.
-set file [open $drc_report]
-set violations [regexp -all {violation type} [read $file]]
-close $file
-puts "eco: $violations routing violations on the changed nets"
-if {$violations > 0} {
-  error "eco: detailed routing left $violations violations, see $drc_report"
+# Master and place of every cell, against which a pass finds its changes
+proc eco_instances {} {
+  set instances [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set instances [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $instances
 }
-if {![design_is_routed]} {
-  error "eco: nets left without wires after the route"
+
+# ============================================================================
+# Clock pass
+# ============================================================================
+
+source flow/clock_balance.tcl
+set clock_goal $::env(MDU_ECO_CLOCK_SPREAD)
+set spread [balance_spread clk]
+puts [format "eco: extracted clock spread %.1f ps at SS, goal %s ps" $spread $clock_goal]
+
+# The delay cells' new nets have no extracted wires, and the clock arrived
+# 5 to 7 ps later behind them once routed than the pass's own timing
+# showed. Hold repaired in the same pass came out 3.6 ps at FF on release
+# 2.0's block, so the block is routed and extracted again before the
+# timing pass.
+if {$spread > $clock_goal} {
+  set before [eco_instances]
+  global_route -start_incremental
+  balance_clock_tree clk $clock_goal $::env(MDU_ECO_CLOCK_ROUNDS)
+  eco_route $before clock
+  write_db $::env(RESULTS_DIR)/5_3_clock.odb
+  eco_extract $::env(RESULTS_DIR)/5_3_clock.odb $::env(RESULTS_DIR)/5_3_clock.spef \
+    $::env(LOG_DIR)/5_3_clock_extract.log
+  set spread [balance_spread clk]
+  puts [format "eco: extracted clock spread %.1f ps at SS after the clock pass" $spread]
 }
+
+# ============================================================================
+# Timing pass
+# ============================================================================
+
+set setup_before [sta::worst_slack -max]
+set hold_before  [sta::worst_slack -min]
+
+# The SDC holds scan_en at 0, so no repair after the tree sees the slew on
+# its net, and the routed wires push the clock gate clones' SE pins over
+# their limit. Slew is counted and repaired with the enable free.
+unset_case_analysis [get_ports scan_en]
+set slew_before [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+puts [format "eco: extracted worst setup %.2f ps, hold %.2f ps, %d pins over their slew limit" \
+  $setup_before $hold_before $slew_before]
+
+if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && $slew_before == 0} {
+  puts "eco: nothing to repair"
+  return
+}
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set before [eco_instances]
+global_route -start_incremental
+
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(MDU_ECO_SLEW_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+# Pin swaps, clones and removed buffers change nets without a trace in the
+# instance list, so only sizing and new buffers are allowed. Rebuffering
+# for setup stops on the routed block (RSZ-0074, no global route to a
+# pin), so setup is mended by sizing only. Hold buffers are not affected.
+repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
+
+eco_route $before timing
