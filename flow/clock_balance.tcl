@@ -2,9 +2,9 @@
 # clock_balance.tcl  Clock arrival trim on the routed block's parasitics
 # ----------------------------------------------------------------------------
 
-# Sourced by eco.tcl on the routed database, with the extracted parasitics
-# read for both corners. The tree builder balances on estimated wires. On
-# the routed block some branches come out later than the rest and some
+# Sourced by route_clock.tcl on the routed block, with the extracted
+# parasitics read for both corners. The tree builder balances on estimated
+# wires. On the routed block some branches come out later than the rest and some
 # gated branches earlier: in release 2.0's first routed build, a trunk net
 # whose leaves lie on both sides of a predictor buffer took 20 ps of wire
 # delay against 9 ps estimated, and the spread at SS rose from 58.6 ps on
@@ -18,7 +18,7 @@
 # placed beside the branch. A branch once delayed is not changed again,
 # since its new nets have no extracted wires until the stage routes them.
 # Each change is printed, and the hold and setup repair that follows sees
-# the new arrivals.
+# the new arrivals once the block is extracted again.
 #
 # Late branches are left as they are. Sizing up the trunk buffer above the
 # late leaves gained 7 ps on the extracted wires, but the net above it is

@@ -133,9 +133,11 @@ export HOLD_SLACK_MARGIN   = 15
 
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
 
-# Timing is repaired once more on extracted parasitics before the fillers
-# go in, where it misses these margins (ps). Only the nets of changed cells
-# are routed again.
+# At the end of detailed routing the clock is trimmed on extracted
+# parasitics (flow/route_clock.tcl), and before the fillers go in timing is
+# repaired once more on the trimmed block's extraction, where it misses
+# these margins (ps). Each routes again only the nets of changed cells.
+export POST_DETAIL_ROUTE_TCL = flow/route_clock.tcl
 export PRE_FILLCELL_TCL     = flow/eco.tcl
 export MDU_ECO_HOLD_MARGIN  = 8
 export MDU_ECO_SETUP_MARGIN = 0
@@ -173,5 +175,7 @@ $(MDU_RESULTS)/3_5_place_dp.odb:        flow/connect.tcl
 $(MDU_RESULTS)/4_1_cts.odb:             flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl \
                                         constraints/func.sdc constraints/mdu_common.tcl
 $(MDU_RESULTS)/5_1_grt.odb:             flow/grt_pre.tcl
-$(MDU_RESULTS)/5_3_fillcell.odb:        flow/eco.tcl flow/extract.tcl flow/clock_balance.tcl
+$(MDU_RESULTS)/5_2_route.odb:           flow/route_clock.tcl flow/clock_balance.tcl flow/eco_lib.tcl \
+                                        flow/extract.tcl
+$(MDU_RESULTS)/5_3_fillcell.odb:        flow/eco.tcl flow/eco_lib.tcl flow/extract.tcl
 $(WORK_HOME)/logs/asap7/mdu/$(or $(FLOW_VARIANT),base)/6_report.log: flow/final_rc.tcl
