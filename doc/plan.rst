@@ -793,8 +793,42 @@ path credit.
 11.5 Post-route ECO
 -------------------
 
-Before the fillers go in, the routed block is extracted and timed at both
-corners on its own parasitics. Where setup misses 0 ps or hold misses 8 ps,
+Two steps follow detailed routing, each on the routed block's own
+extracted parasitics and each only when its own figure misses: a clock
+trim at the end of the route stage (``flow/route_clock.tcl``) and a timing
+repair ahead of the fillers (``flow/eco.tcl``). Each routes again only the
+nets of the cells it changed, as described at the end of this section.
+
+The tree builder balances on estimated wires, and on the routed block some
+branches arrive later or earlier than it planned. On clone 4 of release
+2.0 one trunk net, whose leaf drivers lie on both sides of a predictor
+buffer, took 20 ps of wire delay against 9 ps estimated, and some gated
+branches came out early, so the spread at SS grew from 58.6 ps on the tree
+database to 67.6 ps on the final one. Where the extracted spread of
+``clk`` at SS is over 50 ps, the clock trim (``flow/clock_balance.tcl``)
+takes a window of 50 ps below the latest register or SRAM clock pin. Each
+pin earlier than the window gets a delay cell (BUFx2, SLVT, about 18 ps at
+SS) in front of the highest branch above it whose pins all lie under the
+window's low edge plus 6 ps, or in front of the pin itself, placed beside
+the branch, as long as the branch's latest pin stays inside the window.
+Late branches are left as they are: sizing up the trunk buffer above the
+late leaves gained 7 ps on the extracted wires, but the net above that
+buffer was then routed again and moved an SRAM clock on it 5 ps later at
+FF, which took the SRAM's input hold from 9.1 ps to 4.4 ps. On clone 4's
+routed block the trim put 54 delay cells in front of stall gate clones,
+register tree leaves and one flop, and the spread of its extraction fell
+from 67.4 to 52.2 ps.
+
+The timing repair runs in a session of its own and extracts the trimmed
+block again, because a delay cell's own nets have no extracted wires until
+they are routed: the trim's own timing read the delayed branches 5 to 7 ps
+early, and hold repaired in the same session before the cells were routed
+came out at 3.6 ps at FF. Both steps in one session, as two passes, also
+failed: the second pass found 7,735 fewer routed nets to hold than the
+first, and the router stopped on guides that missed the pins of nets that
+neither pass had changed (DRT-0218).
+
+In the timing repair, where setup misses 0 ps or hold misses 8 ps,
 timing is repaired once more by sizing and new hold buffers only, and the
 new and resized cells are legalized with every other cell held in place.
 Setup is not rebuffered, because rebuffering stops on a routed block for
@@ -802,7 +836,12 @@ want of a global route to the new pins.
 
 The hold margin is the 5 ps that the block leaves to the top plus 3 ps. The
 repair brings each endpoint just to its margin with estimated wires on the
-new buffers, and their routed wires come out a little different. Where
+new buffers, and their routed wires come out a little different. Its
+timing starts from placement estimates with the extraction read over them,
+so that each net that the repair changes is timed on a new estimate and
+not on its old extracted wires: a scan input that design repair had split
+off a long net read 44 ps of hold on its old wires and came out at 4.9 ps
+once routed. Where
 nothing is rerouted the stage and sign-off agree: on run "final f10b" the
 stage read 1.16 ps of hold on its own extraction, and sign-off 1.2 ps.
 
@@ -811,8 +850,11 @@ has a shape over a changed cell on the layers of its pins or the layer
 above. Every other routed net is held for the route as special wiring,
 which the router takes as fixed, and gets its own wire back afterwards, so
 its wiring is exactly as before. The router still visits every tile of the
-die, but it checks and repairs only the nets it routes. The stage fails if
-the router leaves a violation or a net without wires.
+die, but it checks and repairs only the nets it routes. Each held net also
+gets its global routing guides back after the route, so that the trimmed
+block reaches the timing repair with the guides a route stage leaves,
+from which its incremental global route starts. Either step fails if the
+router leaves a violation or a net without wires.
 
 11.6 QP step ECO layout
 -----------------------
