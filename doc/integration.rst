@@ -249,6 +249,15 @@ pclk   SS     4.6     94.6
 pclk   FF     3.7     59.2
 ====== ====== ======= =========
 
+The flow now trims the clock after detailed routing, with delay cells in
+front of the early branches (the plan, section 11.5). Tried on a copy of
+this build's routed database, the trim gave a spread of 52.6 ps at SS and
+40.6 ps at FF, with the earliest gated sinks at 322.8 ps at SS, the latest
+sinks within 0.2 ps of the figures above and the count-weighted mean of
+the ``clk`` sinks at 345.5 ps at SS and 220.4 ps at FF (2.5 and 1.6 ps
+later). That build has not been signed off, and every figure in this
+datasheet stays clone 4's.
+
 Each SRAM clock pin has a clock gate of its own, fed one level above the
 driver of the nearest register leaf (the plan, section 11.4), and the tree
 is built of SLVT buffers, so the SRAM pins arrive within the range of the

@@ -124,6 +124,16 @@ make synth at tag v1.1               8cc009a netlist equal to release 1.2's buil
 release bars, 2.0 clone 4            d74cf73 FAIL: 29 passed, record 16 of 16, faults 8 of 9
                                              (clock_tree_lvt: the clean copy fails the
                                              clock report)
+make signoff --record, 2.0 clone 5   f5078ec stopped in detailed routing when the trim
+                                             moved to the route stage; tree database and
+                                             global routing guides equal to clone 4's
+clock trim tries 1 to 4, clone 4's   f5078ec spread 54.8 and 49.2 ps with hold 4.4 and
+routed database                              3.6 ps at FF (one session); two passes in one
+                                             session stopped on DRT-0218
+clock trim try 5, clone 4's routed   e69b339 spread 52.5 ps, setup +7.4, hold +4.9 ps
+database                                     at FF; not signed off
+clock trim try 6, clone 4's routed   d4a0915 clock report PASS, spread 52.6 ps at SS,
+database                                     setup +7.3, hold +7.8 ps at FF; not signed off
 ==================================== ======= ==================================================
 
 Records:
@@ -133,7 +143,8 @@ Records:
   activity.
 * ``power_recovery.rst``: release 2.0, the SRAM clock gates, the estimates
   before routing, the four clean builds and the sign-off with power by group
-  and unit before and after.
+  and unit before and after, and the clock trim after routing tried on
+  clone 4's routed block.
 
 * ``trial_synthesis.rst``: cell counts at two and three lanes, choice of
   ``LANES``.

@@ -221,14 +221,11 @@ intends, and the spread is set by the free flops, whose range alone is
 61.8 ps. Clone 2, with the same RTL and tree scripts but the pins that
 the placer chose, read 55.1 ps (free 337.2 to 361.2 ps). The latest free flops at SS
 (374.3 to 375.5 ps) are ``u_me_in.desc_set0`` and ``desc_set1`` bits and
-``u_stall.pred_last_raddr``, which lie beside the predictor buffers. The
-two predictor buffers' SRAM gates hang on the net one level above that
-branch's leaf drivers, and their wire from that net to the gates beside
-the macros loads it. That this sets the late branch is a reading of the
-placement, not a measured fact: no run with the gates placed beside the
-branch driver, or fed from the leaf level through a smaller cell, was made
-in the time of this release. The miss stands in ``signoff/pending``
-as ``clock_report``. Sign-off's own clock items pass: port registers lie
+``u_stall.pred_last_raddr``, which lie beside the predictor buffers. A
+first reading put this on the predictor buffers' SRAM gates, which hang on
+the net above that branch; timed on the extraction, the cause is the
+trunk net below it (section 7). The miss stands in ``signoff/pending`` as
+``clock_report``. Sign-off's own clock items pass: port registers lie
 within 30 ps of the mean, and the clock pin slew is 37.5 ps at TT against
 60 ps. The views and the view check passed (284 items, largest difference
 0.001 ps, after the self-test).
@@ -316,7 +313,104 @@ The fault entry of the clock report must pass on a clean copy, which the
 spread prevents, so release 2.0 is not released and not tagged until the
 spread is mended.
 
-7. Not run or open
+7. Clock trim after routing
+===========================
+
+The clock of clone 4 was read again on its own extraction, with the
+clock report's SPEF, by OpenSTA sessions at SS (scratch scripts, not in
+the repository). The 14 latest leaves (370 to 375.5 ps) hang on two
+trunk nets. One of them, ``clknet_5_18_0_clk_regs``, is driven from the
+channel between the two predictor buffers and reaches 18 leaf drivers on
+both sides of ``u_pred_buf1``: its routed wire is 92 um long against a
+bounding box of 41 um, and it took 20 ps of wire delay against 9 ps on
+the tree database's estimate. The earliest pins (307.9 ps) are gated
+flops behind stall gate clones fed from the left half of the tree, and
+one flop, ``u_rate.qp_clamped[3]``, hangs alone on a trunk net (313.7
+ps). On the tree database the same report read a spread of 58.6 ps; 9 ps
+came with routing.
+
+The trim was tried on copies of clone 4's routed database
+(``5_2_route.odb``), where every stage before it is clone 4's. Each row
+below gives the own clock report of the post-route database and hold and
+setup from OpenSTA on that report's extraction, one corner loaded at a
+time, the method that gives clone 4's sign-off hold of 7.90 ps exactly.
+
+==== ========================================== ======= ======= ========
+Try  Change                                     Spread  Setup   Hold FF
+                                                SS (ps) SS (ps) (ps)
+==== ========================================== ======= ======= ========
+1    two trunk buffers sized up, 23 delay       54.8    +8.5    +4.4
+     cells, repair in the same pass
+2    58 delay cells, no sizing, repair in the   49.2    +7.5    +3.6
+     same pass
+3    trim, route, extract and repair as two     52.2    stopped stopped
+     passes of one session
+4    as 3, held nets' guides restored           52.2    stopped stopped
+5    trim at the end of the route stage,        52.5    +7.4    +4.9
+     repair ahead of the fillers (e69b339)
+6    as 5, repair from placement estimates      52.6    +7.3    +7.8
+     with the extraction over them (d4a0915)
+==== ========================================== ======= ======= ========
+
+In try 1, sizing up the buffer of the late trunk net gained 7 ps on the
+extraction, but the net above it was routed again and clocked ``u_map1``
+5 ps later at FF, which took its inputs' hold to 4.4 ps. In try 2 the
+repair timed the delay cells before their nets were routed, 5 to 7 ps
+early, and a scan hop into a delayed flop came out at 3.6 ps. In tries 3
+and 4 the spread is the stage's own reading after the first pass; the
+second pass held 89,688 routed nets against 97,423 in the first, and the
+router stopped on guides that missed the pins of nets
+neither pass had changed. In try 5 design repair split a scan input off a
+long net, and the repair still timed it on the net's old wires (44 ps of
+hold); routed, it had 4.9 ps. Try 6 is the flow of commit d4a0915. Its
+trim, at the end of the route stage, read:
+
+::
+
+    clock trim: extracted clock spread 67.4 ps at SS, goal 50 ps
+    clock balance: round 0, 12795 sinks, 307.8 to 375.2 ps at SS, spread 67.4 ps, mean 342.9 ps
+    clock balance: round 1, 12795 sinks, 319.4 to 375.2 ps at SS, spread 55.8 ps, mean 344.1 ps
+    clock balance: 54 delay cells inserted
+    5_2_clock_trim: 54 instances new, resized or moved, 212 nets routed again (124 of them beside changed cells), 97423 held
+    5_2_clock_trim: 0 routing violations on the changed nets
+
+and the timing repair after it, in a session of its own:
+
+::
+
+    eco: extracted worst setup 5.22 ps, hold -1.71 ps, 16 pins over their slew limit
+    [INFO RSZ-0038] Inserted 15 buffers in 11 nets.
+    [INFO RSZ-0032] Inserted 12 hold buffers.
+    5_3_eco: 27 instances new, resized or moved, 124 nets routed again (74 of them beside changed cells), 97538 held
+    5_3_eco: 0 routing violations on the changed nets
+
+The own clock report of its result:
+
+::
+
+    clock corner sinks   count   min ps  mean ps   max ps
+    clk   slow  free     3568    334.5    347.9    375.3
+    clk   slow  gated    9216    322.8    344.6    362.4
+    clk   slow  sram       11    331.5    338.1    355.3
+    clk   fast  free     3568    214.4    222.9    246.4
+    clk   fast  gated    9216    205.8    219.4    231.4
+    clk   fast  sram       11    206.3    212.7    227.9
+    clock corner  spread ps insertion ps
+    clk   slow        52.6        375.3
+    clk   fast        40.6        246.4
+    CLOCK REPORT PASS
+
+The worst hold at FF is 7.80 ps at ``u_sched.i16_request_mode[0]`` (scan
+input), and the worst setup at SS +7.3 ps. These are trials on a copy of
+clone 4's routed database, not sign-off: fill, the final report, the GDS,
+sign-off and the other own checks were not run on them, and no clean
+build of commit d4a0915 has been made. The stages before detailed routing
+are unchanged by these commits (clone 5, a clean clone of f5078ec
+stopped in detailed routing, had clone 4's tree database byte for byte
+and the same global routing guides), so a clean build is expected to
+reach the trim with clone 4's routed block.
+
+8. Not run or open
 ==================
 
 The full rebuilds of releases 1.2 and 1.1 were not run again in this

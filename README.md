@@ -38,14 +38,24 @@ clone of commit d74cf73 with an empty `build/` (clone 4) gave SIGNOFF PASS
 for `mdu`, 28 checks passed, with `power_mw` 54.95 against the goal of 65.
 Every own check passed beside it but the clock report, whose spread of 67.6
 ps at SS misses the project's 60 ps (row `clock_report` of
-`signoff/pending`). The same RTL in clone 2, whose outline and pins were
-not yet release 1.2's, read 55.1 ps, so the miss is the tree that the
-builder made for this placement. Its views and view check passed. Its
-release bars (`signoff run --release`) passed 29 checks with record 16 of
-16 and failed only faults, 8 of 9: the clock report's fault entry cannot
-pass while the clean design fails that report. Later commits change
-documents, records and the comments of two flow files only. Release 2.0 is
-not tagged.
+`signoff/pending`). Its views and view check passed. Its release bars
+(`signoff run --release`) passed 29 checks with record 16 of 16 and failed
+only faults, 8 of 9: the clock report's fault entry cannot pass while the
+clean design fails that report. Release 2.0 is not tagged.
+
+Timed on its own extraction, clone 4's spread came from routing: a trunk
+net from the channel between the predictor buffers took 20 ps of wire
+delay against 9 ps estimated at the tree stage, and some gated branches
+came out early. Commits e69b339 and d4a0915 change the flow after detailed
+routing: the route stage now ends with a clock trim on extracted
+parasitics (delay cells in front of early branches, `flow/route_clock.tcl`
+and `flow/clock_balance.tcl`), and the timing repair ahead of the fillers
+runs in a session of its own on the trimmed block (plan section 11.5). On
+a copy of clone 4's routed database the two gave a clock report PASS with
+a spread of 52.6 ps at SS, hold 7.8 ps at FF and setup +7.3 ps at SS
+(`runs/power_recovery.rst` section 7). That is a trial, not sign-off: no
+clean build of the current flow has been run, so main no longer rebuilds
+clone 4's final database, and the figures below stay clone 4's.
 
 Every row comes from that sign-off run of clone 4 (d74cf73) unless it names
 another run.
@@ -66,7 +76,7 @@ another run.
 | Outline, pins, macros | release 1.2's kept | die 135.486 x 266.76 um (36,142 um2), every pin, macro place and the keep-out as in release 1.2 | floorplan and placed database of clone 4 compared with release 1.2's final database, `runs/power_recovery.rst` section 3 | closed |
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +6.8 ps at SS in `func`, worst at `u_recon.u_i4_pred.pred_blk[13]` (from `neighbor_above[9]`) | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
 | Hold at FF | at least 5 ps, both modes | +7.9 ps at FF, both modes | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
-| Clock tree | sign-off: clock pin slew 60 ps at TT; project: spread 60 ps, insertion 400 ps at SS | sign-off's clock items pass; own clock report: spread 67.6 ps at SS, over 60, insertion 375.5 ps (50.4 and 246.5 at FF) | `make signoff --record` and its own checks, release 2.0, clone 4 (d74cf73) | **open**: the spread misses the project's 60 ps (`signoff/pending`); clone 2 of the same RTL read 55.1 ps |
+| Clock tree | sign-off: clock pin slew 60 ps at TT; project: spread 60 ps, insertion 400 ps at SS | sign-off's clock items pass; own clock report: spread 67.6 ps at SS, over 60, insertion 375.5 ps (50.4 and 246.5 at FF) | `make signoff --record` and its own checks, release 2.0, clone 4 (d74cf73) | **open**: the spread misses the project's 60 ps (`signoff/pending`); the clock trim of d4a0915 read 52.6 ps on a copy of clone 4's routed database (trial 6, not signed off) |
 | Electrical | Liberty slew limits, a buffer at every port | 13 of 13 items | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
 | Stall and broadcast nets | positive slack, both corners, every mode | all positive | own checks of `make signoff`, release 2.0, clone 4 (d74cf73) | closed |
 | Floorplan checks | utilization, keep-out, pin edges, macros, chains, layers | all passed | own checks of `make signoff`, release 2.0, clone 4 (d74cf73) | closed |
