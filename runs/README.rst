@@ -134,6 +134,11 @@ clock trim try 5, clone 4's routed   e69b339 spread 52.5 ps, setup +7.4, hold +4
 database                                     at FF; not signed off
 clock trim try 6, clone 4's routed   d4a0915 clock report PASS, spread 52.6 ps at SS,
 database                                     setup +7.3, hold +7.8 ps at FF; not signed off
+make signoff, try 6's database       db7ecc1 SIGNOFF PASS, 29 passed, 55.03 mW, setup
+                                             +7.3, hold +7.8 ps; own checks pass; not a
+                                             clean build (clone 4's stages to routing)
+CI on a clean clone                  d4a0915 passed, 939 s, at 4 and 3 threads beside
+                                             the trial's sign-off
 ==================================== ======= ==================================================
 
 Records:

@@ -401,10 +401,20 @@ The own clock report of its result:
     CLOCK REPORT PASS
 
 The worst hold at FF is 7.80 ps at ``u_sched.i16_request_mode[0]`` (scan
-input), and the worst setup at SS +7.3 ps. These are trials on a copy of
-clone 4's routed database, not sign-off: fill, the final report, the GDS,
-sign-off and the other own checks were not run on them, and no clean
-build of commit d4a0915 has been made. The stages before detailed routing
+input), and the worst setup at SS +7.3 ps. Try 6's database was then
+taken through the final report and GDS, and ``make signoff
+SIGNOFF_FLAGS='-j 10'`` at commit db7ecc1 ran on it with its own checks,
+all of which passed:
+
+::
+
+    figures: bench_mb_cycles=480 synth_cells=90620 die_area_um2=36142 core_area_um2=34423
+      cell_area_um2=14005 wire_length_um=5.0709e+05 power_mw=55.034 period_ns=1
+      setup_slack_ns=0.007269 hold_slack_ns=0.007796
+    SIGNOFF PASS mdu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+That is not the release build: its stages up to detailed routing are
+clone 4's, copied, and no clean build of the current flow has been made. The stages before detailed routing
 are unchanged by these commits (clone 5, a clean clone of f5078ec
 stopped in detailed routing, had clone 4's tree database byte for byte
 and the same global routing guides), so a clean build is expected to
