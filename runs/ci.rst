@@ -131,3 +131,10 @@ release 1.2's outline and pins and whose Makefile has the pin list target,
 passed in 1,168 s (19.5 minutes) with an empty ``HOME`` and only ``PATH``
 and ``PDK_ROOT`` set, run as ``.ci/run NUM_CORES=4 SIGNOFF_CORES=3`` beside
 release 2.0's release bars at twelve threads.
+
+A clean clone of commit d4a0915, where the route stage ends with the clock
+trim and the timing repair runs in a session of its own, passed in 939 s
+(15.7 minutes) with an empty ``HOME`` and only ``PATH`` and ``PDK_ROOT``
+set, run as ``.ci/run NUM_CORES=4 SIGNOFF_CORES=3`` beside ``make signoff``
+at ten threads on the clock trim's try 6. Later commits change documents,
+records and the layout picture only.

@@ -287,7 +287,8 @@ release 1.2's, since no register gate was added.
 ===========
 
 ``runs/floorplan_units.png`` (``make picture``) shows the placed cells of
-clone 4's final database by unit. ``runs/clock_gates.png`` (``make
+try 6's final database by unit (section 7), which has clone 4's placement
+with 54 delay cells and 27 cells new, resized or moved by the repair. ``runs/clock_gates.png`` (``make
 gate-picture``) shows every clock gate with the sinks that it drives:
 
 ::

@@ -13,13 +13,14 @@ ASAP7 hard macro at 1.0 GHz with seven SRAMs.
 
 ![Placed cells of the final mdu colored by top-level unit: the register files on the west edge beside the stream intakes, the three SRAMs along the south edge, the reconstruction loop in the middle and the PLL keep-out at the northeast corner](runs/floorplan_units.png)
 
-The picture is the final database of release 2.0 (clone 4 of commit
-d74cf73), drawn by `make picture` (`scripts/floorplan_picture.tcl` and
-`.py`): each placed
-cell is colored by the top-level unit it belongs to, the macros are dark
-and the keep-out is hatched. The data flow runs from the stream intakes on
-the west edge through the reconstruction loop to the decision and rate
-logic on the east edge.
+The picture is the final database of the clock trim's try 6 (commit
+db7ecc1, on a copy of clone 4's routed database, `runs/power_recovery.rst`
+section 7), the latest routed run, drawn by `make picture`
+(`scripts/floorplan_picture.tcl` and `.py`): each placed cell is colored by
+the top-level unit it belongs to, the macros are dark and the keep-out is
+hatched. The data flow runs from the stream intakes on the west edge
+through the reconstruction loop to the decision and rate logic on the east
+edge.
 
 ## Targets and measured results
 
@@ -76,7 +77,7 @@ another run.
 | Outline, pins, macros | release 1.2's kept | die 135.486 x 266.76 um (36,142 um2), every pin, macro place and the keep-out as in release 1.2 | floorplan and placed database of clone 4 compared with release 1.2's final database, `runs/power_recovery.rst` section 3 | closed |
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +6.8 ps at SS in `func`, worst at `u_recon.u_i4_pred.pred_blk[13]` (from `neighbor_above[9]`) | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
 | Hold at FF | at least 5 ps, both modes | +7.9 ps at FF, both modes | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
-| Clock tree | sign-off: clock pin slew 60 ps at TT; project: spread 60 ps, insertion 400 ps at SS | sign-off's clock items pass; own clock report: spread 67.6 ps at SS, over 60, insertion 375.5 ps (50.4 and 246.5 at FF) | `make signoff --record` and its own checks, release 2.0, clone 4 (d74cf73) | **open**: the spread misses the project's 60 ps (`signoff/pending`); the clock trim of d4a0915 read 52.6 ps on a copy of clone 4's routed database (trial 6, not signed off) |
+| Clock tree | sign-off: clock pin slew 60 ps at TT; project: spread 60 ps, insertion 400 ps at SS | sign-off's clock items pass; own clock report: spread 67.6 ps at SS, over 60, insertion 375.5 ps (50.4 and 246.5 at FF) | `make signoff --record` and its own checks, release 2.0, clone 4 (d74cf73) | **open**: the spread misses the project's 60 ps (`signoff/pending`); the clock trim of d4a0915 read 52.6 ps on a copy of clone 4's routed database, and `make signoff` on that database (db7ecc1, try 6) passed with every own check; not a clean build |
 | Electrical | Liberty slew limits, a buffer at every port | 13 of 13 items | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
 | Stall and broadcast nets | positive slack, both corners, every mode | all positive | own checks of `make signoff`, release 2.0, clone 4 (d74cf73) | closed |
 | Floorplan checks | utilization, keep-out, pin edges, macros, chains, layers | all passed | own checks of `make signoff`, release 2.0, clone 4 (d74cf73) | closed |
@@ -88,7 +89,7 @@ another run.
 | Own checks on bad inputs | each own check fails on its planted fault | 8 of 9 fault entries; `clock_tree_lvt` errors because `make clock-report` fails without the fault | release bars, release 2.0, clone 4 (d74cf73) | open, with the clock spread |
 | Release 2.0 | `signoff run --release` passes, from a clean checkout | SIGNOFF FAIL: 29 passed, record 16 of 16, faults 8 of 9 | release bars, release 2.0, clone 4 (d74cf73) | open; release 2.0 is not tagged |
 | Releases 1.2 and 1.1 | rebuild from their commits | `make synth` at tag `v1.1` gives the synthesized netlist of release 1.2's build of release 1.1 (SHA-256 57d70f10...); the full rebuilds were last run in release 1.2's session | `make synth` at 8cc009a, this session | open in part; the full rebuild was not run again, and `signoff lock` at both tags now fails on the new lock |
-| CI time | aim 20 minutes | 1,168 s (19.5 minutes) on a clean clone of 9bcd56c beside the release bars at 12 threads; 848 s on 252ee0d beside a routing run | CI on a clean clone, `runs/ci.rst` | met on this machine, with little room while other runs share it |
+| CI time | aim 20 minutes | 939 s (15.7 minutes) on a clean clone of d4a0915, the last flow change, beside a sign-off run at 10 threads; 1,168 s on 9bcd56c beside the release bars at 12 threads | CI on a clean clone, `runs/ci.rst` | met on this machine, with little room while other runs share it |
 
 Open or limited in release 2.0: the SRAM timing and power rest on
 typical-only views and are estimates; six mutants survive (plan section
