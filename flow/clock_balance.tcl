@@ -4,11 +4,11 @@
 
 # Sourced by route_clock.tcl on the routed block, with the extracted
 # parasitics read for both corners. The tree builder balances on estimated
-# wires. On the routed block some branches come out later than the rest and some
-# gated branches earlier: in release 2.0's first routed build, a trunk net
-# whose leaves lie on both sides of a predictor buffer took 20 ps of wire
-# delay against 9 ps estimated, and the spread at SS rose from 58.6 ps on
-# the tree database to 67.6 ps.
+# wires. On the routed block some branches come out later than the rest
+# and some gated branches earlier: in release 2.0's first routed build, a
+# trunk net whose leaves lie on both sides of a predictor buffer took
+# 20 ps of wire delay against 9 ps estimated, and the spread at SS rose
+# from 58.6 ps on the tree database to 67.6 ps.
 #
 # The late arrival at SS of every register and SRAM clock pin of clk is
 # measured, and a window of MDU_ECO_CLOCK_SPREAD ps is set below the latest

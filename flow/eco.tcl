@@ -11,12 +11,11 @@ source flow/eco_lib.tcl
 set eco_hold_margin  $::env(MDU_ECO_HOLD_MARGIN)
 set eco_setup_margin $::env(MDU_ECO_SETUP_MARGIN)
 
-# Placement estimates go in first and the extraction over them. The
-# resizer estimates again each net that it changes, which then no longer
-# matches its extracted wires; with no estimate it used wire load models,
-# and a scan input that design repair had split off a long net kept its
-# old, slow wire in the repair's timing: on release 2.0's trimmed block it
-# read 44 ps of hold and came out at 4.9 ps once routed.
+# Placement estimates go in first and the extraction over them, so that
+# the resizer estimates again each net that it changes. Without them a net
+# that design repair split kept its old extracted wires in the repair's
+# timing: on release 2.0's trimmed block a scan input split off a long net
+# read 44 ps of hold there and came out at 4.9 ps once routed.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 eco_extract $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.spef \
