@@ -25,25 +25,25 @@ are given in the interface document, and the function in the plan.
 Release 2.0 is the block to integrate. It is a respin of the whole block
 from RTL, with the function of release 1.2 (the QP step limit of the plan,
 section 6.4, now in the sources) and a clock gate on each SRAM port, which
-cuts the power on the workload from 82.55 to 54.95 mW (the plan, section
+cuts the power on the workload from 82.55 to 55.03 mW (the plan, section
 14). Its outline, pins, pin order, macro places and PLL keep-out are those
 of release 1.2, compared item by item with release 1.2's final database,
 so sections 2 to 4 and 6 to 9 hold unchanged. It was built from a clean
-checkout of commit d74cf73 with an empty build folder and signed off
-there, with every own check passing (run record "power recovery, release
-2.0"). Its clock tree, latencies, slacks, power and drop differ from
+checkout of commit 3ec58a3 with an empty build folder (clone 6) and
+signed off there, with every own check passing (run record "power
+recovery, release 2.0", section 8). Its clock tree, latencies, slacks, power and drop differ from
 release 1.2's, and the figures below and in sections 5, 10, 11 and 12 are
 release 2.0's.
 
 =============================== ================ ================
 Figure                          Release 1.2      Release 2.0
 =============================== ================ ================
-Standard cells, without fill    98,044           97,394
+Standard cells, without fill    98,044           97,454
 and taps
-Cell area                       14,081.5 um2     13,997.9 um2
-Setup slack, SS, ``func``       +2.5 ps          +6.8 ps
-Hold slack, FF, both modes      +8.15 ps         +7.9 ps
-Power on the workload           82.55 mW         54.95 mW
+Cell area                       14,081.5 um2     14,003.9 um2
+Setup slack, SS, ``func``       +2.5 ps          +7.85 ps
+Hold slack, FF, both modes      +8.15 ps         +7.88 ps
+Power on the workload           82.55 mW         55.03 mW
 Static drop, VDD and VSS        1.27%, 1.16%     1.28%, 1.06%
 =============================== ================ ================
 
@@ -213,50 +213,45 @@ interface and of hold on the other. Sign-off allows a port register at most
 
 The arrivals at the clock pins of release 2.0's final database, routed and
 extracted, are given below in ps for each group of sinks (own clock report
-of clone 4, run record "power recovery, release 2.0", section 4). Gated
+of clone 6, run record "power recovery, release 2.0", section 8). Gated
 sinks take their clock through a stall clock gate, free sinks straight from
 the tree, and each SRAM clock pin through its own clock gate.
 
 ====== ====== ========== ====== ========= ====== =======
 Clock  Corner Sinks      Count  Earliest  Mean   Latest
 ====== ====== ========== ====== ========= ====== =======
-clk    SS     free       3,568  313.7     348.1  375.5
-clk    SS     gated      9,216  307.9     341.1  362.0
-clk    SS     SRAM pins  11     331.7     338.4  355.2
-clk    FF     free       3,568  203.1     223.0  246.5
-clk    FF     gated      9,216  196.0     217.2  230.8
-clk    FF     SRAM pins  11     206.5     212.8  227.8
+clk    SS     free       3,568  333.0     347.8  375.1
+clk    SS     gated      9,216  320.6     343.9  361.3
+clk    SS     SRAM pins  11     331.3     338.0  355.1
+clk    FF     free       3,568  214.4     222.8  246.2
+clk    FF     gated      9,216  204.8     218.9  230.8
+clk    FF     SRAM pins  11     206.2     212.6  227.7
 pclk   SS     free       217    90.1      92.1   94.6
 pclk   FF     free       217    55.5      57.2   59.2
 ====== ====== ========== ====== ========= ====== =======
 
-Weighted by count, the mean arrival at the 12,795 ``clk`` sinks is 343.0 ps
-at SS and 218.8 ps at FF.
+Weighted by count, the mean arrival at the 12,795 ``clk`` sinks is 345.0 ps
+at SS and 220.0 ps at FF.
 
 The project's targets for the tree are a spread of at most 60 ps at every
 corner and an insertion delay of at most 400 ps at SS. Release 2.0 meets
-the insertion delay and misses the spread at SS, as given below in ps. The
-free flops alone spread over 61.8 ps there. Sign-off's own clock items
-pass, with every port register within 30 ps of the mean. The tree has
-3,046 buffers and inverters on ``clk`` and 49 on ``pclk``.
+both, as given below in ps. Sign-off's own clock items pass, with every
+port register within 30 ps of the mean. The tree has 3,100 buffers,
+inverters and delay cells on ``clk`` and 49 on ``pclk``.
 
 ====== ====== ======= =========
 Clock  Corner Spread  Insertion
 ====== ====== ======= =========
-clk    SS     67.6    375.5
-clk    FF     50.4    246.5
+clk    SS     54.5    375.1
+clk    FF     41.4    246.2
 pclk   SS     4.6     94.6
 pclk   FF     3.7     59.2
 ====== ====== ======= =========
 
-The flow now trims the clock after detailed routing, with delay cells in
-front of the early branches (the plan, section 11.5). Tried on a copy of
-this build's routed database, the trim gave a spread of 52.6 ps at SS and
-40.6 ps at FF, with the earliest gated sinks at 322.8 ps at SS, the latest
-sinks within 0.2 ps of the figures above and the count-weighted mean of
-the ``clk`` sinks at 345.5 ps at SS and 220.4 ps at FF (2.5 and 1.6 ps
-later). That build has not been signed off, and every figure in this
-datasheet stays clone 4's.
+The flow trims the clock after detailed routing, with delay cells in
+front of the early branches (the plan, section 11.5): in this build, 54
+delay cells took the spread at SS from 67.4 ps on the routed database to
+54.5 ps on the final one.
 
 Each SRAM clock pin has a clock gate of its own, fed one level above the
 driver of the nearest register leaf (the plan, section 11.4), and the tree
@@ -520,7 +515,7 @@ typical only, so these figures are estimates.
 11.2 Block power
 ----------------
 
-Sign-off's power check gives 54.95 mW for the whole block on the workload
+Sign-off's power check gives 55.03 mW for the whole block on the workload
 at 1.0 GHz, of which the SRAMs take 13.4 mW, the clock network 22.7 mW, the
 flops 16.2 mW and leakage 1.2 mW. The chip's power budget takes this
 figure. Release 1.2 drew 82.55 mW.
@@ -618,8 +613,8 @@ view as its minimum library (in OpenSTA, ``read_liberty -max`` and
 already hold the block's derates, so the chip sets its cell derate on the
 ``mdu`` cell to 1.0, early and late, to avoid derating them twice.
 
-Release 2.0's views, built from the final database of clone 4 of commit
-d74cf73, pass the same view check (284 items, largest difference 0.001 ps,
+Release 2.0's views, built from the final database of clone 6 of commit
+3ec58a3, pass the same view check (284 items, largest difference 0.001 ps,
 after its self-test), and its LEF has release 1.2's outline and pins. The
 figures that follow, up to the view check's self-test, were read on
 release 1.1's views and were not read again. On the final database of a clean
@@ -667,8 +662,8 @@ derate of section 5.1.
 14. Open items
 ==============
 
-Every sign-off check passes on release 2.0 (run record "power recovery,
-release 2.0"), as on releases 1.1 and 1.2 (tags ``v1.1`` and ``v1.2``), and
+Every sign-off check and every own check passes on release 2.0 (run
+record "power recovery, release 2.0", section 8), as on releases 1.1 and 1.2 (tags ``v1.1`` and ``v1.2``), and
 the items below stay open for the chip team.
 
 =============== ========================================= ================================
@@ -677,7 +672,4 @@ Item            Where                                     State
 SRAM views      sections 11.1 and 13                      typical only, so SRAM power and
                                                           timing are estimates
 Chip drop share section 12                                the chip's budget B is not set
-Clock spread    section 5.2                               67.6 ps at SS in release 2.0,
-                                                          over the project's 60 ps;
-                                                          sign-off's clock items pass
 =============== ========================================= ================================

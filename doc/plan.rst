@@ -817,7 +817,9 @@ buffer was then routed again and moved an SRAM clock on it 5 ps later at
 FF, which took the SRAM's input hold from 9.1 ps to 4.4 ps. On clone 4's
 routed block the trim put 54 delay cells in front of stall gate clones,
 register tree leaves and one flop, and the spread of its extraction fell
-from 67.4 to 52.2 ps.
+from 67.4 to 52.2 ps. The clean build of commit 3ec58a3 (clone 6), whose
+routed block is clone 4's byte for byte, put in the same 54 cells, and its
+final database read 54.5 ps at SS and 41.4 ps at FF.
 
 The timing repair runs in a session of its own and extracts the trimmed
 block again, because a delay cell's own nets have no extracted wires until
@@ -1359,4 +1361,7 @@ release 1.2 and within 0.05 mW of the placed estimate (run record "power
 recovery, release 2.0"). Its own clock report read a spread of 67.6 ps at
 SS, over the 60 ps of section 11.4, set by the free flops of a tree that
 the builder made for the placement with release 1.2's pins. The same RTL
-with the pins that the placer chose had read 55.1 ps.
+with the pins that the placer chose had read 55.1 ps. With the clock trim
+of section 11.5, the clean build of commit 3ec58a3 signed off at 55.03 mW,
+27.52 mW under release 1.2, with a spread of 54.5 ps at SS and every own
+check and release bar passing; it is release 2.0 (tag ``v2.0``).

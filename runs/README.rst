@@ -49,6 +49,7 @@ release 2.0 clone 1     b882cf9 drt      2     +0.0    0      +15.0    0    not 
 release 2.0 clone 2     f02c388 final    2     +16.7   0      +9.5     0    0 deck    97,076, 13,974.3
 release 2.0 clone 3     48d53f6 cts      2     +0.0    0      +15.0    n/a  not run   stopped after the tree
 release 2.0 clone 4     d74cf73 final    2     +6.8    0      +7.9     0    0 deck    97,394, 13,997.9
+release 2.0 clone 6     3ec58a3 final    2     +7.85   0      +7.88    0    0 deck    97,454, 14,003.9
 ======================= ======= ======== ===== ======= ====== ======== ==== ========= ====================
 
 The sign-off, check and CI runs on the finished databases are listed
@@ -139,6 +140,12 @@ make signoff, try 6's database       db7ecc1 SIGNOFF PASS, 29 passed, 55.03 mW, 
                                              clean build (clone 4's stages to routing)
 CI on a clean clone                  d4a0915 passed, 939 s, at 4 and 3 threads beside
                                              the trial's sign-off
+make signoff --record, 2.0 clone 6   3ec58a3 PASS: 28 passed, 55.03 mW, setup +7.85, hold
+                                             +7.88 ps; own checks pass, clock spread 54.5
+                                             ps at SS; 2 h 26 min from an empty build/
+views and view check, 2.0 clone 6    3ec58a3 PASS: 284 items, after its self-test
+release bars, 2.0 clone 6            3ec58a3 PASS: 30 passed, faults 9 of 9, record 16
+                                             of 16; release 2.0, tag v2.0
 ==================================== ======= ==================================================
 
 Records:
@@ -147,9 +154,9 @@ Records:
   clock network part and unit, and the workload's register and SRAM port
   activity.
 * ``power_recovery.rst``: release 2.0, the SRAM clock gates, the estimates
-  before routing, the four clean builds and the sign-off with power by group
-  and unit before and after, and the clock trim after routing tried on
-  clone 4's routed block.
+  before routing, the clean builds and the sign-off with power by group
+  and unit before and after, the clock trim after routing tried on
+  clone 4's routed block, and clone 6, the signed-off build of release 2.0.
 
 * ``trial_synthesis.rst``: cell counts at two and three lanes, choice of
   ``LANES``.

@@ -287,8 +287,8 @@ release 1.2's, since no register gate was added.
 ===========
 
 ``runs/floorplan_units.png`` (``make picture``) shows the placed cells of
-try 6's final database by unit (section 7), which has clone 4's placement
-with 54 delay cells and 27 cells new, resized or moved by the repair. ``runs/clock_gates.png`` (``make
+clone 6's final database by unit (section 8), which has clone 4's placement
+with 54 delay cells and 23 cells new, resized or moved by the repair. ``runs/clock_gates.png`` (``make
 gate-picture``) shows every clock gate with the sinks that it drives:
 
 ::
@@ -301,7 +301,7 @@ gate-picture``) shows every clock gate with the sinks that it drives:
     sram           11     11        8.2       19.7
 
 The release bars, ``signoff run signoff/mdu.toml --release -j 12 --out
-build/signoff_release`` on the same build, ended:
+build/signoff_release`` on clone 4, ended:
 
 ::
 
@@ -311,8 +311,7 @@ build/signoff_release`` on the same build, ended:
     SIGNOFF FAIL mdu (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels
 
 The fault entry of the clock report must pass on a clean copy, which the
-spread prevents, so release 2.0 is not released and not tagged until the
-spread is mended.
+spread prevented on clone 4. Clone 6's release bars are in section 8.
 
 7. Clock trim after routing
 ===========================
@@ -421,7 +420,95 @@ stopped in detailed routing, had clone 4's tree database byte for byte
 and the same global routing guides), so a clean build is expected to
 reach the trim with clone 4's routed block.
 
-8. Not run or open
+8. Clean build of the current flow (clone 6)
+============================================
+
+Clone 6 is a clean clone of commit 3ec58a3, built by ``make signoff
+SIGNOFF_FLAGS='--record -j 10'`` from an empty ``build/`` in 2 h 26 min,
+sign-off and own checks included. Its tree database is clone 4's byte for
+byte, with the same global routing guides, and the router's database
+(``5_2_route_untrimmed.odb``) is clone 4's ``5_2_route.odb`` byte for
+byte. The route stage, trim included, took 90 minutes at 13 threads and
+38.6 GB at its peak. The trim at its end read the same sinks as try 6 and
+inserted 54 delay cells:
+
+::
+
+    clock trim: extracted clock spread 67.4 ps at SS, goal 50 ps
+    clock balance: round 0, 12795 sinks, 307.8 to 375.2 ps at SS, spread 67.4 ps, mean 342.9 ps
+    clock balance: round 1, 12795 sinks, 319.4 to 375.2 ps at SS, spread 55.8 ps, mean 344.1 ps
+    clock balance: 54 delay cells inserted
+    5_2_clock_trim: 54 instances new, resized or moved, 156 nets routed again (68 of them beside changed cells), 97195 held
+    5_2_clock_trim: 0 routing violations on the changed nets
+
+Try 6 routed 212 nets again at this step from the same database; the
+cause of that difference was not looked into. The timing repair ahead of
+the fillers read:
+
+::
+
+    eco: extracted worst setup 4.59 ps, hold -0.87 ps, 27 pins over their slew limit
+    [INFO RSZ-0038] Inserted 13 buffers in 10 nets.
+    [INFO RSZ-0032] Inserted 10 hold buffers.
+    5_3_eco: 23 instances new, resized or moved, 106 nets routed again (63 of them beside changed cells), 97552 held
+    5_3_eco: 0 routing violations on the changed nets
+
+Sign-off gave:
+
+::
+
+    figures: bench_mb_cycles=480 synth_cells=90620 die_area_um2=36142 core_area_um2=34423
+      cell_area_um2=14004 wire_length_um=5.0705e+05 power_mw=55.029 period_ns=1
+      setup_slack_ns=0.00785 hold_slack_ns=0.007881
+    SIGNOFF PASS mdu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst setup path at SS runs from ``u_recon.dq_scale[13]`` to
+``u_recon.hadamard_source[71]`` (+7.85 ps), and the worst hold at FF, in
+both modes, from ``u_refresh.write_word[65]`` to the ``wd_in[65]`` pin of
+``u_map1`` (+7.88 ps), as in clone 4. The drop is 1.28% on VDD and 1.06%
+on VSS. Sign-off's clock pin slew is 37.6 ps at TT, and every port
+register lies within 27.1 ps of the mean at SS. 97,454 cells are placed
+without fill and taps, 8,303 of them SLVT (8.5%).
+
+Every own check passed beside it, the clock report with:
+
+::
+
+    clock corner sinks   count   min ps  mean ps   max ps
+    clk   slow  free     3568    333.0    347.8    375.1
+    clk   slow  gated    9216    320.6    343.9    361.3
+    clk   slow  sram       11    331.3    338.0    355.1
+    clk   fast  free     3568    214.4    222.8    246.2
+    clk   fast  gated    9216    204.8    218.9    230.8
+    clk   fast  sram       11    206.2    212.6    227.7
+    clock corner  spread ps insertion ps
+    clk   slow        54.5        375.1
+    clk   fast        41.4        246.2
+    CLOCK REPORT PASS
+
+``make power-analysis`` on its sign-off folder gives, by group: SRAM
+Liberty 2.89 mW, SRAM allowance 10.50 mW, clock tree above the stall gates
+7.76 mW (with dummy loads), stall gates and clones 1.44 mW, SRAM clock
+gates 0.02 mW, clock buffers and dummy loads below the gates 13.47 mW,
+``pclk`` tree 0.03 mW, flops 16.18 mW, logic 2.73 mW: 55.03 mW, 27.52 mW
+under release 1.2. The 54 delay cells and the repair's cells add 0.08 mW
+to the clock tree above the gates against clone 4 (7.68 mW). The views
+and the view check passed (284 items, after the self-test).
+``runs/floorplan_units.png`` is clone 6's final database; the clock gate
+picture (``make gate-picture``) came out byte for byte as clone 4's.
+
+The release bars, ``signoff run signoff/mdu.toml --release -j 12 --out
+build/signoff_release`` on clone 6's build, ended:
+
+::
+
+    PASS  faults       9 of 9 items passed, 605 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mdu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Release 2.0 is signed off on clone 6 and tagged ``v2.0``.
+
+9. Not run or open
 ==================
 
 The full rebuilds of releases 1.2 and 1.1 were not run again in this

@@ -13,9 +13,9 @@ ASAP7 hard macro at 1.0 GHz with seven SRAMs.
 
 ![Placed cells of the final mdu colored by top-level unit: the register files on the west edge beside the stream intakes, the three SRAMs along the south edge, the reconstruction loop in the middle and the PLL keep-out at the northeast corner](runs/floorplan_units.png)
 
-The picture is the final database of the clock trim's try 6 (commit
-db7ecc1, on a copy of clone 4's routed database, `runs/power_recovery.rst`
-section 7), the latest routed run, drawn by `make picture`
+The picture is the final database of clone 6, the signed-off build of
+release 2.0 (a clean clone of commit 3ec58a3, `runs/power_recovery.rst`
+section 8), drawn by `make picture`
 (`scripts/floorplan_picture.tcl` and `.py`): each placed cell is colored by
 the top-level unit it belongs to, the macros are dark and the keep-out is
 hatched. The data flow runs from the stream intakes on the west edge
@@ -24,70 +24,65 @@ edge.
 
 ## Targets and measured results
 
-**Release 2.0**, not yet released or tagged, is the current build: a respin
+**Release 2.0** (tag `v2.0`) is the current build: a respin
 of the whole block from RTL that cuts its power on the locked workload from
-82.55 mW to 54.95 mW, at the same clock, outline, pins, macro places and
+82.55 mW to 55.03 mW, at the same clock, outline, pins, macro places and
 function as release 1.2. Each SRAM port is clocked through a clock gate of
 its own, enabled by the port's own enable, because the SRAM views charge
 every edge of every clock pin whether the port is used or not (plan section
 14, `runs/power_analysis.rst`, `runs/power_recovery.rst`). The QP step of
 release 1.2 is now in the sources.
 
-Sign-off passes, but one own check does not, so release 2.0 is **not fully
-signed off**: `make signoff SIGNOFF_FLAGS='--record -j 10'` on a clean
-clone of commit d74cf73 with an empty `build/` (clone 4) gave SIGNOFF PASS
-for `mdu`, 28 checks passed, with `power_mw` 54.95 against the goal of 65.
-Every own check passed beside it but the clock report, whose spread of 67.6
-ps at SS misses the project's 60 ps (row `clock_report` of
-`signoff/pending`). Its views and view check passed. Its release bars
-(`signoff run --release`) passed 29 checks with record 16 of 16 and failed
-only faults, 8 of 9: the clock report's fault entry cannot pass while the
-clean design fails that report. Release 2.0 is not tagged.
+It is **signed off**: `make signoff SIGNOFF_FLAGS='--record -j 10'` on a
+clean clone of commit 3ec58a3 with an empty `build/` (clone 6) built the
+block in 2 h 26 min and gave SIGNOFF PASS for `mdu`, 28 checks passed,
+with `power_mw` 55.03 against the goal of 65, and every own check passed
+beside it, the clock report with a spread of 54.5 ps at SS. Its views and
+view check passed, and its release bars (`signoff run --release`) with
+SIGNOFF PASS, 30 checks passed, faults 9 of 9 and record 16 of 16.
+`signoff/pending` is empty.
 
-Timed on its own extraction, clone 4's spread came from routing: a trunk
-net from the channel between the predictor buffers took 20 ps of wire
-delay against 9 ps estimated at the tree stage, and some gated branches
-came out early. Commits e69b339 and d4a0915 change the flow after detailed
-routing: the route stage now ends with a clock trim on extracted
-parasitics (delay cells in front of early branches, `flow/route_clock.tcl`
-and `flow/clock_balance.tcl`), and the timing repair ahead of the fillers
-runs in a session of its own on the trimmed block (plan section 11.5). On
-a copy of clone 4's routed database the two gave a clock report PASS with
-a spread of 52.6 ps at SS, hold 7.8 ps at FF and setup +7.3 ps at SS
-(`runs/power_recovery.rst` section 7). That is a trial, not sign-off: no
-clean build of the current flow has been run, so main no longer rebuilds
-clone 4's final database, and the figures below stay clone 4's.
+The build before it, clone 4 of commit d74cf73, signed off at 54.95 mW but
+failed the own clock report with a spread of 67.6 ps at SS. Timed on its
+own extraction, a trunk net from the channel between the predictor buffers
+took 20 ps of wire delay against 9 ps estimated at the tree stage, and some
+gated branches came out early. Commits e69b339 and d4a0915 changed the flow
+after detailed routing: the route stage ends with a clock trim on
+extracted parasitics (delay cells in front of early branches,
+`flow/route_clock.tcl` and `flow/clock_balance.tcl`), and the timing
+repair ahead of the fillers runs in a session of its own on the trimmed
+block (plan section 11.5, `runs/power_recovery.rst` sections 7 and 8).
 
-Every row comes from that sign-off run of clone 4 (d74cf73) unless it names
+Every row comes from that sign-off run of clone 6 (3ec58a3) unless it names
 another run.
 
 | Target | Specification | Measured, release 2.0 | Run | State |
 |---|---|---|---|---|
-| Power | at most 65 mW on the workload (goal of the locked limits) | 54.95 mW, of it SRAMs 13.39 mW (1.5 mW each included), clock network 22.65 mW, flops 16.18 mW | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed; SRAM figures are estimates from typical-only views |
-| Power saving | SRAM clock gates, 27.6 mW by the plan (section 14.3) | 27.60 mW against release 1.2; estimates before routing 54.9 mW (placed) and 55.2 mW (clock tree) | `make power-estimate` on clones 1 (b882cf9) and 2 (f02c388), `runs/power_recovery.rst` section 2 | closed |
-| Throughput | at most 480 cycles per MB (`mb_cycles`) | 480 | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
-| Bit-exact decisions | every decision equals the model's | 16 of 16 bench items (12 runs), both netlists in gate simulation (24 of 24) | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
-| QP step | QP moves at most 2 from the MB before in its row; row starts take the formula's QP | runs `case=qpstep` and `case=qprow` pass among the twelve | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
-| Equivalence | final netlist equals the synthesized one and the RTL | equiv 6 of 6, rtl 6 of 6 | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, control 80.0% | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed; six survivors, listed with their reasons in the plan, section 12.2 |
-| Coverage | 90% of lines and branches | 99.2% lines, 97.5% branches | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
+| Power | at most 65 mW on the workload (goal of the locked limits) | 55.03 mW, of it SRAMs 13.39 mW (1.5 mW each included), clock network 22.73 mW, flops 16.18 mW | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed; SRAM figures are estimates from typical-only views |
+| Power saving | SRAM clock gates, 27.6 mW by the plan (section 14.3) | 27.52 mW against release 1.2 (27.60 mW on clone 4); estimates before routing 54.9 mW (placed) and 55.2 mW (clock tree) | `make power-estimate` on clones 1 (b882cf9) and 2 (f02c388), `runs/power_recovery.rst` section 2 | closed |
+| Throughput | at most 480 cycles per MB (`mb_cycles`) | 480 | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed |
+| Bit-exact decisions | every decision equals the model's | 16 of 16 bench items (12 runs), both netlists in gate simulation (24 of 24) | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed |
+| QP step | QP moves at most 2 from the MB before in its row; row starts take the formula's QP | runs `case=qpstep` and `case=qprow` pass among the twelve | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed |
+| Equivalence | final netlist equals the synthesized one and the RTL | equiv 6 of 6, rtl 6 of 6 | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, control 80.0% | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed; six survivors, listed with their reasons in the plan, section 12.2 |
+| Coverage | 90% of lines and branches | 99.2% lines, 97.5% branches | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed |
 | SRAM gates open when used | each gate ticks in exactly its port's access cycles | eleven gate checks pass in all twelve runs; each fails on its scratch edit | `make sim` in CI on a clean clone of 9bcd56c | closed |
-| Four-state reset | no control output unknown after reset | 5,292 checks, 0 failed | own checks of `make signoff`, release 2.0, clone 4 (d74cf73) | closed |
-| Placed cells | ceiling 200,000 | 97,394 placed (no fill or taps) | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
-| Outline, pins, macros | release 1.2's kept | die 135.486 x 266.76 um (36,142 um2), every pin, macro place and the keep-out as in release 1.2 | floorplan and placed database of clone 4 compared with release 1.2's final database, `runs/power_recovery.rst` section 3 | closed |
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +6.8 ps at SS in `func`, worst at `u_recon.u_i4_pred.pred_blk[13]` (from `neighbor_above[9]`) | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
-| Hold at FF | at least 5 ps, both modes | +7.9 ps at FF, both modes | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
-| Clock tree | sign-off: clock pin slew 60 ps at TT; project: spread 60 ps, insertion 400 ps at SS | sign-off's clock items pass; own clock report: spread 67.6 ps at SS, over 60, insertion 375.5 ps (50.4 and 246.5 at FF) | `make signoff --record` and its own checks, release 2.0, clone 4 (d74cf73) | **open**: the spread misses the project's 60 ps (`signoff/pending`); the clock trim of d4a0915 read 52.6 ps on a copy of clone 4's routed database, and `make signoff` on that database (db7ecc1, try 6) passed with every own check; not a clean build |
-| Electrical | Liberty slew limits, a buffer at every port | 13 of 13 items | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
-| Stall and broadcast nets | positive slack, both corners, every mode | all positive | own checks of `make signoff`, release 2.0, clone 4 (d74cf73) | closed |
-| Floorplan checks | utilization, keep-out, pin edges, macros, chains, layers | all passed | own checks of `make signoff`, release 2.0, clone 4 (d74cf73) | closed |
-| Routing layers | M1 to M7 signals, M8 and M9 power | no signal above M7; no router violation, no open or short | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
-| DRC and LVS | kit deck clean, pins on their nets | DRC 3 of 3 items, LVS 7 of 7 | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed |
-| SLVT share | at most 28% of cells | 8.5% (8,256 of 97,394) | own checks of `make signoff`, release 2.0, clone 4 (d74cf73) | closed |
-| IR drop | 3% static per rail | VDD 1.28% (8.95 mV), VSS 1.06% (7.42 mV) | `make signoff --record`, release 2.0, clone 4 (d74cf73) | closed; estimate, as the SRAM power |
-| Hand-off views | Liberty with the sign-off derates, earliest and latest arcs | late and early view per corner; view check 284 items PASS after its self-test | `make views` and `make view-check`, release 2.0, clone 4 (d74cf73) | closed; SRAM arcs from typical-only views are estimates |
-| Own checks on bad inputs | each own check fails on its planted fault | 8 of 9 fault entries; `clock_tree_lvt` errors because `make clock-report` fails without the fault | release bars, release 2.0, clone 4 (d74cf73) | open, with the clock spread |
-| Release 2.0 | `signoff run --release` passes, from a clean checkout | SIGNOFF FAIL: 29 passed, record 16 of 16, faults 8 of 9 | release bars, release 2.0, clone 4 (d74cf73) | open; release 2.0 is not tagged |
+| Four-state reset | no control output unknown after reset | 5,292 checks, 0 failed | own checks of `make signoff`, release 2.0, clone 6 (3ec58a3) | closed |
+| Placed cells | ceiling 200,000 | 97,454 placed (no fill or taps) | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed |
+| Outline, pins, macros | release 1.2's kept | die 135.486 x 266.76 um (36,142 um2), every pin, macro place and the keep-out as in release 1.2 | floorplan and placed database of clone 4 compared with release 1.2's final database, `runs/power_recovery.rst` section 3; clone 6 has clone 4's tree database byte for byte and passes the same floorplan checks | closed |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +7.85 ps at SS in `func`, worst at `u_recon.hadamard_source[71]` (from `u_recon.dq_scale[13]`) | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed |
+| Hold at FF | at least 5 ps, both modes | +7.88 ps at FF, both modes, worst at the SRAM input `u_map1.u_macro/wd_in[65]` | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed |
+| Clock tree | sign-off: clock pin slew 60 ps at TT; project: spread 60 ps, insertion 400 ps at SS | sign-off's clock items pass (clock pin slew 37.6 ps at TT); own clock report: spread 54.5 ps, insertion 375.1 ps at SS (41.4 and 246.2 at FF), after the clock trim's 54 delay cells | `make signoff --record` and its own checks, release 2.0, clone 6 (3ec58a3) | closed; clone 4 (d74cf73), without the trim, read 67.6 ps at SS
+| Electrical | Liberty slew limits, a buffer at every port | 13 of 13 items | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed |
+| Stall and broadcast nets | positive slack, both corners, every mode | all positive | own checks of `make signoff`, release 2.0, clone 6 (3ec58a3) | closed |
+| Floorplan checks | utilization, keep-out, pin edges, macros, chains, layers | all passed | own checks of `make signoff`, release 2.0, clone 6 (3ec58a3) | closed |
+| Routing layers | M1 to M7 signals, M8 and M9 power | no signal above M7; no router violation, no open or short | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed |
+| DRC and LVS | kit deck clean, pins on their nets | DRC 3 of 3 items, LVS 7 of 7 | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed |
+| SLVT share | at most 28% of cells | 8.5% (8,303 of 97,454) | own checks of `make signoff`, release 2.0, clone 6 (3ec58a3) | closed |
+| IR drop | 3% static per rail | VDD 1.28% (8.95 mV), VSS 1.06% (7.42 mV) | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed; estimate, as the SRAM power |
+| Hand-off views | Liberty with the sign-off derates, earliest and latest arcs | late and early view per corner; view check 284 items PASS after its self-test | `make views` and `make view-check`, release 2.0, clone 6 (3ec58a3) | closed; SRAM arcs from typical-only views are estimates |
+| Own checks on bad inputs | each own check fails on its planted fault | 9 of 9 fault entries | release bars, release 2.0, clone 6 (3ec58a3) | closed; clone 4 (d74cf73) passed 8 of 9, as its clean copy failed the clock report |
+| Release 2.0 | `signoff run --release` passes, from a clean checkout | SIGNOFF PASS: 30 passed, record 16 of 16, faults 9 of 9 | release bars, release 2.0, clone 6 (3ec58a3) | closed; tagged `v2.0` |
 | Releases 1.2 and 1.1 | rebuild from their commits | `make synth` at tag `v1.1` gives the synthesized netlist of release 1.2's build of release 1.1 (SHA-256 57d70f10...); the full rebuilds were last run in release 1.2's session | `make synth` at 8cc009a, this session | open in part; the full rebuild was not run again, and `signoff lock` at both tags now fails on the new lock |
 | CI time | aim 20 minutes | 939 s (15.7 minutes) on a clean clone of d4a0915, the last flow change, beside a sign-off run at 10 threads; 1,168 s on 9bcd56c beside the release bars at 12 threads | CI on a clean clone, `runs/ci.rst` | met on this machine, with little room while other runs share it |
 
