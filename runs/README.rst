@@ -146,6 +146,7 @@ make signoff --record, 2.0 clone 6   3ec58a3 PASS: 28 passed, 55.03 mW, setup +7
 views and view check, 2.0 clone 6    3ec58a3 PASS: 284 items, after its self-test
 release bars, 2.0 clone 6            3ec58a3 PASS: 30 passed, faults 9 of 9, record 16
                                              of 16; release 2.0, tag v2.0
+CI on a clean clone                  6726e85 passed, 911 s, alone on the machine
 ==================================== ======= ==================================================
 
 Records:

@@ -138,3 +138,8 @@ trim and the timing repair runs in a session of its own, passed in 939 s
 set, run as ``.ci/run NUM_CORES=4 SIGNOFF_CORES=3`` beside ``make signoff``
 at ten threads on the clock trim's try 6. Later commits change documents,
 records and the layout picture only.
+
+A clean clone of commit 6726e85, release 2.0's sign-off records (no flow
+input changed after d4a0915), passed in 911 s (15.2 minutes) with an empty
+``HOME`` and only ``PATH`` and ``PDK_ROOT`` set, run as ``.ci/run`` with
+the default thread counts and no other run on the machine.

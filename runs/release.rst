@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. release.rst  Release bars on run final base
+.. release.rst  Release bars and final checksums of each release
 .. ---------------------------------------------------------------------------
 
 ==================================
@@ -346,3 +346,28 @@ GDS digest equals that of release 1.1's own build, so ``make`` still
 rebuilds release 1.1. The raw GDS and database checksums of section 6
 differ from any rebuild's by the dates they hold, so they are not
 compared.
+
+8. Release 2.0
+==============
+
+Release 2.0 is a respin of the whole block from RTL, with the SRAM port
+clock gates, the QP step in the sources and the clock trim after routing.
+Its build, sign-off, views, release bars and picture are in the run record
+"power recovery, release 2.0", section 8: clone 6, a clean clone of commit
+3ec58a3 with an empty ``build/``, gave SIGNOFF PASS in ``make signoff``
+(28 passed) and in the release bars (30 passed, faults 9 of 9, record 16
+of 16). The tag ``v2.0`` stands on the commit that records it; no flow
+input changed after 3ec58a3.
+
+The files of clone 6's build have these checksums, the GDS as
+``scripts/gds_digest.py`` prints it, with the dates of the stream set to 0:
+
+============================ ================================================================
+File                         SHA-256
+============================ ================================================================
+synth.v                      f3c1be2dc1b43a2782e6fd2daf641fb26968cc075155dc4ed668cbff6f174b3e
+final.v                      8ace40f1abfc206bf490322a4dc9638b2568a5a8e3ead2734bd68fb850ca1f97
+final.gds, no dates          62f705cf2d37e79da92246c729bbf3b3f1dae5633fb2a5ffd6da706c2a1644c1
+============================ ================================================================
+
+Later builds of release 2.0 compare with these.

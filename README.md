@@ -84,7 +84,7 @@ another run.
 | Own checks on bad inputs | each own check fails on its planted fault | 9 of 9 fault entries | release bars, release 2.0, clone 6 (3ec58a3) | closed; clone 4 (d74cf73) passed 8 of 9, as its clean copy failed the clock report |
 | Release 2.0 | `signoff run --release` passes, from a clean checkout | SIGNOFF PASS: 30 passed, record 16 of 16, faults 9 of 9 | release bars, release 2.0, clone 6 (3ec58a3) | closed; tagged `v2.0` |
 | Releases 1.2 and 1.1 | rebuild from their commits | `make synth` at tag `v1.1` gives the synthesized netlist of release 1.2's build of release 1.1 (SHA-256 57d70f10...); the full rebuilds were last run in release 1.2's session | `make synth` at 8cc009a, this session | open in part; the full rebuild was not run again, and `signoff lock` at both tags now fails on the new lock |
-| CI time | aim 20 minutes | 939 s (15.7 minutes) on a clean clone of d4a0915, the last flow change, beside a sign-off run at 10 threads; 1,168 s on 9bcd56c beside the release bars at 12 threads | CI on a clean clone, `runs/ci.rst` | met on this machine, with little room while other runs share it |
+| CI time | aim 20 minutes | 911 s (15.2 minutes) on a clean clone of 6726e85, release 2.0's records, alone on the machine; 939 s on d4a0915, the last flow change, beside a sign-off run at 10 threads; 1,168 s on 9bcd56c beside the release bars at 12 threads | CI on a clean clone, `runs/ci.rst` | met on this machine, with little room while other runs share it |
 
 Open or limited in release 2.0: the SRAM timing and power rest on
 typical-only views and are estimates; six mutants survive (plan section
