@@ -477,8 +477,8 @@ The sign-off of release 2.0 read the slacks below in ps, each the worse of
 ====== ====== ======
 Check  Corner Slack
 ====== ====== ======
-setup  SS     +6.8
-hold   FF     +7.9
+setup  SS     +7.85
+hold   FF     +7.88
 ====== ====== ======
 
 The block meets the target at FF in both modes, and the chip can expect

@@ -38,8 +38,8 @@ clean clone of commit 3ec58a3 with an empty `build/` (clone 6) built the
 block in 2 h 26 min and gave SIGNOFF PASS for `mdu`, 28 checks passed,
 with `power_mw` 55.03 against the goal of 65, and every own check passed
 beside it, the clock report with a spread of 54.5 ps at SS. Its views and
-view check passed, and its release bars (`signoff run --release`) with
-SIGNOFF PASS, 30 checks passed, faults 9 of 9 and record 16 of 16.
+view check passed, and its release bars (`signoff run --release`) passed
+with SIGNOFF PASS, 30 checks passed, faults 9 of 9 and record 16 of 16.
 `signoff/pending` is empty.
 
 The build before it, clone 4 of commit d74cf73, signed off at 54.95 mW but
@@ -53,7 +53,7 @@ extracted parasitics (delay cells in front of early branches,
 repair ahead of the fillers runs in a session of its own on the trimmed
 block (plan section 11.5, `runs/power_recovery.rst` sections 7 and 8).
 
-Every row comes from that sign-off run of clone 6 (3ec58a3) unless it names
+Every row comes from the sign-off run of clone 6 (3ec58a3) unless it names
 another run.
 
 | Target | Specification | Measured, release 2.0 | Run | State |
