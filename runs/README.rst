@@ -147,6 +147,9 @@ views and view check, 2.0 clone 6    3ec58a3 PASS: 284 items, after its self-tes
 release bars, 2.0 clone 6            3ec58a3 PASS: 30 passed, faults 9 of 9, record 16
                                              of 16; release 2.0, tag v2.0
 CI on a clean clone                  6726e85 passed, 911 s, alone on the machine
+make gds and eco-build at tag v1.2   e622f38 release 1.1's synthesized and final netlists and
+                                             GDS digest equal to its record; release 1.2's
+                                             ECO netlist and GDS digest equal to its record
 ==================================== ======= ==================================================
 
 Records:

@@ -511,11 +511,12 @@ Release 2.0 is signed off on clone 6 and tagged ``v2.0``.
 9. Not run or open
 ==================
 
-The full rebuilds of releases 1.2 and 1.1 were not run again in this
-work. ``make synth`` at tag ``v1.1`` gave a synthesized netlist equal to
-that of release 1.2's build of release 1.1 (SHA-256 57d70f10...), and
-``signoff lock`` at both tags now fails against the lock of release 2.0,
-whose limits hold the power goal. The register clock gates of plan
+Releases 1.2 and 1.1 were rebuilt from tag ``v1.2`` and compared by
+checksum (run record "release bars", section 9): release 1.1's
+synthesized and final netlists and GDS digest, and release 1.2's ECO
+netlist and GDS digest, equal their records. They were not
+signed off again, since ``signoff lock`` at both tags fails against the
+lock of release 2.0, whose limits hold the power goal. The register clock gates of plan
 section 14.6 were not made. Scan shift through the SRAM gates was
 reasoned, and is simulated only as far as the own scan shift check runs
 the chains, which hold no macro.

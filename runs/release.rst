@@ -371,3 +371,33 @@ final.gds, no dates          62f705cf2d37e79da92246c729bbf3b3f1dae5633fb2a5ffd6d
 ============================ ================================================================
 
 Later builds of release 2.0 compare with these.
+
+9. Releases 1.2 and 1.1 rebuilt
+===============================
+
+A clean clone of tag ``v1.2`` (commit e622f38) with an empty ``build/``
+ran ``make gds`` and then ``make eco-build``, 2 h 18 min together (13
+threads in routing), with nothing else on the machine. ``make signoff`` was not
+run, since its lock check fails against the lock of release 2.0. The
+files compared with the checksums of sections 6 and 7, and ``synth.v`` with
+release 1.2's build of release 1.1 (run record "power recovery, release
+2.0", section 9):
+
+============================ ================================================================ ========
+File                         SHA-256                                                          Same
+============================ ================================================================ ========
+synth.v (release 1.1)        57d70f1010733fbb355f8cd45d39481fd17be7ea93ebda09164ffe1a49bfc86a yes
+final.v (release 1.1)        e7ebf00541d5a759f156d1e63ff69ebbe87ccc60521d3f53e8d85b192d745106 yes
+final.gds (release 1.1),     881d8a28d73b56784ddf16194db8ecabdf3eb91275524d0f781f04ce83610b0b yes
+no dates
+final.v (ECO)                d6a72a8ad6541a2af033d82e6141fe6d2a73bf36fdb426b7dad823dc539865f4 yes
+final.gds (ECO), no dates    5f9f4a407414a2c4cef93d76e4595b08d3066a0cb1ca7187f5c34485259a9c2b yes
+============================ ================================================================ ========
+
+Tag ``v1.1`` (commit 8cc009a) was not built again in full. Between 8cc009a
+and e622f38 no file under ``rtl/``, ``flow/``, ``constraints/`` or
+``model/`` and neither ``design.json`` nor the stage targets of the
+Makefile changed (``git diff --stat``: the ECO's files, the check and
+sign-off targets, scripts of the own checks and views, records), and
+``make synth`` at 8cc009a gave the same synthesized netlist
+(57d70f10...), so the release 1.1 rows above stand for it.

@@ -83,7 +83,7 @@ another run.
 | Hand-off views | Liberty with the sign-off derates, earliest and latest arcs | late and early view per corner; view check 284 items PASS after its self-test | `make views` and `make view-check`, release 2.0, clone 6 (3ec58a3) | closed; SRAM arcs from typical-only views are estimates |
 | Own checks on bad inputs | each own check fails on its planted fault | 9 of 9 fault entries | release bars, release 2.0, clone 6 (3ec58a3) | closed; clone 4 (d74cf73) passed 8 of 9, as its clean copy failed the clock report |
 | Release 2.0 | `signoff run --release` passes, from a clean checkout | SIGNOFF PASS: 30 passed, record 16 of 16, faults 9 of 9 | release bars, release 2.0, clone 6 (3ec58a3) | closed; tagged `v2.0` |
-| Releases 1.2 and 1.1 | rebuild from their commits | `make synth` at tag `v1.1` gives the synthesized netlist of release 1.2's build of release 1.1 (SHA-256 57d70f10...); the full rebuilds were last run in release 1.2's session | `make synth` at 8cc009a, this session | open in part; the full rebuild was not run again, and `signoff lock` at both tags now fails on the new lock |
+| Releases 1.2 and 1.1 | rebuild from their commits | `make gds` at tag `v1.2` on a clean clone with an empty `build/` gives release 1.1's synthesized netlist (SHA-256 57d70f10...), final netlist (e7ebf005...) and GDS digest without dates (881d8a28...), each equal to its record | `make gds` and `make eco-build` at e622f38, `runs/release.rst` section 9 | closed: `make eco-build` after it gives release 1.2's ECO netlist (d6a72a8a...) and GDS digest (5f9f4a40...); release 1.1's flow inputs at 8cc009a are those of e622f38's base; `signoff lock` at both tags fails on the lock of release 2.0, so they are not signed off again |
 | CI time | aim 20 minutes | 911 s (15.2 minutes) on a clean clone of 6726e85, release 2.0's records, alone on the machine; 939 s on d4a0915, the last flow change, beside a sign-off run at 10 threads; 1,168 s on 9bcd56c beside the release bars at 12 threads | CI on a clean clone, `runs/ci.rst` | met on this machine, with little room while other runs share it |
 
 Open or limited in release 2.0: the SRAM timing and power rest on
@@ -91,7 +91,8 @@ typical-only views and are estimates; six mutants survive (plan section
 12.2); the views carry no clock reconvergence pessimism removal (their
 limits are in the integration datasheet, section 13, and the chip's open
 items in section 14); the register clock gates of plan section 14.6 are
-not made; the full rebuilds of releases 1.2 and 1.1 were not run again.
+not made; releases 1.2 and 1.1 are rebuilt and compared by checksum, not
+signed off again, since `signoff lock` at their tags fails on the new lock.
 The CI time is met on this machine only.
 
 ### Release 1.2
@@ -227,7 +228,11 @@ another run. Commit 0d85911 is the checkout of that run.
 Each release is rebuilt from its own commit with an empty `build/`:
 `make signoff` at tag `v1.2` (commit e622f38) builds release 1.1 and the
 QP step ECO on it and signs off both, and at tag `v1.1` (commit 8cc009a) it
-builds and signs off release 1.1.
+builds and signs off release 1.1. From release 2.0 the machine's lock is
+release 2.0's, so at the two older tags `signoff run` fails its lock check;
+`make gds` (and `make eco-build` at `v1.2`) rebuild them, and
+`runs/release.rst` gives the checksums to compare with. At tag `v2.0`,
+`make signoff` builds and signs off release 2.0.
 
 The tools the project needs are those of the machine image: Verilator,
 Yosys with `read_slang`, OpenROAD-flow-scripts with the ASAP7 platform,
