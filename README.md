@@ -59,7 +59,7 @@ another run.
 | Target | Specification | Measured, release 2.0 | Run | State |
 |---|---|---|---|---|
 | Power | at most 65 mW on the workload (goal of the locked limits) | 55.03 mW, of it SRAMs 13.39 mW (1.5 mW each included), clock network 22.73 mW, flops 16.18 mW | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed; SRAM figures are estimates from typical-only views |
-| Power saving | SRAM clock gates, 27.6 mW by the plan (section 14.3) | 27.52 mW against release 1.2 (27.60 mW on clone 4); estimates before routing 54.9 mW (placed) and 55.2 mW (clock tree) | `make power-estimate` on clones 1 (b882cf9) and 2 (f02c388), `runs/power_recovery.rst` section 2 | closed |
+| Power saving | SRAM clock gates, 27.6 mW by the plan (section 14.3) | 27.52 mW against release 1.2 (27.60 mW on clone 4); estimates before routing 54.9 mW (placed) and 55.2 mW (clock tree) | saving: `make signoff --record`, release 2.0, clone 6 (3ec58a3); estimates: `make power-estimate` on clones 1 (b882cf9) and 2 (f02c388), `runs/power_recovery.rst` section 2 | closed |
 | Throughput | at most 480 cycles per MB (`mb_cycles`) | 480 | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed |
 | Bit-exact decisions | every decision equals the model's | 16 of 16 bench items (12 runs), both netlists in gate simulation (24 of 24) | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed |
 | QP step | QP moves at most 2 from the MB before in its row; row starts take the formula's QP | runs `case=qpstep` and `case=qprow` pass among the twelve | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed |
