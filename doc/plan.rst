@@ -505,8 +505,9 @@ W = 1                  0    1     any      Q    Q    every MB starts a row
 
 Each frame has a refresh column position c. After a core reset c = 0 for
 the first frame. With R the refresh width and W the width of the frame just
-coded, the next frame has c' = c + R, or 0 when c + R >= W. R = 0 turns
-refresh off. For MB (x, y):
+coded, the next frame has c' = c + R, or 0 when c + R >= W. With R = 0 the
+column stands still and no MB is forced, but the clean region left of it is
+checked as before. For MB (x, y):
 
 * c <= x < c + R: the MB lies in the refresh column and is forced to intra;
 * x < c: the MB lies in the clean region and its inter shapes are checked;

@@ -77,9 +77,14 @@ def capture_config(frame, refresh, slice_reg, qp, rate):
     width = frame & 0xFF
     height = (frame >> 16) & 0xFF
     lag = (rate >> 16) & 0xF
+    width = min(max(width, 1), 240)
+    height = min(max(height, 1), 135)
+    # one-MB frames are taken as 2 x 1, like the core's field limits
+    if width == 1 and height == 1:
+        width = 2
     return {
-        "W": min(max(width, 1), 240),
-        "H": min(max(height, 1), 135),
+        "W": width,
+        "H": height,
         "R": refresh & 0xFF,
         "S": max(slice_reg & 0xFF, 1),
         "qp_init": min(qp & 0x3F, 51),

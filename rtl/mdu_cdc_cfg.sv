@@ -51,6 +51,7 @@ module mdu_cdc_cfg (
   logic        request;
   logic [73:0] held;
   logic        commit_pending;
+  logic [73:0] committed;
   logic        copy_in_flight;
   logic        acknowledge_synced;
   logic        want_synced;
@@ -63,6 +64,15 @@ module mdu_cdc_cfg (
     .d   ({want, acknowledge}),
     .q   ({want_synced, acknowledge_synced})
   );
+
+  // A commit that finds a transfer in progress keeps the software registers
+  // as they were at the commit, and the held set takes that copy when the
+  // transfer ends, so later writes wait for the next commit.
+  always_ff @(posedge pclk) begin
+    if (commit) begin
+      committed <= software;
+    end
+  end
 
   // The held set changes only in IDLE with the acknowledge low, so the core
   // never captures it while it moves. On an APB reset the request is
@@ -84,7 +94,7 @@ module mdu_cdc_cfg (
       case (state)
         IDLE: begin
           if (!acknowledge_synced && (commit_pending || commit)) begin
-            held           <= software;
+            held           <= commit ? software : committed;
             commit_pending <= 1'b0;
             copy_in_flight <= 1'b1;
             request        <= 1'b1;
@@ -157,6 +167,13 @@ module mdu_cdc_cfg (
       limited[15:8] = 8'd1;
     end else if (held[15:8] > 8'd135) begin
       limited[15:8] = 8'd135;
+    end
+
+    // A frame of one MB is taken as 2 x 1, because the source can then stand
+    // four frames ahead after a core reset, which the frame numbers modulo 4
+    // cannot tell from level.
+    if (held[7:0] <= 8'd1 && held[15:8] <= 8'd1) begin
+      limited[7:0] = 8'd2;
     end
     if (held[31:24] == 8'd0) begin
       limited[31:24] = 8'd1;

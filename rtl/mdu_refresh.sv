@@ -111,7 +111,8 @@ module mdu_refresh (
   end
 
   // Region flags, valid from the second cycle after the start. A refresh
-  // width of 0 turns off both the forced column and the check.
+  // width of 0 stops the forced column, but MBs left of it are still
+  // checked, since the column resumes there when the width is raised again.
   logic region_due;
 
   always_ff @(posedge clk) begin
@@ -123,7 +124,7 @@ module mdu_refresh (
       region_due <= start_event;
       if (region_due) begin
         in_column <= (frame_refresh != 8'd0) && (mb_x >= column_pos) && ({1'b0, mb_x} < column_end);
-        in_clean  <= (frame_refresh != 8'd0) && (mb_x < column_pos);
+        in_clean  <= (mb_x < column_pos);
       end
     end
   end
@@ -294,7 +295,7 @@ module mdu_refresh (
         IDLE: begin
           if (region_due) begin
             partition <= 4'd0;
-            if ((frame_refresh != 8'd0) && (mb_x < column_pos)) begin
+            if (mb_x < column_pos) begin
               check_state <= SELECT;
             end else begin
               check_done <= 1'b1;

@@ -140,10 +140,17 @@ module mdu_sched #(
 
   align_t     align_state;
   logic [1:0] fnum_lead;
+  logic       small_frame;
+  logic       source_older;
   logic       aligned;
 
-  assign fnum_lead = me_sof_fnum - src_sof_fnum;
-  assign aligned   = (align_state == ALIGN_DONE);
+  // Four source slots against two candidate sets let the source stand up to
+  // four MBs ahead at the ports. With frames of two or three MBs that is two
+  // frames, so a lead of 2 then marks the candidate stream as the older one.
+  assign fnum_lead    = me_sof_fnum - src_sof_fnum;
+  assign small_frame  = (cfg[15:8] == 8'd1 && cfg[7:0] < 8'd4) || (cfg[15:8] < 8'd4 && cfg[7:0] == 8'd1);
+  assign source_older = (fnum_lead == 2'd1) || (fnum_lead == 2'd2 && !small_frame);
+  assign aligned      = (align_state == ALIGN_DONE);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -159,12 +166,12 @@ module mdu_sched #(
       me_skip  <= 1'b0;
       case (align_state)
         ALIGN_COMPARE: begin
-          if (src_at_sof && me_at_sof) begin
+          if (cfg_valid && src_at_sof && me_at_sof) begin
             if (fnum_lead == 2'd0) begin
               src_go      <= 1'b1;
               me_go       <= 1'b1;
               align_state <= ALIGN_DONE;
-            end else if (fnum_lead == 2'd1 || fnum_lead == 2'd2) begin
+            end else if (source_older) begin
               src_skip    <= 1'b1;
               align_state <= ALIGN_SRC_DROP;
             end else begin
