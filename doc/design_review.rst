@@ -28,7 +28,9 @@ closed, the map sweep, a read in the first cycle after its gate opens,
 back-to-back reads, a read after a write to the same word, a stall with a
 gate closed, scan shift and capture, the enable paths at SS and FF, and
 the workload's activity against each saving claimed, and recomputed the
-savings to 0.01 mW. Forced random stalls of 1 to 6 cycles inside windows
+savings to 0.01 mW. Finding 27 is a fault of the release 2.0 RTL that gave
+wrong decision records for legal input, and findings 16 and 19 gained the
+cases of two more such faults. Forced random stalls of 1 to 6 cycles inside windows
 in a scratch copy kept every decision and every bound check in eleven of
 twelve runs, and the twelfth failed only its own count of natural stalls.
 Scan shift and capture through the gates were worked by reasoning, not
@@ -94,9 +96,13 @@ No.  Failing case                            Severity Fix                       
 15   Stream pin totals miscounted            minor    330 west (with the frame numbers)     floorplan check script
                                                       and 163 east
 16   Core reset with the source stream a     serious  2-bit frame numbers on both streams;  test=frame_skew
-     frame ahead of the candidates: the               after a core reset the older stream
-     streams pair frames k+2 and k+1 for              drops its frame until both stand at
-     ever                                             the same frame's start
+     frame ahead of the candidates: the               after a core reset the older stream   (source one frame
+     streams pair frames k+2 and k+1 for              drops its frame until both stand at   behind; then frames of
+     ever. With frames of one or two MBs              the same frame's start. With frames   two MBs, the source two
+     the source stands two or three                   of two or three MBs a lead of 2       frames ahead at two
+     frames ahead and is taken as the                 marks the candidate stream as the     resets, the second
+     older stream                                     older one, and a 1 x 1 frame is taken committing a 1 x 1
+                                                      as 2 x 1                              frame)
 17   Reports applied as they arrive make     serious  Reports wait in the intake queue and  test=random, test=stall
      the QP of MB n depend on report                  the report of MB m is applied exactly (random report delays
      timing                                           at the start of MB m + K              against one model)
@@ -105,9 +111,13 @@ No.  Failing case                            Severity Fix                       
      frame starts                                     refresh check runs inside the MB's
                                                       own windows with that frame's set
 19   A core reset can load a half-written    serious  Software registers are separate from  test=config (reset
-     configuration                                    the held set; a commit copies them,   between partial writes
-                                                      waiting for any transfer in progress, and commit)
-                                                      and only the held set is resent
+     configuration, or a commit made                  the held set, and only the held set   between partial writes
+     during a long core reset can take                is resent. A commit keeps the         and commit);
+     writes made after it                             registers as they are at the commit,  test=core_reset (two
+                                                      and a commit that meets a transfer in commits in a long core
+                                                      progress, such as the one a core      reset, then writes with
+                                                      reset requests, hands that copy to    no commit)
+                                                      the held set when the transfer ends
 20   The first check of a frame reads the    serious  The check of MB n runs in MB n's own  test=random seed=2
      reference map before its last word is            setup and windows, after the last map (refresh period shorter
      written                                          word of the previous frame            than the map word)
@@ -142,6 +152,11 @@ No.  Failing case                            Severity Fix                       
      gates have none: a check written from            SRAM gates need no reset term
      section 2 fails on the line buffer's
      gate in each of the 124 reset cycles
+27   Refresh width set to 0 with the column  serious  R = 0 stops the column, and MBs left  test=config (6 x 1
+     at c > 0: MBs left of the column are             of it are still checked against the   frames, R = 0 committed
+     no longer checked, so inter shapes               reference map                         in frame 1, MBs 1 to 3
+     that reach unrefreshed MBs are coded                                                   of frames 2 and 3
+     in the clean region                                                                    rejected)
 ==== ======================================= ======== ===================================== ========================
 
 3. Worked case of finding 22

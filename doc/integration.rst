@@ -369,10 +369,11 @@ Both resets are active low. ASAP7 has no scan flop with an asynchronous
 clear, so each reset is sampled by a two-flop synchronizer and an output
 register in its own domain and then applied synchronously. Each reset must
 be held low for at least four cycles of its own clock with that clock
-running. ``src_ready``, ``me_ready`` and ``dec_valid`` fall within four
-``clk`` cycles of ``rst_n`` going low. The synchronized core reset also
-opens every stall clock gate, so that a reset during a stall reaches the
-gated registers.
+running. ``src_ready``, ``me_ready`` and ``dec_valid`` fall, and
+``dec_data`` becomes 0, within four ``clk`` cycles of ``rst_n`` going low.
+``apb_pready`` falls within four ``pclk`` cycles of ``presetn`` going low.
+The synchronized core reset also opens every stall clock gate, so that a
+reset during a stall reaches the gated registers.
 
 7.2 Order
 ---------
@@ -415,7 +416,8 @@ released        streams dropped up to their start of
                 frame
 ``presetn`` low runs on in the configuration it last    software registers and held set
                 captured and is sent no new one         back to their defaults,
-                                                        ``apb_pready`` 0
+                                                        ``apb_pready`` 0 within four
+                                                        ``pclk`` cycles
 ``presetn``     no change                               a transfer in progress is
 released                                                abandoned, the next commit starts
                                                         a new one
@@ -610,6 +612,14 @@ SDC         mdu_func.sdc, mdu_shift.sdc            each mode's constraints as re
 The kit has one set of extraction rules, so both SPEF files hold the same
 extraction under their corner's name. The timing model covers ``func`` only,
 and ``shift`` is timed with the netlist, the SPEF and its SDC.
+
+With ``scan_en`` held at 1 by case analysis, OpenSTA disables the CLK to
+GCLK arc of the ASAP7 clock gate cells, so ``mdu_shift.sdc`` read in plain
+OpenSTA leaves the 9,216 gated flops and the 11 SRAM clock pins without a
+clock in ``shift``. The project's stall and broadcast slack check (the plan,
+section 12.3) times them in ``shift`` with the SE pin of every clock gate
+set to 0 by case analysis, as in
+``set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter "lib_pin_name==SE"]``.
 
 13.1 Liberty views
 ------------------

@@ -118,13 +118,33 @@ Bits         Field   Meaning
 
 After a core reset each stream is dropped (accepted and discarded) up to its
 first beat with its start-of-frame flag, and then held with ready low on that
-beat. When both are held, the frame numbers are compared. If they are equal,
-both streams continue and that frame is the first one coded. If
-(me_fnum - src_fnum) mod 4 is 1 or 2 the source stream is the older one,
-otherwise the candidate stream is. The older stream accepts the held beat,
-drops up to its next start of frame and is held again, and the comparison is
-repeated. A stream that leads by a frame therefore never pairs its MBs with
-those of another frame.
+beat. When both are held and the core holds a captured set, the frame
+numbers are compared. If they are equal, both streams continue and that
+frame is the first one coded. Otherwise the older stream accepts the held
+beat, drops up to its next start of frame and is held again, and the
+comparison is repeated. A stream that leads by a frame therefore never pairs
+its MBs with those of another frame.
+
+The older stream follows from d = (me_fnum - src_fnum) mod 4 and the
+captured frame size.
+
+================ ================ ===========================
+d                Frame of 4 MBs   Frame of 2 or 3 MBs
+                 or more
+================ ================ ===========================
+1                source           source
+2                source           candidate
+3                candidate        candidate
+================ ================ ===========================
+
+The four source slots and two candidate sets let the source stream stand up
+to four MBs ahead of the candidate stream at the ports, and the candidate
+stream up to two MBs ahead of the source. With frames of two or three MBs
+the source can therefore lead by two frames, and with four MBs or more by
+one.
+
+A dropped stream takes one beat every two cycles, from the end of the map
+sweep, 260 ``clk`` cycles after ``rst_n`` rises.
 
 3.5 Decision stream
 -------------------
@@ -173,7 +193,8 @@ its report is taken. A report is taken when its tag equals the tag of the
 oldest outstanding decision. Any other report, including one that arrives
 while no decision is outstanding, is dropped and counted in
 ``STATUS.dropped``. Reports are dropped without counting while the core is
-in reset.
+in reset and on the first three rising edges of ``clk`` after ``rst_n``
+rises.
 
 4. Registers
 ============
@@ -186,12 +207,14 @@ request. The captured set is used from the next frame start (specification
 section 3.1).
 
 All registers are 32 bits. ``apb_pready`` is 1 except while the APB side is
-in reset, so every access takes two ``pclk`` cycles. From ``presetn`` low until
-at most four ``pclk`` cycles after it rises, ``apb_pready`` is 0 and an access
-waits. ``apb_prdata`` and ``apb_pslverr`` are 0 outside the
-access phase (``apb_psel`` and ``apb_penable`` both 1). An access to an address not listed returns ``apb_pslverr``
-= 1, reads 0 and writes nothing. Writes honour ``apb_pstrb``. Reserved bits
-read 0.
+in reset, so every access takes two ``pclk`` cycles. ``apb_pready`` falls
+within four ``pclk`` cycles of ``presetn`` going low and rises at most four
+``pclk`` cycles after ``presetn`` rises. An access waits while it is 0.
+``apb_prdata`` and ``apb_pslverr`` are 0 outside the access phase
+(``apb_psel`` and ``apb_penable`` both 1). An access to an address not
+listed returns ``apb_pslverr`` = 1, reads 0 and writes nothing. Writes
+honour ``apb_pstrb``. Reserved bits read 0. A write to ``ID`` or ``STATUS``
+is ignored and completes without error.
 
 ======= ========= ==== ==================================================
 Offset  Name      Type Fields
@@ -200,7 +223,11 @@ Offset  Name      Type Fields
 0x004   STATUS    RO   [0] core_reset: the core is in reset;
                        [1] commit_busy: a commit has not been captured;
                        [31:16] dropped: reports dropped since core reset,
-                       saturating
+                       saturating. A read sees commit_busy fall
+                       within 6 pclk cycles of the COMMIT write when no
+                       transfer is in progress and the core runs, and
+                       dropped lags the core's count by at most 10 pclk
+                       cycles.
 0x008   COMMIT    WO   [0] write 1 to commit; reads 0
 0x00C   FRAME     RW   [7:0] width W in MBs (default 240);
                        [23:16] height H in MBs (default 135)
@@ -214,7 +241,9 @@ Offset  Name      Type Fields
 
 The core limits the fields it captures: W to 1..240, H to 1..135, S to at
 least 1, K to 2..8, and qp_init, qp_min and qp_max to at most 51. A width,
-height or slice size of 0 is taken as 1.
+height or slice size of 0 is taken as 1, and a frame of 1 x 1 MB as 2 x 1,
+since the frame numbers cannot tell the streams apart after a core reset
+when a frame holds one MB (section 3.4).
 
 5. Resets
 =========
@@ -226,7 +255,10 @@ rst_n asserted              The core clears its MB count, buffers, rate state,
                             refresh position, outstanding reports and drop count.
                             ``src_ready``, ``me_ready`` and ``dec_valid`` are 0, and bit
                             reports are dropped. The APB side keeps its registers
-                            and reads ``STATUS.core_reset`` = 1.
+                            and reads ``STATUS.core_reset`` = 1 while the
+                            synchronized reset lasts. A reset shorter than one
+                            ``pclk`` cycle can pass between two ``pclk`` edges
+                            unseen in ``STATUS``.
 rst_n released              Both maps are cleared by a 256-cycle sweep with the
                             streams not ready. The core requests the held set
                             again and starts no MB until it has captured it. Each
@@ -235,8 +267,12 @@ rst_n released              Both maps are cleared by a 256-cycle sweep with the
 presetn asserted            Software registers and the held set return to their
                             defaults. The core keeps running on the configuration
                             it last captured, and sends no new one.
+                            ``STATUS.commit_busy`` reads 0.
 presetn released            A transfer in progress before the reset is abandoned;
-                            the next commit starts a new one.
+                            the next commit starts a new one. A read that
+                            completes within nine ``pclk`` cycles of
+                            ``apb_pready`` rising can return 0 or an older count
+                            in ``STATUS.dropped``.
 =========================== ========================================================
 
 6. Where requests meet
@@ -258,8 +294,13 @@ Map write and refresh check      The check reads the reference map and the
 APB write and commit             APB takes one access at a time, so a write and a
                                  commit never meet. Writes after a commit change
                                  only the software registers.
-Commit and capture               A commit during a transfer waits, and its copy
-                                 is made when the acknowledge has fallen.
+Commit and capture               A commit during a transfer, including the
+                                 transfer that a core reset requests, keeps
+                                 the software registers as they are at the
+                                 commit. The held set takes that copy when the
+                                 acknowledge has fallen, so writes after the
+                                 commit wait for the next one. Of several such
+                                 commits the last one is sent.
                                  ``STATUS.commit_busy`` stays 1 until the copy
                                  has been captured.
 Bit report and core reset        Dropped without counting during the reset. After

@@ -68,7 +68,8 @@ MBs are processed one at a time in stream order. MB number ``n`` counts the
 MBs started since the last core reset, from 0. An MB is started when all of
 the following hold:
 
-* its 16 source beats are in the source buffers,
+* its 16 source beats are in the source buffers, five cycles after the last
+  beat's transfer,
 * its candidate set (64 beats) is in a predictor buffer,
 * the core holds a captured configuration,
 * the previous MB has finished,
@@ -430,8 +431,8 @@ sequence is the same whatever the timing of the reports.
 MB n is not started until the reports of all MBs m <= n - K have arrived.
 The wait always ends when the entropy coder reports. The report that ends a
 wait is taken in cycle t, the stall register falls in cycle t + 1, and the
-MB starts after it, so that its decision record is valid from cycle t + 481
-on, at the earliest.
+MB starts after it, so that its decision record is valid in cycle t + 481
+unless its inputs or ``dec_ready`` hold it back.
 
 6.4 QP
 ------
@@ -908,20 +909,20 @@ the following shares are flops, inverters and buffers, two-input gates,
 AND-OR and OR-AND gates and XOR gates (adders' majority cells and wider
 gates make up the rest). Each island holds:
 
-================= ===== =================== ==========================================
+================= ===== ==================== ==========================================
 Spare             Count Share of the netlist Use in a change
-================= ===== =================== ==========================================
-INVx1             2     9.7% (INV)          inversion, the select of a multiplexer
-BUFx2             1     6.4% (BUF)          a hold delay or a long wire
-NAND2x1, NOR2x1   2, 2  6.1%, 5.1%          any two-input function with the inverters
-AOI21x1, OAI21x1  1, 1  12.3% (AO21, OA21)  enables, set and reset terms
-AOI22x1, OAI22x1  1, 1  2.2% (AO22, OA22)   two-way selection, inverted
-AO22x1            1     0.7%                a multiplexer with one inverter
-XOR2x1, XNOR2x1   1, 1  15.4%               comparison and parity
-SDFHx1            1     14.3% (flops)       one register bit with its scan pins
-TIEHIx1           1     0.3% (TIEHI)        a constant 1
-TIELOx1           2     -                   the ties of the island's inputs
-================= ===== =================== ==========================================
+================= ===== ==================== ==========================================
+INVx1             2     9.7% (INV)           inversion, the select of a multiplexer
+BUFx2             1     6.4% (BUF)           a hold delay or a long wire
+NAND2x1, NOR2x1   2, 2  6.1%, 5.1%           any two-input function with the inverters
+AOI21x1, OAI21x1  1, 1  12.3% (AO21, OA21)   enables, set and reset terms
+AOI22x1, OAI22x1  1, 1  2.2% (AO22, OA22)    two-way selection, inverted
+AO22x1            1     0.7%                 a multiplexer with one inverter
+XOR2x1, XNOR2x1   1, 1  15.4%                comparison and parity
+SDFHx1            1     14.3% (flops)        one register bit with its scan pins
+TIEHIx1           1     0.3% (TIEHI)         a constant 1
+TIELOx1           2     -                    the ties of the island's inputs
+================= ===== ==================== ==========================================
 
 The kit has no two-input multiplexer, so AO22 with one of the island's
 inverters on its select stands in for one. The spare flop is the scan twin

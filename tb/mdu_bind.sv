@@ -440,8 +440,9 @@ module mdu_recon_check (
     int          qbits, scale;
     longint      offset, magnitude;
 
+    // The bench's directed cases give only some fields of each record
     expect_valid = 1'b0;
-    if (n >= mdu_tb.case_n[slot]) return;
+    if (n >= mdu_tb.case_n[slot] || mdu_tb.case_mask[slot][n] != '1) return;
 
     record      = mdu_tb.case_dec[slot][n];
     stream      = mdu_tb.case_first[slot] + n;

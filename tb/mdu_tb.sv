@@ -150,6 +150,7 @@ module mdu_tb;
   bit           case_start  [2][CASE_MBS];
   int           case_frame  [2][CASE_MBS];
   int           case_lag    [2][CASE_MBS];
+  logic [127:0] case_mask   [2][CASE_MBS];
 
   // Beat queues hold {sof, fnum, 0, word index}
   int unsigned  src_q [$];
@@ -208,6 +209,7 @@ module mdu_tb;
   longint       record_gap;
   longint       last_transfer;
   int           steady_delay;
+  int           me_share;
 
   // APB monitor
   bit           apb_armed;
@@ -313,6 +315,7 @@ module mdu_tb;
       second = (change != 0) && (frame >= change);
       size   = frame_mbs(second ? case_cfg[slot][8] : case_cfg[slot][0]);
       case_dec[slot][i]   = stage_dec[i][127:0];
+      case_mask[slot][i]  = '1;
       case_act[slot][i]   = stage_act[i][15:0];
       case_start[slot][i] = (position == 0);
       case_frame[slot][i] = frame;
@@ -459,9 +462,10 @@ module mdu_tb;
       return;
     end
     expected = case_dec[exp_slot][exp_index];
-    if (dec_data != expected) begin
-      show_fields(exp_index, expected, dec_data);
-      fail($sformatf("decision %0d of case %s differs from the model", exp_index, case_name[exp_slot]));
+    if ((dec_data & case_mask[exp_slot][exp_index]) != expected) begin
+      show_fields(exp_index, expected, dec_data & case_mask[exp_slot][exp_index]);
+      fail($sformatf("decision %0d of case %s differs from %s", exp_index, case_name[exp_slot],
+                     case_mask[exp_slot][exp_index] == '1 ? "the model" : "its expected fields"));
       return;
     end
 
@@ -644,7 +648,7 @@ module mdu_tb;
     end
 
     // Candidate beats
-    if (me_q.size() > 0 && (me_hold || stream_gate(me_starve))) begin
+    if (me_q.size() > 0 && (me_hold || (stream_gate(me_starve) && (me_share >= 100 || rng_below(100) < me_share)))) begin
       item               = me_q[0];
       me_valid           = 1'b1;
       me_sof             = item[31];
@@ -878,6 +882,192 @@ module mdu_tb;
     $finish;
   endtask
 
+
+  // ==========================================================================
+  // Directed streams
+  // ==========================================================================
+  // Stream MBs from SYNTH_FIRST on are written by the bench. Each candidate
+  // shape copies its own source MB, and every partition carries the vector
+  // (mvx, 0) with an equal predictor.
+  localparam int SYNTH_FIRST = 1024;
+
+  localparam logic [127:0] FIELD_PLACE = 128'h0000_0000_0000_0000_0000_0000_00FF_FF00;
+  localparam logic [127:0] FIELD_TYPE  = 128'h0000_0000_0000_0000_0000_0000_0300_0000;
+  localparam logic [127:0] FIELD_FLAGS = 128'h0000_0000_0000_0000_0000_00FC_0000_0000;
+
+  function automatic void synthetic_stream(int first, int count, logic [13:0] mvx);
+    logic [63:0] desc;
+    desc = {12'd0, 12'd0, mvx, 12'd0, mvx};
+    for (int mb = first; mb < first + count; mb++) begin
+      for (int r = 0; r < 16; r++) src_mem[mb * 16 + r] = {1'b0, rng_wide()};
+      for (int shape = 0; shape < 4; shape++)
+        for (int r = 0; r < 16; r++)
+          me_mem[mb * 64 + shape * 16 + r] = {1'b0, desc, src_mem[mb * 16 + r][127:0]};
+    end
+  endfunction
+
+  // A case over stream MBs first to first + count - 1 of frames of
+  // width x height MBs, whose records are checked on the fields that the
+  // caller sets in case_mask
+  function automatic void synthetic_case(int slot, string name, int first, int count, int width, int height,
+                                         int origin, logic [31:0] set [5]);
+    case_name[slot]  = name;
+    case_n[slot]     = count;
+    case_first[slot] = first;
+    for (int i = 0; i < CFG_WORDS; i++) case_cfg[slot][i] = '0;
+    for (int i = 0; i < 5; i++) case_cfg[slot][i] = set[i];
+    for (int i = 0; i < count; i++) begin
+      int position = (origin + i) % (width * height);
+      case_start[slot][i] = (position == 0);
+      case_frame[slot][i] = (origin + i) / (width * height);
+      case_lag[slot][i]   = report_lag(set[4]);
+      case_act[slot][i]   = 16'd120;
+      case_mask[slot][i]  = FIELD_PLACE | FIELD_FLAGS;
+      case_dec[slot][i]   = '0;
+      case_dec[slot][i][15:8]  = 8'(position % width);
+      case_dec[slot][i][23:16] = 8'(position / width);
+      case_dec[slot][i][35]    = (position == 0);
+    end
+  endfunction
+
+  // Refresh width 0 committed in frame 1 of 6 x 1 frames. From frame 2 on
+  // the column stands at c = 4, and MBs 1 to 3 of the row reach MB 4, which
+  // no map marks as refreshed, so all their inter shapes are rejected.
+  task automatic run_refresh_off(int slot);
+    logic [31:0] set [5];
+    int          column [4];
+    int          refresh [4];
+    int          x, frame, first, last;
+    bit          touched;
+    longint      released;
+
+    set     = '{32'h0001_0006, 32'h0000_0002, 32'h0000_0002, 32'h0033_0A1C, 32'h0602_012C};
+    column  = '{0, 2, 4, 4};
+    refresh = '{2, 2, 0, 0};
+    synthetic_stream(SYNTH_FIRST, 24, 14'd129);
+    synthetic_case(slot, "refresh_off", SYNTH_FIRST, 24, 6, 1, 0, set);
+    for (int i = 0; i < 24; i++) begin
+      x       = i % 6;
+      frame   = i / 6;
+      first   = (16 * x + 30) / 16;
+      last    = (16 * x + 50) / 16;
+      if (last > 5) last = 5;
+      touched = 1'b0;
+      if (frame > 0)
+        for (int j = first; j <= last; j++)
+          if (j >= column[frame - 1] + refresh[frame - 1]) touched = 1'b1;
+      case_dec[slot][i][34]    = (x >= column[frame]) && (x < column[frame] + refresh[frame]);
+      case_dec[slot][i][39:36] = (x < column[frame] && touched) ? 4'hF : 4'h0;
+    end
+    cycle_budget = cycle_budget + 24 * 1200 + 20000;
+
+    core_reset_assert();
+    for (int i = 0; i < 5; i++) apb_write(set_addr(i), set[i]);
+    commit("refresh set in the core reset");
+    core_reset_release(released);
+    wait_commit("refresh set in the core reset");
+    expect_case(slot, 24);
+    push_case(slot, 0, 24, 0, 1'b1, 1'b1);
+
+    wait_decisions(7);
+    apb_write(A_REFRESH, 32'h0);
+    commit("refresh width 0");
+    wait_commit("refresh width 0");
+    if (exp_index >= 12) fail("refresh width 0 captured too late for frame 2");
+    wait_decisions(exp_count);
+  endtask
+
+  // Two commits in a long core reset, then FRAME and QP written with no
+  // commit. The core must start on the second committed set.
+  task automatic run_deferred_commit(int slot);
+    longint released;
+    int     count;
+
+    load_case(slot, "lowqp");
+    count = frame_start_index(slot, 1);
+    if (count < 0) count = case_n[slot];
+    cycle_budget = cycle_budget + longint'(count) * 1200 + 20000;
+
+    core_reset_assert();
+    repeat (40) @(posedge clk);
+    write_set(0, 0);
+    commit("first commit in the core reset");
+    write_set(slot, 0);
+    commit("second commit in the core reset");
+    apb_write(A_FRAME, 32'h0001_0003);
+    apb_write(A_QP, 32'h0033_0A2B);
+    expect_case(slot, count);
+    push_case(slot, 0, count, 0, 1'b1, 1'b1);
+    repeat (3) @(negedge pclk);
+    core_reset_release(released);
+    wait_commit("commits in the core reset");
+    apb_expect(A_FRAME, 32'h0001_0003, "FRAME written after the commits");
+    wait_decisions(exp_count);
+  endtask
+
+  // Frames of two MBs, with source beats in every cycle and candidate beats
+  // in 5% of cycles, so the source fills its slots and stands two frames
+  // ahead at a core reset. The candidate stream is then the older one. The
+  // second reset commits a 1 x 1 frame, which the core takes as 2 x 1.
+  task automatic pairing_reset(int slot, int count, logic [31:0] set [5], logic [31:0] frame_write,
+                               longint src_from, longint me_from, output int resume);
+    longint released;
+    int     source_frame, candidate_frame;
+
+    me_share = 5;
+    while ((src_beats - src_from + 31) / 32 - (me_beats - me_from + 127) / 128 < 2) @(posedge clk);
+    core_reset_assert();
+    repeat (3) @(posedge clk);
+    source_frame    = int'((src_beats - src_from + 31) / 32);
+    candidate_frame = int'((me_beats - me_from + 127) / 128);
+    if (source_frame - candidate_frame < 2)
+      fail($sformatf("bench: source at frame %0d and candidates at frame %0d at the core reset", source_frame,
+                     candidate_frame));
+    resume = 2 * source_frame;
+    if (resume >= count) fail("bench: pairing stream too short");
+    $display("pairing: source at frame %0d, candidates at frame %0d at the core reset, coding resumes at MB %0d",
+             source_frame, candidate_frame, resume);
+    synthetic_case(slot, "pairing", SYNTH_FIRST + resume, count - resume, 2, 1, resume, set);
+    for (int i = 0; i < count - resume; i++) case_mask[slot][i] |= FIELD_TYPE;
+    expect_case(slot, count - resume);
+    if (frame_write != 0) begin
+      apb_write(A_FRAME, frame_write);
+      commit("frame size in the core reset");
+    end
+    me_share = 100;
+    core_reset_release(released);
+    wait_commit("pairing set");
+  endtask
+
+  task automatic run_pairing();
+    logic [31:0] set [5];
+    longint      released, src_from, me_from;
+    int          count, resume;
+
+    set   = '{32'h0001_0002, 32'h0000_0000, 32'h0000_0001, 32'h0033_0A1C, 32'h0604_012C};
+    count = 48;
+    synthetic_stream(SYNTH_FIRST, count, 14'd0);
+    synthetic_case(0, "pairing", SYNTH_FIRST, count, 2, 1, 0, set);
+    for (int i = 0; i < count; i++) case_mask[0][i] |= FIELD_TYPE;
+    cycle_budget = cycle_budget + longint'(count) * 1500 + 40000;
+
+    core_reset_assert();
+    for (int i = 0; i < 5; i++) apb_write(set_addr(i), set[i]);
+    commit("pairing set in the core reset");
+    core_reset_release(released);
+    wait_commit("pairing set in the core reset");
+    src_from = src_beats;
+    me_from  = me_beats;
+    expect_case(0, count);
+    push_case(0, 0, count, 0, 1'b1, 1'b1);
+
+    wait_decisions(3);
+    pairing_reset(1, count, set, 32'h0, src_from, me_from, resume);
+    wait_decisions(6);
+    pairing_reset(0, count, set, 32'h0001_0001, src_from, me_from, resume);
+    wait_decisions(exp_count);
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -999,7 +1189,10 @@ module mdu_tb;
     stale_reports(cycle, 2, tag - 1);
     wait_dropped(2, "stale reports after the second reset");
 
-    finish_run(2);
+    wait_decisions(exp_count);
+    wait_reports();
+    run_deferred_commit(1);
+    finish_run(0);
   endtask
 
   task automatic run_apb_reset();
@@ -1080,6 +1273,9 @@ module mdu_tb;
     idle_extra = 2 * (24 + longint'(after_next - next_frame + 2) * 64);
     repeat (10) @(posedge clk);
     core_reset_release(released);
+    wait_decisions(exp_count);
+    wait_reports();
+    run_pairing();
     finish_run(0);
   endtask
 
@@ -1182,7 +1378,11 @@ module mdu_tb;
     apb_expect(A_FRAME, 32'h0003_0005, "FRAME written before the core reset");
     commit("commit after the core reset");
     wait_commit("commit after the core reset");
-    finish_run(1);
+    wait_decisions(exp_count);
+    wait_reports();
+    wait_dropped(1, "end of the restart case");
+    run_refresh_off(0);
+    finish_run(0);
   endtask
 
   // ==========================================================================
@@ -1240,6 +1440,7 @@ module mdu_tb;
     record_gap     = MB_CYCLES;
     last_transfer  = 0;
     steady_delay   = 3;
+    me_share       = 100;
     src_q.delete();
     me_q.delete();
     rep_q.delete();

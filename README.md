@@ -108,7 +108,7 @@ another run.
 | Coverage | 90% of lines and branches | 99.2% lines, 97.5% branches | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed |
 | SRAM gates open when used | each gate ticks in exactly its port's access cycles | eleven gate checks pass in all twelve runs; each fails on its scratch edit | `make sim` in CI on a clean clone of 9bcd56c | closed |
 | Four-state reset | no control output unknown after reset | 5,292 checks, 0 failed | own checks of `make signoff`, release 2.0, clone 6 (3ec58a3) | closed |
-| Placed cells | ceiling 200,000 | 97,454 placed (no fill or taps) | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed |
+| Placed cells | about 50,000 (requirements), beside the locked ceiling of 200,000 | 97,454 placed (no fill or taps) | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | missed, for the reason given in plan section 10, and under the locked ceiling |
 | Outline, pins, macros | release 1.2's kept | die 135.486 x 266.76 um (36,142 um2), every pin, macro place and the keep-out as in release 1.2 | floorplan and placed database of clone 4 compared with release 1.2's final database, `runs/power_recovery.rst` section 3; clone 6 has clone 4's tree database byte for byte and passes the same floorplan checks | closed |
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +7.85 ps at SS in `func`, worst at `u_recon.hadamard_source[71]` (from `u_recon.dq_scale[13]`) | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed |
 | Hold at FF | at least 5 ps, both modes | +7.88 ps at FF, both modes, worst at the SRAM input `u_map1.u_macro/wd_in[65]` | `make signoff --record`, release 2.0, clone 6 (3ec58a3) | closed |
@@ -169,7 +169,7 @@ Each row names its run (`runs/eco_qpstep.rst`, section 1); clone 1's
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, control 85.0% | `make signoff --record`, release 1.2, clone 2 (1013039) | closed; the five survivors of release 1.1 remain, listed in the plan, section 12.2 |
 | Coverage | 90% of lines and branches | 99.2% lines, 97.5% branches | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
 | Four-state reset | no control output unknown after reset | 5,292 checks, 0 failed | own checks of `make signoff`, release 1.2, clone 2 (1013039) | closed |
-| Placed cells | ceiling 200,000 | 98,044 placed (no fill or taps) | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
+| Placed cells | about 50,000 (requirements), beside the locked ceiling of 200,000 | 98,044 placed (no fill or taps) | `make signoff --record`, release 1.2, clone 2 (1013039) | missed, for the reason given in plan section 10, and under the locked ceiling |
 | Die area | goal at most 36,150 um2 | 36,142 um2 (135.5 x 266.8 um), unchanged | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +2.5 ps at SS in `func`, worst at `qp_clamped[4]` | `make signoff --record`, release 1.2, clone 2 (1013039) | closed; the margin is thin |
 | Hold at FF | at least 5 ps, both modes | +8.15 ps at FF, both modes | `make signoff --record`, release 1.2, clone 2 (1013039) | closed |
@@ -227,7 +227,7 @@ another run. Commit 0d85911 is the checkout of that run.
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, control 85.0% | `make signoff --record`, release 1.1 (0d85911) | closed; five survivors remain, listed in the plan, section 12.2 |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.0% branches | `make signoff --record`, release 1.1 (0d85911) | closed |
 | Four-state reset | no control output unknown after reset | 5,292 checks, 0 failed | own checks of `make signoff`, release 1.1 (0d85911) | closed |
-| Placed cells | ceiling 200,000 | 97,935 placed (no fill or taps) | `make signoff --record`, release 1.1 (0d85911) | closed |
+| Placed cells | about 50,000 (requirements), beside the locked ceiling of 200,000 | 97,935 placed (no fill or taps) | `make signoff --record`, release 1.1 (0d85911) | missed, for the reason given in plan section 10, and under the locked ceiling |
 | Die area | goal at most 36,150 um2 | 36,142 um2 (135.5 x 266.8 um) | `make signoff --record`, release 1.1 (0d85911) | closed |
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +5.8 ps at SS in `func` | `make signoff --record`, release 1.1 (0d85911) | closed |
 | Hold at FF | at least 5 ps, both modes | +8.15 ps at FF, both modes | `make signoff --record`, release 1.1 (0d85911) | closed |
