@@ -1042,12 +1042,17 @@ test=stall            ``dec_ready`` low at every window phase and in the
                       tail, and budget waits from late reports
 test=core_reset       core reset in mid-traffic and during a stall, stale
                       reports after it, an access in the first cycle
-                      after it ends
+                      after it ends; two commits in a long core reset
+                      followed by writes with no commit
 test=apb_reset        APB reset alone in mid-traffic; the core goes on
 test=frame_skew       core reset with the source stream a frame ahead of
-                      the candidate stream
+                      the candidate stream; frames of two MBs with the
+                      source two frames ahead at two core resets, the
+                      second committing a 1 x 1 frame
 test=config           configuration change in mid-frame, and a core reset
-                      between a partial write and its commit
+                      between a partial write and its commit; R = 0
+                      committed with the column at c = 4, where the
+                      clean region stays checked
 test=random seed=3    QP 0 to 9 on a small frame, where the dequantized
 case=lowqp            coefficients can be odd
 test=switch           a second set committed in the frame before it
@@ -1058,6 +1063,13 @@ case=qpstep           row, up and down, and each step is held to 2
 test=random seed=5    row starts up to 12 above or below the last QP of
 case=qprow            the row before, which take the formula's QP
 ===================== ===================================================
+
+The last phases of ``test=frame_skew`` and ``test=config`` run streams
+that the bench writes itself, in which every
+candidate shape copies its source MB. Their records are checked on the
+fields the bench can state (place, flags and, for the frames of two MBs,
+the inter type), and the reconstruction check of ``tb/mdu_bind.sv`` skips
+them.
 
 The run ``test=apb_reset`` also ends with 65,540 reports for no outstanding
 decision, which must saturate ``STATUS.dropped`` at 65,535.
