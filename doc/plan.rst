@@ -244,9 +244,10 @@ are available: modes 0, 3 and 7 need the above pixels, modes 1 and 8 the left
 pixels, modes 4, 5 and 6 the above, left and above-left pixels, and mode 2 is
 always allowed.
 
-Refresh rule. In the rightmost column of the refresh column (x + 1 = c + R,
-section 7), block 5 may not use modes 3 and 7 when MB C is available. Their
-above-right pixels lie in a MB that is not refreshed.
+Refresh rule. In the column x + 1 = c + R (section 7), the rightmost of the
+refresh column or, with R = 0, of the clean region, block 5 may not use
+modes 3 and 7 when MB C is available. Their above-right pixels lie in a MB
+that is not refreshed.
 
 The most probable mode of a block is min(mode of block A, mode of block B)
 as in H.264 section 8.3.1.1, with these estimates: a neighbor block in the MB

@@ -707,7 +707,7 @@ def process_mb(state, src_mb, me_mb, cfg_first, cfg_second, second_from, act_sou
 
     forced = refresh > 0 and column <= x < column + refresh
     clean = x < column
-    block5_limit = forced and x + 1 == column + refresh and have_c
+    block5_limit = x + 1 == column + refresh and have_c
 
     src_blocks = mb_blocks(src_mb)
 

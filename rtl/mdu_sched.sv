@@ -342,11 +342,12 @@ module mdu_sched #(
     end
   end
 
-  // Block 5 may not take modes 3 and 7 in the last column of the refresh
-  // column, because its above-right pixels come from a dirty MB.
+  // Block 5 may not take modes 3 and 7 in the column x + 1 = c + R, the last
+  // of the refresh column or, with R = 0, of the clean region, because its
+  // above-right pixels come from a dirty MB.
   always_ff @(posedge clk) begin
     if (at_refresh) begin
-      no_diag_b5 <= above_right_ok && (frame_refresh != 8'd0)
+      no_diag_b5 <= above_right_ok
                     && ({1'b0, mb_x} + 9'd1 == {1'b0, column_pos} + {1'b0, frame_refresh});
     end
   end
