@@ -451,6 +451,7 @@ module mdu_recon_check (
     slice_reg   = mdu_tb.case_cfg[slot][(change != 0 && mdu_tb.case_frame[slot][n] >= change) ? 10 : 2];
     width       = int'(frame_reg[7:0]);
     width       = width < 1 ? 1 : width > 240 ? 240 : width;
+    if (width == 1 && frame_reg[23:16] <= 8'd1) width = 2;
     slice       = int'(slice_reg[7:0]) < 1 ? 1 : int'(slice_reg[7:0]);
     expect_x    = int'(record[15:8]);
     expect_y    = int'(record[23:16]);

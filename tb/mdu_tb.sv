@@ -151,6 +151,7 @@ module mdu_tb;
   int           case_frame  [2][CASE_MBS];
   int           case_lag    [2][CASE_MBS];
   logic [127:0] case_mask   [2][CASE_MBS];
+  bit           case_block5 [2][CASE_MBS];
 
   // Beat queues hold {sof, fnum, 0, word index}
   int unsigned  src_q [$];
@@ -316,6 +317,7 @@ module mdu_tb;
       size   = frame_mbs(second ? case_cfg[slot][8] : case_cfg[slot][0]);
       case_dec[slot][i]   = stage_dec[i][127:0];
       case_mask[slot][i]  = '1;
+      case_block5[slot][i] = 1'b0;
       case_act[slot][i]   = stage_act[i][15:0];
       case_start[slot][i] = (position == 0);
       case_frame[slot][i] = frame;
@@ -462,12 +464,19 @@ module mdu_tb;
       return;
     end
     expected = case_dec[exp_slot][exp_index];
+    expected = expected & case_mask[exp_slot][exp_index];
     if ((dec_data & case_mask[exp_slot][exp_index]) != expected) begin
       show_fields(exp_index, expected, dec_data & case_mask[exp_slot][exp_index]);
       fail($sformatf("decision %0d of case %s differs from %s", exp_index, case_name[exp_slot],
                      case_mask[exp_slot][exp_index] == '1 ? "the model" : "its expected fields"));
       return;
     end
+    if (case_block5[exp_slot][exp_index] && dec_data[25:24] != 2'd2)
+      fail($sformatf("bench: decision %0d of case %s is not intra 4x4, so block 5 is not tried", exp_index,
+                     case_name[exp_slot]));
+    if (case_block5[exp_slot][exp_index] && (dec_data[87:84] == 4'd3 || dec_data[87:84] == 4'd7))
+      fail($sformatf("decision %0d of case %s: block 5 takes mode %0d from an MB that is not refreshed",
+                     exp_index, case_name[exp_slot], dec_data[87:84]));
 
     // MB n starts only after the report of MB n - K is taken, and its record
     // leaves in the tail, at least TAIL_START cycles after the start.
@@ -863,7 +872,8 @@ module mdu_tb;
     while (rep_q.size() != 0) @(posedge clk);
   endtask
 
-  task automatic finish_run(int dropped);
+  // End of a case: every beat taken and the status settled
+  task automatic settle_case(int dropped);
     logic [31:0] status;
     wait_decisions(exp_count);
     wait_reports();
@@ -875,6 +885,10 @@ module mdu_tb;
     if (status[1])                   fail("STATUS.commit_busy is 1 at the end");
     if (int'(status[31:16]) != dropped)
       fail($sformatf("STATUS.dropped is %0d, expected %0d", status[31:16], dropped));
+  endtask
+
+  task automatic finish_run(int dropped);
+    settle_case(dropped);
     $display("test=%s decisions %0d stalls %0d (%0d cycles) budget waits %0d input gaps %0d/%0d cycles %0d",
              test_name, decisions, stall_events, stall_cycles, wait_events, src_gaps, me_gaps, cycle);
     if (test_name == "workload") $display("FIGURE mb_cycles %0d", max_gap);
@@ -906,6 +920,27 @@ module mdu_tb;
     end
   endfunction
 
+  // Frames of width x height MBs whose pixels vary along the down-left
+  // diagonals, so that intra 4x4 blocks favour modes 3 and 7
+  function automatic void diagonal_stream(int first, int count, int width, int height, logic [13:0] mvx);
+    logic [63:0]  desc;
+    logic [127:0] row;
+    int           position, column, line;
+    desc = {12'd0, 12'd0, mvx, 12'd0, mvx};
+    for (int mb = first; mb < first + count; mb++) begin
+      position = (mb - first) % (width * height);
+      for (int r = 0; r < 16; r++) begin
+        line = 16 * (position / width) + r;
+        for (int c = 0; c < 16; c++) begin
+          column = 16 * (position % width) + c;
+          row[8*c +: 8] = 8'(int'(128.0 + 90.0 * $sin(6.283185 * real'(column + line) / 23.0)));
+        end
+        src_mem[mb * 16 + r] = {1'b0, row};
+        for (int shape = 0; shape < 4; shape++) me_mem[mb * 64 + shape * 16 + r] = {1'b0, desc, row};
+      end
+    end
+  endfunction
+
   // A case over stream MBs first to first + count - 1 of frames of
   // width x height MBs, whose records are checked on the fields that the
   // caller sets in case_mask
@@ -923,6 +958,7 @@ module mdu_tb;
       case_lag[slot][i]   = report_lag(set[4]);
       case_act[slot][i]   = 16'd120;
       case_mask[slot][i]  = FIELD_PLACE | FIELD_FLAGS;
+      case_block5[slot][i] = 1'b0;
       case_dec[slot][i]   = '0;
       case_dec[slot][i][15:8]  = 8'(position % width);
       case_dec[slot][i][23:16] = 8'(position / width);
@@ -974,6 +1010,39 @@ module mdu_tb;
     commit("refresh width 0");
     wait_commit("refresh width 0");
     if (exp_index >= 12) fail("refresh width 0 captured too late for frame 2");
+    wait_decisions(exp_count);
+  endtask
+
+  // R = 0 committed in frame 1 of 8 x 2 frames, so the column stands at
+  // c = 4 from frame 2 on. MB (3, 1) is then the last clean MB, and its
+  // block 5 may not predict with modes 3 and 7 from MB (4, 0), which no map
+  // marks as refreshed.
+  task automatic run_block5_limit(int slot);
+    logic [31:0] set [5];
+    longint      released;
+
+    set = '{32'h0002_0008, 32'h0000_0002, 32'h0000_0002, 32'h0033_0A1C, 32'h0602_012C};
+    diagonal_stream(SYNTH_FIRST, 64, 8, 2, 14'd129);
+    synthetic_case(slot, "block5_limit", SYNTH_FIRST, 64, 8, 2, 0, set);
+    for (int i = 0; i < 64; i++) begin
+      case_mask[slot][i]   = FIELD_PLACE;
+      case_block5[slot][i] = (i >= 32) && (i % 16 == 11);
+    end
+    cycle_budget = cycle_budget + 64 * 1200 + 20000;
+
+    core_reset_assert();
+    for (int i = 0; i < 5; i++) apb_write(set_addr(i), set[i]);
+    commit("block 5 set in the core reset");
+    core_reset_release(released);
+    wait_commit("block 5 set in the core reset");
+    expect_case(slot, 64);
+    push_case(slot, 0, 64, 0, 1'b1, 1'b1);
+
+    wait_decisions(17);
+    apb_write(A_REFRESH, 32'h0);
+    commit("refresh width 0");
+    wait_commit("refresh width 0");
+    if (exp_index >= 32) fail("refresh width 0 captured too late for frame 2");
     wait_decisions(exp_count);
   endtask
 
@@ -1189,8 +1258,7 @@ module mdu_tb;
     stale_reports(cycle, 2, tag - 1);
     wait_dropped(2, "stale reports after the second reset");
 
-    wait_decisions(exp_count);
-    wait_reports();
+    settle_case(2);
     run_deferred_commit(1);
     finish_run(0);
   endtask
@@ -1273,8 +1341,7 @@ module mdu_tb;
     idle_extra = 2 * (24 + longint'(after_next - next_frame + 2) * 64);
     repeat (10) @(posedge clk);
     core_reset_release(released);
-    wait_decisions(exp_count);
-    wait_reports();
+    settle_case(0);
     run_pairing();
     finish_run(0);
   endtask
@@ -1378,10 +1445,10 @@ module mdu_tb;
     apb_expect(A_FRAME, 32'h0003_0005, "FRAME written before the core reset");
     commit("commit after the core reset");
     wait_commit("commit after the core reset");
-    wait_decisions(exp_count);
-    wait_reports();
-    wait_dropped(1, "end of the restart case");
+    settle_case(1);
     run_refresh_off(0);
+    settle_case(0);
+    run_block5_limit(1);
     finish_run(0);
   endtask
 
