@@ -141,7 +141,9 @@ The four source slots and two candidate sets let the source stream stand up
 to four MBs ahead of the candidate stream at the ports, and the candidate
 stream up to two MBs ahead of the source. With frames of two or three MBs
 the source can therefore lead by two frames, and with four MBs or more by
-one.
+one. The frame size is that of the set the core captures after the reset,
+so a change of frame size committed in a core reset assumes that the frames
+still to be dropped from either stream already have the new size.
 
 A dropped stream takes one beat every two cycles, from the end of the map
 sweep, 260 ``clk`` cycles after ``rst_n`` rises.
