@@ -60,10 +60,11 @@ No.  Failing case                            Severity Fix                       
      buffered: no frame marker on the ME              and both streams are dropped up to
      stream, so MBs pair with other MBs'              their own start of frame
      candidates
-4    Refresh column block 5 with its         serious  Availability follows H.264. In the    test=random seed=2
-     above-right pixels declared                      rightmost refresh column block 5 may  (refresh column beside
-     unavailable: encoder and decoder                 not use modes 3 and 7                 dirty MBs), model
-     predict modes 3 and 7 differently                                                      cases
+4    Refresh column block 5 with its         serious  Availability follows H.264. In        test=random seed=2
+     above-right pixels declared                      column x + 1 = c + R, the rightmost   (refresh column beside
+     unavailable: encoder and decoder                 of the refresh column or with R = 0   dirty MBs), model
+     predict modes 3 and 7 differently                of the clean region, block 5 may not  cases; test=config
+                                                      use modes 3 and 7                     (R = 0, MB (3, 1))
 5    Core reset alone leaves the core        serious  Commit register; after its reset the  test=core_reset,
      without a configuration, and a free              core requests the held set again      test=config
      resend can capture half an update

@@ -10,8 +10,10 @@ Run record: three RTL mends, release 2.1
 ===================
 
 Release 2.0 gave wrong decision records for legal input in three cases.
-Each was mended in the RTL in commit b43506a, and the block was built again
-from RTL on the spare-cell base of plan section 11.7.
+Each was mended in the RTL in commit b43506a. A read of the three mends
+then found a fourth place that took R = 0 as the end of the refresh rules,
+the block 5 limit, mended in commit 9c7b7b0. The block was built again from
+that RTL on the spare-cell base of plan section 11.7.
 
 =================================== ============================================ ==========================================
 Fault                               Cause                                        Mend
@@ -28,6 +30,10 @@ with frames of one or two MBs       candidate sets the source stands up to four 
                                     MBs ahead at the ports, two frames or more   three MBs, the comparison waits for the
                                     at one or two MBs a frame, and the 2-bit     captured set, and a 1 x 1 frame is taken
                                     frame numbers read a lead of 2 as a lag      as 2 x 1
+block 5 limit off with R = 0        ``mdu_sched`` and the model applied the      the limit holds in column x + 1 = c + R
+                                    limit only in the refresh column, so with    whatever R is, which with R = 0 is the
+                                    R = 0 the last clean MB could predict block  last clean column
+                                    5 from the unrefreshed MB above right
 =================================== ============================================ ==========================================
 
 With frames of four MBs or more the source leads by one frame at most, so
@@ -42,8 +48,9 @@ place of one.
 
 Each mend has a directed phase at the end of one of the twelve runs, and
 each phase was run on the RTL before its mend, with the other two mends in
-place (``make sim`` in scratch copies of commit b43506a with one RTL file
-taken from 94c19b8):
+place (``make sim`` with the bench of commit 5505a1b in scratch copies of
+commit 9c7b7b0's RTL, with ``mdu_refresh``, ``mdu_cdc_cfg`` or ``mdu_sched``
+taken from 94c19b8, and ``mdu_sched`` from b43506a for the block 5 limit):
 
 ============ =============================================== ===========================================================
 Run          Phase                                           Before the mend
@@ -60,10 +67,17 @@ frame_skew   2 x 1 frames, source beats in every cycle and   decision 0 of pairi
              candidate beats in 5% of cycles; two core       old rule the source drops two more frames, and its MB 14
              resets with the source two frames ahead, the    meets the candidates of MB 6); without the 1 x 1 limit
              second committing a 1 x 1 frame                 decision 1 after the second reset differs (mb_x)
+config       8 x 2 frames whose pixels vary along the        decision 43 (MB (3, 1) of frame 2): block 5 takes mode 3
+             down-left diagonals, R = 0 committed in frame   from an MB that is not refreshed
+             1; MB (3, 1) of frames 2 and 3 must be intra
+             4x4 with block 5 not in modes 3 and 7
 ============ =============================================== ===========================================================
 
 After the mends all twelve runs pass with their bound checks (``make sim``
-on commit 53ab333). The pairing phase printed:
+on commit 5505a1b). Each earlier case of a run ends with the full settle,
+beat and status check before the next phase begins. The reference model,
+with the 1 x 1 limit and the block 5 change, writes every case of
+``tests/cases`` again byte for byte. The pairing phase printed:
 
 .. code-block:: text
 
@@ -76,3 +90,23 @@ pairing phase the MB type), and the decision is compared on those
 full record, so it skips directed MBs. Sign-off's bench, coverage and
 mutant checks on commit 53ab333 passed (bench 16 of 16, mutants 2 of 2),
 with the six survivors of release 2.0.
+
+3. Left open
+============
+
+These were found by reading the mends and in scratch simulations, and are
+not mended:
+
+* The frame size that orders the streams after a core reset is the captured
+  set's. If a new frame size is committed in the reset while frames of two
+  or three MBs are still at the ports, a lead of 2 is read by the new size.
+  With 2 x 1 frames, the source two frames ahead and 8 x 1 committed in the
+  reset, a scratch run paired source MB 1050 with candidate MB 1042. The
+  block keeps no frame size across a core reset, so interface section 3.4
+  states the condition instead.
+* No run depends on the comparison waiting for the captured set: with the
+  wait taken out all twelve runs pass in a scratch copy.
+* A core reset shorter than one ``pclk`` cycle can pass unseen in
+  ``STATUS.core_reset`` (interface section 5), and after an APB reset
+  ``STATUS.dropped`` can read 0 or an older count for nine ``pclk`` cycles.
+  Both are stated in the interface document.
