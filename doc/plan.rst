@@ -969,6 +969,11 @@ Stall register        the box spanning ``stall_q`` and the ``dec_ready`` pin,
                       grown by 5 um
 ===================== =========================================================
 
+The stage reserves these where global placement leaves the logic, and
+legalization then moves ``stall_q`` by up to a row or so (0.26 um in the
+build of release 2.1). The floorplan check, which reads the legalized
+database, therefore grows the stall register's box by 4 um instead of 5.
+
 Every spare input is tied low through the island's two TIELO cells, at
 most 20 pins each, every spare output is open, and the spares and their tie
 nets are fixed and ``dont_touch``, so that neither the resizer nor the tree

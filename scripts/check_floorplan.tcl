@@ -611,7 +611,19 @@ proc spare_rules {block {only {}}} {
 
   if {$only eq "" || "spare_places" in $only} {
     set inside {}
-    set areas [spare_reserved_areas $block]
+    # The stage reserves the stall register's corner where global placement
+    # leaves the register, and legalization then moves it, so its clearance
+    # is held here less 1 um.
+    set legalized [expr {round(1.0 * $dbu)}]
+    set areas {}
+    foreach area [spare_reserved_areas $block] {
+      lassign $area name x0 y0 x1 y1
+      if {$name eq "stall register"} {
+        set area [list $name [expr {$x0 + $legalized}] [expr {$y0 + $legalized}] \
+                             [expr {$x1 - $legalized}] [expr {$y1 - $legalized}]]
+      }
+      lappend areas $area
+    }
     dict for {kind items} $cells {
       foreach item $items {
         set box [[lindex $item 0] getBBox]
