@@ -61,3 +61,22 @@ repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
 
 eco_route $before 5_3_eco
+
+# Hold buffers go in on estimated wires, and their route can take setup
+# below the margin again, as on the me_valid paths of release 2.1's build
+# (-15.6 ps at sign-off). The block is extracted once more and such paths
+# are mended by sizing alone, aiming MDU_ECO_ROUTED_MARGIN ps above zero,
+# since sign-off's port budgets read input paths about 11 ps worse.
+write_db $::env(RESULTS_DIR)/5_3_eco.odb
+eco_extract $::env(RESULTS_DIR)/5_3_eco.odb $::env(RESULTS_DIR)/5_3_eco.spef \
+  $::env(LOG_DIR)/5_3_extract_eco.log
+set routed_margin $::env(MDU_ECO_ROUTED_MARGIN)
+set setup_routed  [sta::worst_slack -max]
+puts [format "eco: extracted worst setup %.2f ps after the repair's route, margin %s ps" $setup_routed $routed_margin]
+if {$setup_routed < $routed_margin} {
+  set before [eco_instances]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $routed_margin \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
+  eco_route $before 5_3_eco_setup
+}

@@ -160,3 +160,16 @@ in 1,024 s (17.1 minutes) with an empty ``HOME`` and only ``PATH`` and
 the detailed routing of release 2.1's clone 3 at 13 threads. The five
 spare self-tests failed as they must, and its placed database was byte for
 byte clone 3's.
+
+A clean clone of commit 687d77c, the RTL mends of release 2.1 with the
+bench's directed phases and the floorplan check's allowance for the stall
+register's move in legalization, passed in 1,192 s (19.9 minutes) with an
+empty ``HOME`` and only ``PATH`` and ``PDK_ROOT`` set, run as
+``.ci/run NUM_CORES=4 SIGNOFF_CORES=3`` beside the detailed routing of
+release 2.1's build at 13 threads. All twelve bench runs passed, sign-off's
+bench, coverage and mutant checks passed (16 of 16 bench items, mutants in
+613 s), and the spare self-tests failed as they must. The clone before it,
+of commit a341d5c, failed in 1,027 s: its floorplan check found ten spares
+of island 5_4 inside the stall register's reserved box, because
+legalization had moved ``stall_q`` 0.26 um down after the islands were
+placed (plan section 11.7).
