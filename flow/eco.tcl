@@ -65,8 +65,11 @@ eco_route $before 5_3_eco
 # Hold buffers go in on estimated wires, and their route can take setup
 # below the margin again, as on the me_valid paths of release 2.1's build
 # (-15.6 ps at sign-off). The block is extracted once more and such paths
-# are mended by sizing alone, aiming MDU_ECO_ROUTED_MARGIN ps above zero,
-# since sign-off's port budgets read input paths about 11 ps worse.
+# are mended by sizing, aiming MDU_ECO_ROUTED_MARGIN ps above zero, since
+# sign-off's port budgets read input paths about 11 ps worse. A second
+# detailed route in this session stops on DRT-0218, so only swaps to a
+# master of the same width stay, whose routed pins do not move, and any
+# other change is taken back.
 write_db $::env(RESULTS_DIR)/5_3_eco.odb
 eco_extract $::env(RESULTS_DIR)/5_3_eco.odb $::env(RESULTS_DIR)/5_3_eco.spef \
   $::env(LOG_DIR)/5_3_extract_eco.log
@@ -75,8 +78,28 @@ set setup_routed  [sta::worst_slack -max]
 puts [format "eco: extracted worst setup %.2f ps after the repair's route, margin %s ps" $setup_routed $routed_margin]
 if {$setup_routed < $routed_margin} {
   set before [eco_instances]
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $routed_margin \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
-  eco_route $before 5_3_eco_setup
+  repair_timing -setup -setup_margin $routed_margin -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -skip_buffering -skip_size_down -verbose
+
+  set swaps    0
+  set reverted 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      error "eco: $name was added after the route"
+    }
+    set old_name [lindex [dict get $before $name] 0]
+    if {$old_name eq [[$inst getMaster] getName]} {
+      continue
+    }
+    set old_master [[ord::get_db] findMaster $old_name]
+    if {[$old_master getWidth] == [[$inst getMaster] getWidth]} {
+      incr swaps
+    } else {
+      $inst swapMaster $old_master
+      incr reverted
+    }
+  }
+  puts [format "eco: %d cells swapped to a master of the same width, %d other changes taken back, worst setup %.2f ps" \
+    $swaps $reverted [sta::worst_slack -max]]
 }
