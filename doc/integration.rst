@@ -47,6 +47,15 @@ Power on the workload           82.55 mW         55.03 mW
 Static drop, VDD and VSS        1.27%, 1.16%     1.28%, 1.06%
 =============================== ================ ================
 
+Release 2.1, built from the RTL of commit 9c7b7b0 on the spare-cell base
+of section 2.3, is not signed off: setup at SS misses by 15.6 ps on nine
+input paths, so release 2.0 stays the block to integrate. The interface
+document and the plan describe release 2.1's RTL. Release 2.0 differs from
+it in four cases, each with wrong decision records: with R = 0 it neither
+checks the clean region nor limits block 5 of its last column, a commit
+that waits for a transfer takes writes made after it, and after a core
+reset frames of one or two MBs can pair with candidates four frames away.
+
 Release 1.2 (tag ``v1.2``) was release 1.1 with the QP step made as an ECO
 on release 1.1's routed database (the plan, section 13), and release 1.1
 (tag ``v1.1``) the first signed-off block. Both are rebuilt from their

@@ -152,7 +152,6 @@ export POST_DETAIL_ROUTE_TCL = flow/route_clock.tcl
 export PRE_FILLCELL_TCL     = flow/eco.tcl
 export MDU_ECO_HOLD_MARGIN  = 8
 export MDU_ECO_SETUP_MARGIN = 0
-export MDU_ECO_ROUTED_MARGIN = 15
 export MDU_ECO_SLEW_MARGIN  = 10
 # Goal of the clock tree trim on the routed block (flow/clock_balance.tcl),
 # in ps of spread at SS, where the clock report's limit is 60, and its

@@ -56,6 +56,11 @@ release 2.1 clone 1     b56bbb7 grt      2     n/a     n/a    n/a      0    not 
 release 2.1 clone 2     03bb54d grt      2     -0.6    -1.9   +15.0    0    not run   98,250 (+5,496 taps)
 release 2.1 clone 2     03bb54d drt      2     n/a     n/a    n/a      0    15,333    stopped, pass 3
 release 2.1 clone 3     4797ab9 grt      2     +0.2    0      +15.0    0    not run   98,199 (+5,496 taps)
+release 2.1 mends 1     b43506a drt      2     n/a     n/a    n/a      0    not run   stopped, pass 2
+release 2.1 build 1     9c7b7b0 grt      2     +0.0    0      +15.0    0    not run   see record
+release 2.1 build 1     9c7b7b0 final    2     -15.6   -103   +6.3     0    0 deck    98,381, 14,134.3
+release 2.1 build 2     64b3599 final    2     n/a     n/a    n/a      0    1,300 op  second ECO pass,
+                                                                                      stopped
 ======================= ======= ======== ===== ======= ====== ======== ==== ========= ====================
 
 The sign-off, check and CI runs on the finished databases are listed
@@ -164,6 +169,17 @@ CI on a clean clone                  03bb54d passed, 839 s, beside release 2.1's
                                              spare rules and their self-tests pass
 CI on a clean clone                  a641d3e passed, 1,024 s, at 4 and 3 threads beside
                                              the detailed routing of clone 3
+make signoff --record, 2.1 build 1   687d77c FAIL: 27 passed, setup -15.6 ps at SS on nine
+                                             me_valid paths; own checks pass
+views and view check, 2.1 build 1    687d77c PASS: 284 items, after its self-test
+layout compare, 2.1 build 1          687d77c PASS: 615 items equal to release 2.0's
+                                             floorplan database rebuilt at v2.0
+CI on a clean clone                  a341d5c FAIL: spare_places, stall register moved
+                                             0.26 um in legalization
+CI on a clean clone                  687d77c passed, 1,192 s, at 4 and 3 threads beside
+                                             release 2.1's detailed routing
+make signoff --record, 2.1 build 2   64b3599 stopped: slack passes, LVS 1,300 open nets,
+                                             parasitics fail
 ==================================== ======= ==================================================
 
 Records:

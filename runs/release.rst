@@ -401,3 +401,22 @@ Makefile changed (``git diff --stat``: the ECO's files, the check and
 sign-off targets, scripts of the own checks and views, records), and
 ``make synth`` at 8cc009a gave the same synthesized netlist
 (57d70f10...), so the release 1.1 rows above stand for it.
+
+10. Release 2.1, build 1
+========================
+
+Release 2.1 is not signed off (run record "three RTL mends, release 2.1",
+section 3). Its build 1, ``make gds`` on a clean clone of commit 9c7b7b0
+with an empty ``build/``, has these checksums, the GDS as
+``scripts/gds_digest.py`` prints it, with the dates of the stream set to 0:
+
+============================ ================================================================
+File                         SHA-256
+============================ ================================================================
+synth.v                      48b6e33356cb375b92a9231b037104e9004fafcde9b890cf97f47bbf32a5d489
+final.v                      ffc6b9bb13b7f036aca10570268ddee87d760b123cd47ca42aa1e96eee36ff3a
+final.gds, no dates          c46c293a0470fcf2b4c45d78df21f4827aa082f201ca58d83f6d24ebd1cda1d4
+============================ ================================================================
+
+Its ``make signoff --record`` failed on setup, so ``runs/signoff.csv``
+keeps release 2.0's figures.

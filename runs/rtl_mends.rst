@@ -91,8 +91,71 @@ full record, so it skips directed MBs. Sign-off's bench, coverage and
 mutant checks on commit 53ab333 passed (bench 16 of 16, mutants 2 of 2),
 with the six survivors of release 2.0.
 
-3. Left open
+3. Build
+========
+
+Release 2.1 was built by ``make gds`` on a clean clone of commit 9c7b7b0
+with an empty ``build/`` (a link to a folder of its own under
+``/var/cache``), moved on to later commits that change the bench, the
+documents and the floorplan check only, so that no stage ran again. A first
+clean clone of commit b43506a (the first three mends) was stopped in
+detailed routing once the block 5 mend came in.
+
+========================= ================================================
+Stage                     Result
+========================= ================================================
+synthesis                 91,133 cells, 4 min
+global route              no overflow, WNS +0.009 ps after repair
+detailed route            21,975, 2,039, 1,056, 15 and 0 violations, 101
+                          min at 13 threads
+clock trim                spread 63.5 ps at SS on the extracted clock, 51.7
+                          ps after 16 delay cells
+repair before the fillers extracted setup -6.68 ps, hold +0.23 ps; 96 cells
+                          sized or added, 92 of them hold buffers
+========================= ================================================
+
+``make signoff SIGNOFF_FLAGS='--record -j 10'`` on that build gave SIGNOFF
+FAIL with 27 checks passed and one failed:
+
+::
+
+    FAIL  slack        35 of 36 items passed, 340 s
+            fail setup/func/SS: -0.015649 ns (at least 0), me_valid to u_me_in.pair[186]$_DFFE_PP_/D; 9 of 27401 endpoints miss, by 0.1034 ns in all
+
+The nine endpoints are the candidate intake's ``pair`` registers, reached
+from ``me_valid`` through its 86-fanout select. The repair ahead of the
+fillers had met setup by its own estimate (+5.8 ps) and then put a hold
+buffer on ``me_valid`` and on several of the ``pair`` inputs, whose route
+it did not time again. Every other check passed, among them power (54.93
+mW), drop (1.25%, 8.74 mV), hold (+6.3 ps at FF), DRC, LVS, gate-level
+simulation of both netlists, equivalence and the bench, and every own
+check passed beside it (clock report: spread 51.4 ps and insertion 372.0
+ps at SS).
+
+Two second passes of the repair on the routed block's new extraction were
+tried, each on a copy of this build (checkout and ``build/`` copied with
+their dates, then moved on, so that only the fill stage and later ran
+again). Commit b4d8da5 sized the cells of paths under 15 ps and routed
+their nets again in the same session. Its new extraction read -17.17 ps,
+and the second route stopped on DRT-0218 (a guide not connected to the
+design), as the clock trim did before it moved to a session of its own.
+Commit 64b3599 kept only swaps to a master of the same width and took the
+rest back (10 swapped, 2 taken back), which its own timing read at +6.84
+ps. Its sign-off passed slack (36 of 36) but failed LVS with 1,300 of
+97,624 nets open, among them port nets that the swaps did not touch
+(``output782/Y on M1 ... does not reach port dec_data[45]``), and
+parasitics. The cause was not found in the session, so the run was
+stopped, and the repair is back at the form that built this release.
+
+
+4. Left open
 ============
+
+Release 2.1 is not signed off: setup at SS misses by 15.6 ps on nine
+endpoints (section 3), so no views were released, the release bars were
+not run and the tag ``v2.1`` is not set. The views of this build were
+written and checked (``make views``, ``make view-check``) but stand for a
+block that misses setup.
 
 These were found by reading the mends and in scratch simulations, and are
 not mended:

@@ -11,56 +11,66 @@ by SATD plus a rate term, closes the intra 4x4 reconstruction loop, applies
 the intra refresh rules and sends one decision record. It is built as one
 ASAP7 hard macro at 1.0 GHz with seven SRAMs.
 
-![Placed cells of the final mdu colored by top-level unit: the register files on the west edge beside the stream intakes, the three SRAMs along the south edge, the reconstruction loop in the middle and the PLL keep-out at the northeast corner](runs/floorplan_units.png)
+![Placed cells of the final mdu colored by top-level unit: the register files on the west edge beside the stream intakes, the three SRAMs along the south edge, the reconstruction loop in the middle, the spare islands on a grid and the PLL keep-out at the northeast corner](runs/floorplan_units.png)
 
-The picture is the final database of clone 6, the signed-off build of
-release 2.0 (a clean clone of commit 3ec58a3, `runs/power_recovery.rst`
-section 8), drawn by `make picture`
-(`scripts/floorplan_picture.tcl` and `.py`): each placed cell is colored by
-the top-level unit it belongs to, the macros are dark and the keep-out is
-hatched. The data flow runs from the stream intakes on the west edge
-through the reconstruction loop to the decision and rate logic on the east
-edge.
+The picture is the final database of release 2.1's build 1 (a clean clone
+of commit 9c7b7b0, `runs/rtl_mends.rst` section 3), which is not signed
+off, drawn by `make picture` (`scripts/floorplan_picture.tcl` and `.py`):
+each placed cell is colored by the top-level unit it belongs to, the
+macros are dark, the spare islands black and the keep-out hatched. The
+data flow runs from the stream intakes on the west edge through the
+reconstruction loop to the decision and rate logic on the east edge.
 
 ## Targets and measured results
 
-**Release 2.1** is the build in progress: release 2.0's RTL, constraints
-and bench with spare cells in the base, so that a change found after the
-masks are made can go in by the metal and via layers alone. 60 islands of
-16 spare cells and two ties stand on a uniform grid (plan section 11.7,
-`flow/spares.tcl`), and the floorplan check holds their count, their
-distance from every row point, their places and their ties
-(`scripts/check_floorplan.tcl`). Outline, pins, macro places and the
-keep-out are release 2.0's. Three changes to global routing were tried
-against the clock trunk detour that release 2.0's clock trim repairs, and
-none held through detailed routing, so the clock is routed as in release
-2.0 and the trim stays (plan section 11.4).
+**Release 2.1** is release 2.0 with four RTL mends and spare cells in
+the base. The mends make the clean-region check and the block 5 limit hold
+with a refresh width of 0, make a commit keep the registers as they were at
+the commit when it waits for a transfer, and pair the streams correctly
+after a core reset for frames of two or three MBs, with a 1 x 1 frame taken
+as 2 x 1 (interface sections 3.4, 4 and 6, plan sections 4.3 and 7.1,
+`runs/rtl_mends.rst`). Each mend has a bench phase that fails on the RTL
+before it. The spare cells are 60 islands of 16 spares and two ties on a
+uniform grid (plan section 11.7), so that a later change can go in by the
+metal and via layers alone. Outline, pins, macro places and the keep-out
+are release 2.0's.
 
-Release 2.1 is **not yet signed off**. Clone 2 (a clean clone of commit
-03bb54d, with the trunk rule) was stopped in detailed routing, which did
-not converge: 15,333 violations were left in its third pass, against 965
-for release 2.0. Clone 3, a clean clone of commit 4797ab9 with an empty
-`build/` running `make signoff SIGNOFF_FLAGS='--record -j 10'`, had not
-finished when this was written. Release 2.0 stays the signed-off release
-until a build of release 2.1 gives SIGNOFF PASS. Every row below names its
-run; the run record is `runs/spare_cells.rst`.
+Release 2.1 is **not signed off**. Its build (build 1: `make gds` on a
+clean clone of commit 9c7b7b0 with an empty `build/`, then `make signoff
+SIGNOFF_FLAGS='--record -j 10'` after moving it on to 687d77c, which
+changes no flow input) gave SIGNOFF FAIL with 27 checks passed: setup at
+SS misses by 15.6 ps on nine input paths (`runs/rtl_mends.rst` section 3).
+Every other sign-off check and every own check passed. Release 2.0 stays
+the signed-off release to integrate.
 
 | Target | Specification | Measured, release 2.1 | Run | State |
 |---|---|---|---|---|
-| Spare cells | about 1% of the standard cells, the plan's mix (section 11.7) | 1,080 cells in 60 islands: 960 spares (16 an island) and 120 ties, 1.1% of the tree stage's 98,085 cells; 120.7 um2 | floorplan check in CI on a clean clone of 03bb54d; clone 2's tree database (03bb54d) | closed at placement; the routed count waits for clone 3 |
-| Spare distance | every point of the rows within 28 um (Manhattan) of a spare of each kind | 26.7 um, the farthest at the east edge beside the stall register's reserved box (XOR2 at 132.7, 131.9 um) | floorplan check in CI on a clean clone of 03bb54d | closed at placement |
-| Spare rules | inputs tied, outputs open, fixed and `dont_touch`, no island in the keep-out, a macro halo or a reserved channel | all pass; each of the five rules fails on its own damage in the check's self-test | floorplan check in CI on a clean clone of 03bb54d | closed at placement |
-| Clock trunks | the tree stage's estimate holds for the routed clock (plan section 11.4) | not met. Clock on M5 to M7: detour kept (69.2 ps spread at global route against 58.6 ps at the tree stage). With M6 free as well: crossed on release 2.0's tree, not on release 2.1's (65.4 ps against 58.4 ps). Trunks at twice the width and spacing: 58.1 ps against 58.4 ps at global route, but detailed routing did not converge | global route trials on both trees and clone 2 (03bb54d), `runs/spare_cells.rst` sections 4 and 5 | open: the route-stage clock trim remains the repair |
-| Outline, pins, macros | release 2.0's kept | placed database's outline, pin sides, macro places and keep-out pass the floorplan check; `make layout-compare` against release 2.0's final database not yet run on a release 2.1 final database | CI on a clean clone of 03bb54d | open |
-| SLVT share | at most 28% of cells | 8.34% at the tree stage (8,185 of 98,085) | clone 2 (03bb54d), tree database, whose inputs are clone 3's (4797ab9) | open until the final database |
-| Release 2.0 rebuilds | release 2.0's final netlist and GDS from its commit | `make gds` at tag `v2.0` on a clean clone: synthesized netlist f3c1be2d..., final netlist 8ace40f1..., GDS digest 62f705cf..., each equal to its record | `make gds` at 5bf9861, `runs/spare_cells.rst` section 6 | closed |
-| CI time | aim 20 minutes | 1,024 s (17.1 minutes) on a clean clone of a641d3e at 4 and 3 threads beside clone 3's detailed routing; 839 s on 03bb54d beside clone 2's placement and tree | CI on a clean clone, `runs/ci.rst` | met on this machine |
-| Power, timing, drop, DRC and LVS, views, release bars | release 2.0's targets | not measured: clone 3 had not finished | `make signoff --record`, clone 3 (4797ab9) | open |
+| Function | the requirements' decisions for legal input, with the four faults of release 2.0 mended | each mend's bench phase fails on the RTL before it and passes after; all twelve runs pass with their bound checks | `make sim` on 5505a1b and scratch copies with one RTL file taken back, `runs/rtl_mends.rst` section 2 | closed |
+| Bit-exact decisions | every decision equals the model's or the phase's stated fields | bench 16 of 16 items (12 runs), gate-level simulation of both netlists 24 of 24 | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
+| Throughput | at most 480 cycles per MB (`mb_cycles`) | 480 | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | -15.6 ps at SS in `func`: 9 of 27,401 endpoints miss, by 103 ps in all, all from `me_valid` into `u_me_in.pair` (worst `pair[186]`), after the post-route repair's hold buffers on those paths | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | **open**: sign-off's slack check fails; two repairs tried, neither kept (`runs/rtl_mends.rst` section 3) |
+| Hold at FF | at least 5 ps, both modes | +6.3 ps at FF, worst of both modes | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
+| Power | at most 65 mW on the workload (goal of the locked limits) | 54.93 mW | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed; SRAM figures are estimates from typical-only views |
+| IR drop | 3% static per rail | worst rail 1.25% (8.74 mV) | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed; estimate, as the SRAM power |
+| Clock tree | sign-off: clock pin slew 60 ps at TT; project: spread 60 ps, insertion 400 ps at SS | sign-off's clock items 16 of 16 (clock pin slew 46.7 ps); own clock report: spread 51.4 ps, insertion 372.0 ps at SS (33.4 and 236.7 at FF), after the trim's 16 delay cells | `make signoff --record` and its own checks, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
+| Clock trunks | the tree stage's estimate holds for the routed clock (plan section 11.4) | not met: the extracted spread was 63.5 ps at SS before the route stage's trim, 51.7 ps after its 16 delay cells | route stage of release 2.1's build | open: the trim remains the repair (three global routing changes tried, `runs/spare_cells.rst` sections 4 and 5) |
+| DRC and LVS | kit deck clean, pins on their nets | DRC 3 of 3 items, LVS 7 of 7 | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
+| Electrical, routing | Liberty slew limits, a buffer at every port, signals on M1 to M7 | electrical 13 of 13, routing 6 of 6 | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
+| Own checks | floorplan, placement, scan shift, reset X, stall and broadcast nets, clock report | all passed: floorplan check with its self-tests, scan shift, four-state reset (5,292 checks), stall and broadcast net slack, clock report, SLVT share | own checks of `make signoff`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
+| Placed cells | about 50,000 (requirements), beside the locked ceiling of 200,000 | 98,381 placed (no fill or taps), 91,133 synthesized | own checks of `make signoff`, release 2.1 (build 1, clean clone of 9c7b7b0) | missed, for the reason given in plan section 10, and under the locked ceiling |
+| SLVT share | at most 28% of cells | 8.1% (7,969 of 98,381) | own checks of `make signoff`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
+| Spare cells | about 1% of the standard cells, the plan's mix (section 11.7) | 1,080 cells in 60 islands (960 spares and 120 ties), 120.7 um2; every row point within 27.8 um of a spare of each kind (goal 28); inputs tied, outputs open, none in a reserved area | floorplan check of the own checks, release 2.1 (build 1, clean clone of 9c7b7b0), and CI on a clean clone of 687d77c | closed |
+| Outline, pins, macros | release 2.0's kept | 615 items (die, core, 604 pins, 7 macros, keep-out) equal to release 2.0's; the comparison fails on a pin moved by one site | `make layout-compare` on release 2.1's final database against release 2.0's floorplan database, rebuilt at tag `v2.0` (its synthesized netlist equal to the record, f3c1be2d...) | closed |
+| Hand-off views | Liberty with the sign-off derates, earliest and latest arcs | late and early view per corner written; view check 284 items PASS after its self-test | `make views` and `make view-check`, release 2.1 (build 1, clean clone of 9c7b7b0) | open: written for a block that misses setup, so not released |
+| Release 2.1 | `signoff run --release` passes, from a clean checkout | not run: the release bars need a full sign-off run of their own and did not fit the session after the second build | - | open; tag `v2.1` not set |
+| CI time | aim 20 minutes | 1,192 s (19.9 minutes) on a clean clone of 687d77c at 4 and 3 threads beside detailed routing | CI on a clean clone, `runs/ci.rst` | met on this machine, with little room |
 
-Open in release 2.1: the clock trunk detour, the sign-off of clone 3 and
-every figure of the routed block, the layout comparison with release 2.0's final database,
-the views and the release bars. The tag `v2.1` is not set. The items left
-open in release 2.0 stay open.
+Open in release 2.1: setup at SS (-15.6 ps), and with it the release
+bars, the released views and the tag `v2.1`; the clock trunk detour, still
+repaired by the route stage's trim; the frame size condition of interface
+section 3.4 and the untested wait for the captured set
+(`runs/rtl_mends.rst` section 4). The items left open in release 2.0 stay
+open.
 
 ### Release 2.0
 
@@ -140,7 +150,9 @@ The CI time is met on this machine only.
 **Release 1.2** (tag `v1.2`) was release 1.1's routed
 design with a limit of 2 on the QP step between neighboring MBs of a row
 (plan sections 6.4 and 13), made as an all-layer ECO on release 1.1's final
-database (plan section 13, patch `eco/qpstep.patch` at that tag). The ECO added 139
+database (plan section 13). The ECO's patch, scripts and sign-off
+configuration are kept under `eco/`, outside the build and CI, and run at
+commit e622f38 (tag `v1.2`). The ECO added 139
 cells, removed 30 gates of the old logic, moved or resized no released cell
 and routed 424 nets again.
 
