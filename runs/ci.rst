@@ -173,3 +173,8 @@ of commit a341d5c, failed in 1,027 s: its floorplan check found ten spares
 of island 5_4 inside the stall register's reserved box, because
 legalization had moved ``stall_q`` 0.26 um down after the islands were
 placed (plan section 11.7).
+
+A clean clone of commit bcbf340, with the flow of release 2.1's build 1
+and its records, passed in 828 s (13.8 minutes) with an empty ``HOME`` and
+only ``PATH`` and ``PDK_ROOT`` set, run as ``.ci/run`` with the default
+thread counts and no other run on the machine.
