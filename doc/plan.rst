@@ -858,15 +858,9 @@ first, and the router stopped on guides that missed the pins of nets that
 neither pass had changed (DRT-0218).
 
 The repair puts its hold buffers in on estimated wires and does not time
-their route again. In release 2.1's build it met setup by its own estimate
-(+5.8 ps) and left the ``me_valid`` paths into the candidate intake's
-``pair`` registers at -15.6 ps at sign-off, after hold buffers on
-``me_valid`` and on the registers' inputs. Two second passes after the
-repair's route were tried and are not in the flow: routing the sized cells'
-nets again in the same session stopped on DRT-0218 as above, and keeping
-only swaps to masters of the same width gave +6.8 ps by the repair's own
-extraction but a final database with 1,300 open nets at sign-off. The
-miss is open.
+their route again. In release 2.1 this leaves the ``me_valid`` paths into
+the candidate intake's ``pair`` registers 15.6 ps short of setup at SS
+after hold buffers on them, a miss that is open (``signoff/pending``).
 
 In the timing repair, where setup misses 0 ps or hold misses 8 ps,
 timing is repaired once more by sizing and new hold buffers only, and the

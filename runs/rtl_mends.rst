@@ -122,6 +122,16 @@ FAIL with 27 checks passed and one failed:
     FAIL  slack        35 of 36 items passed, 340 s
             fail setup/func/SS: -0.015649 ns (at least 0), me_valid to u_me_in.pair[186]$_DFFE_PP_/D; 9 of 27401 endpoints miss, by 0.1034 ns in all
 
+The route stage's clock trim and the repair ahead of the fillers printed:
+
+::
+
+    clock trim: extracted clock spread 63.5 ps at SS, goal 50 ps
+    clock balance: round 1, 12795 sinks, 320.2 to 371.9 ps at SS, spread 51.7 ps, mean 339.3 ps
+    eco: extracted worst setup -6.68 ps, hold 0.23 ps, 17 pins over their slew limit
+    [INFO RSZ-0032] Inserted 92 hold buffers.
+    5_3_eco: 96 instances new, resized or moved, 366 nets routed again (171 of them beside changed cells), 97229 held
+
 The nine endpoints are the candidate intake's ``pair`` registers, reached
 from ``me_valid`` through its 86-fanout select. The repair ahead of the
 fillers had met setup by its own estimate (+5.8 ps) and then put a hold
@@ -140,11 +150,17 @@ their nets again in the same session. Its new extraction read -17.17 ps,
 and the second route stopped on DRT-0218 (a guide not connected to the
 design), as the clock trim did before it moved to a session of its own.
 Commit 64b3599 kept only swaps to a master of the same width and took the
-rest back (10 swapped, 2 taken back), which its own timing read at +6.84
-ps. Its sign-off passed slack (36 of 36) but failed LVS with 1,300 of
-97,624 nets open, among them port nets that the swaps did not touch
-(``output782/Y on M1 ... does not reach port dec_data[45]``), and
-parasitics. The cause was not found in the session, so the run was
+rest back, and its sign-off passed slack but failed LVS and parasitics:
+
+::
+
+    eco: extracted worst setup -17.17 ps after the repair's route, margin 15 ps
+    eco: 10 cells swapped to a master of the same width, 2 other changes taken back, worst setup 6.84 ps
+    PASS  slack        36 of 36 items passed, 311 s
+    FAIL  lvs          6 of 7 items passed, 351 s
+            fail opens: 1300 of 97624 nets open: bits_data[14] (hold16398/A on M1 at 132.120 99.558 um does not reach port bits_data[14]), ...
+
+Among the open nets are port nets that the swaps did not touch. The cause was not found in the session, so the run was
 stopped, and the repair is back at the form that built this release.
 
 
@@ -152,7 +168,7 @@ stopped, and the repair is back at the form that built this release.
 ============
 
 Release 2.1 is not signed off: setup at SS misses by 15.6 ps on nine
-endpoints (section 3), so no views were released, the release bars were
+endpoints (section 3), listed in ``signoff/pending``, so no views were released, the release bars were
 not run and the tag ``v2.1`` is not set. The views of this build were
 written and checked (``make views``, ``make view-check``) but stand for a
 block that misses setup.

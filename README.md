@@ -48,19 +48,19 @@ the signed-off release to integrate.
 | Function | the requirements' decisions for legal input, with the four faults of release 2.0 mended | each mend's bench phase fails on the RTL before it and passes after; all twelve runs pass with their bound checks | `make sim` on 5505a1b and scratch copies with one RTL file taken back, `runs/rtl_mends.rst` section 2 | closed |
 | Bit-exact decisions | every decision equals the model's or the phase's stated fields | bench 16 of 16 items (12 runs), gate-level simulation of both netlists 24 of 24 | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
 | Throughput | at most 480 cycles per MB (`mb_cycles`) | 480 | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | -15.6 ps at SS in `func`: 9 of 27,401 endpoints miss, by 103 ps in all, all from `me_valid` into `u_me_in.pair` (worst `pair[186]`), after the post-route repair's hold buffers on those paths | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | **open**: sign-off's slack check fails; two repairs tried, neither kept (`runs/rtl_mends.rst` section 3) |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | -15.6 ps at SS in `func`: 9 of 27,401 endpoints miss, by 103 ps in all, all from `me_valid` into `u_me_in.pair` (worst `pair[186]`), after the post-route repair's hold buffers on those paths | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | **open**: sign-off's slack check fails, listed in `signoff/pending`; two repairs tried, neither kept (`runs/rtl_mends.rst` section 3) |
 | Hold at FF | at least 5 ps, both modes | +6.3 ps at FF, worst of both modes | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
 | Power | at most 65 mW on the workload (goal of the locked limits) | 54.93 mW | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed; SRAM figures are estimates from typical-only views |
 | IR drop | 3% static per rail | worst rail 1.25% (8.74 mV) | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed; estimate, as the SRAM power |
 | Clock tree | sign-off: clock pin slew 60 ps at TT; project: spread 60 ps, insertion 400 ps at SS | sign-off's clock items 16 of 16 (clock pin slew 46.7 ps); own clock report: spread 51.4 ps, insertion 372.0 ps at SS (33.4 and 236.7 at FF), after the trim's 16 delay cells | `make signoff --record` and its own checks, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
-| Clock trunks | the tree stage's estimate holds for the routed clock (plan section 11.4) | not met: the extracted spread was 63.5 ps at SS before the route stage's trim, 51.7 ps after its 16 delay cells | route stage of release 2.1's build | open: the trim remains the repair (three global routing changes tried, `runs/spare_cells.rst` sections 4 and 5) |
+| Clock trunks | the tree stage's estimate holds for the routed clock (plan section 11.4) | not met: the extracted spread was 63.5 ps at SS before the route stage's trim, 51.7 ps after its 16 delay cells | route stage of release 2.1 (build 1, clean clone of 9c7b7b0) | open: the trim remains the repair (three global routing changes tried, `runs/spare_cells.rst` sections 4 and 5) |
 | DRC and LVS | kit deck clean, pins on their nets | DRC 3 of 3 items, LVS 7 of 7 | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
 | Electrical, routing | Liberty slew limits, a buffer at every port, signals on M1 to M7 | electrical 13 of 13, routing 6 of 6 | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
 | Own checks | floorplan, scan shift, reset X, stall and broadcast nets, clock report, SLVT share | all passed: floorplan check with its self-tests, scan shift, four-state reset (5,292 checks), stall and broadcast net slack, clock report, SLVT share | own checks of `make signoff`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
 | Placed cells | about 50,000 (requirements), beside the locked ceiling of 200,000 | 98,381 placed (no fill or taps), 91,133 synthesized | own checks of `make signoff`, release 2.1 (build 1, clean clone of 9c7b7b0) | missed, for the reason given in plan section 10, and under the locked ceiling |
 | SLVT share | at most 28% of cells | 8.1% (7,969 of 98,381) | own checks of `make signoff`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
 | Spare cells | about 1% of the standard cells, the plan's mix (section 11.7) | 1,080 cells in 60 islands (960 spares and 120 ties), 120.7 um2; every row point within 27.8 um of a spare of each kind (goal 28); inputs tied, outputs open, none in a reserved area | floorplan check of the own checks, release 2.1 (build 1, clean clone of 9c7b7b0), and CI on a clean clone of 687d77c | closed |
-| Outline, pins, macros | release 2.0's kept | 615 items (die, core, 604 pins, 7 macros, keep-out) equal to release 2.0's; the comparison fails on a pin moved by one site | `make layout-compare` on release 2.1's final database against release 2.0's floorplan database, rebuilt at tag `v2.0` (its synthesized netlist equal to the record, f3c1be2d...) | closed |
+| Outline, pins, macros | release 2.0's kept | 615 items (die, core, 604 pins, 7 macros, keep-out) equal to release 2.0's; the comparison fails on a pin moved by one site | `make layout-compare` on release 2.1's final database (build 1, clean clone of 9c7b7b0) against release 2.0's floorplan database, rebuilt at tag `v2.0` (its synthesized netlist equal to the record, f3c1be2d...) | closed |
 | Hand-off views | Liberty with the sign-off derates, earliest and latest arcs | late and early view per corner written; view check 284 items PASS after its self-test | `make views` and `make view-check`, release 2.1 (build 1, clean clone of 9c7b7b0) | open: written for a block that misses setup, so not released |
 | Release 2.1 | `signoff run --release` passes, from a clean checkout | not run, since sign-off fails on setup and the release bars allow nothing open | - | open; tag `v2.1` not set |
 | CI time | aim 20 minutes | 1,192 s (19.9 minutes) on a clean clone of 687d77c at 4 and 3 threads beside detailed routing | CI on a clean clone, `runs/ci.rst` | met on this machine, with little room |
