@@ -153,6 +153,16 @@ export PRE_FILLCELL_TCL     = flow/eco.tcl
 export MDU_ECO_HOLD_MARGIN  = 8
 export MDU_ECO_SETUP_MARGIN = 0
 export MDU_ECO_SLEW_MARGIN  = 10
+# Load split ahead of the repair (flow/eco_split.tcl): a net of at least
+# MIN_LOADS loads on a path within SLACK ps whose slowest load is more
+# than WIRE ps after its driver gets a BUFFER for each GROUP loads or
+# fewer. Release 2.1's first build missed setup by 15.6 ps at sign-off on
+# an 86-load net whose wire took 70 ps.
+export MDU_ECO_SPLIT_SLACK     = 15
+export MDU_ECO_SPLIT_WIRE      = 30
+export MDU_ECO_SPLIT_GROUP     = 24
+export MDU_ECO_SPLIT_MIN_LOADS = 16
+export MDU_ECO_SPLIT_BUFFER    = BUFx6f_ASAP7_75t_L
 # Goal of the clock tree trim on the routed block (flow/clock_balance.tcl),
 # in ps of spread at SS, where the clock report's limit is 60, and its
 # number of rounds. Its own timing of a delayed branch reads 5 to 7 ps
@@ -189,5 +199,5 @@ $(MDU_RESULTS)/4_1_cts.odb:             flow/cts_pre.tcl flow/cts_post.tcl flow/
 $(MDU_RESULTS)/5_1_grt.odb:             flow/grt_pre.tcl
 $(MDU_RESULTS)/5_2_route.odb:           flow/route_clock.tcl flow/clock_balance.tcl flow/eco_lib.tcl \
                                         flow/extract.tcl
-$(MDU_RESULTS)/5_3_fillcell.odb:        flow/eco.tcl flow/eco_lib.tcl flow/extract.tcl
+$(MDU_RESULTS)/5_3_fillcell.odb:        flow/eco.tcl flow/eco_lib.tcl flow/eco_split.tcl flow/extract.tcl
 $(WORK_HOME)/logs/asap7/mdu/$(or $(FLOW_VARIANT),base)/6_report.log: flow/final_rc.tcl

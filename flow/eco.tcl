@@ -49,6 +49,13 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 set before [eco_instances]
 global_route -start_incremental
 
+# Nets whose wire alone makes a path miss are split first, since sizing
+# cannot mend them (flow/eco_split.tcl). The split buffers are new cells,
+# so the route below takes their nets like those of any other.
+source flow/eco_split.tcl
+eco_split_fanout $::env(MDU_ECO_SPLIT_SLACK) $::env(MDU_ECO_SPLIT_WIRE) $::env(MDU_ECO_SPLIT_GROUP) \
+  $::env(MDU_ECO_SPLIT_MIN_LOADS) $::env(MDU_ECO_SPLIT_BUFFER)
+
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(MDU_ECO_SLEW_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_en]
@@ -56,7 +63,8 @@ set_case_analysis 0 [get_ports scan_en]
 # Pin swaps, clones and removed buffers change nets without a trace in the
 # instance list, so only sizing and new buffers are allowed. Rebuffering
 # for setup stops on the routed block (RSZ-0074, no global route to a
-# pin), so setup is mended by sizing only. Hold buffers are not affected.
+# pin), so the resizer mends setup by sizing only, after the load split
+# above. Hold buffers are not affected.
 repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
 
