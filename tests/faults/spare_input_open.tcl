@@ -13,13 +13,16 @@ if {$spare eq "NULL"} {
   exit 1
 }
 
-# The spare and its tie net lose dont_touch, which blocks the edit
+# dont_touch blocks the edit, so it is lifted for the edit only. Left off,
+# the spare count fails beside the tie check.
 set pin [$spare findITerm B]
 set net [$pin getNet]
 $spare setDoNotTouch 0
 $net setDoNotTouch 0
 puts "spare_input_open: [$spare getName]/B was on [$net getName]"
 $pin disconnect
+$spare setDoNotTouch 1
+$net setDoNotTouch 1
 
 write_db $odb.fault
 file rename -force $odb.fault $odb
