@@ -22,39 +22,58 @@ one flat level. The core clock ``clk`` runs at 1.0 GHz, and the block needs
 ``pclk`` at 100 MHz, asynchronous to ``clk``. Ports, fields and registers
 are given in the interface document, and the function in the plan.
 
-Release 2.0 is the block to integrate. It is a respin of the whole block
-from RTL, with the function of release 1.2 (the QP step limit of the plan,
-section 6.4, now in the sources) and a clock gate on each SRAM port, which
-cuts the power on the workload from 82.55 to 55.03 mW (the plan, section
-14). Its outline, pins, pin order, macro places and PLL keep-out are those
-of release 1.2, compared item by item with release 1.2's final database,
-so sections 2 to 4 and 6 to 9 hold unchanged. It was built from a clean
-checkout of commit 3ec58a3 with an empty build folder (clone 6) and
-signed off there, with every own check passing (run record "power
-recovery, release 2.0", section 8). Its clock tree, latencies, slacks, power and drop differ from
-release 1.2's, and the figures below and in sections 5, 10, 11 and 12 are
-release 2.0's.
+Release 2.1 is the block to integrate. It has the function of release 2.0
+with four mends to the RTL, and it carries the 60 islands of spare cells of
+section 2.3. The interface document and the plan describe its RTL. Release
+2.0 differs from it in four cases, each with wrong decision records: with
+R = 0 it neither checks the clean region nor limits block 5 of its last
+column, a commit that waits for a transfer takes writes made after it, and
+after a core reset frames of one or two MBs can pair with candidates four
+frames away. Release 2.1 takes a frame of 1 x 1 MB as 2 x 1 (the interface
+document, section 4).
 
-=============================== ================ ================
-Figure                          Release 1.2      Release 2.0
-=============================== ================ ================
-Standard cells, without fill    98,044           97,454
+The outline, pins, pin order, macro places and PLL keep-out of release 2.1
+are those of release 2.0, which kept release 1.2's. ``make layout-compare``
+finds the 615 items of release 2.0's floorplan database equal in release
+2.1's final database, so, apart from the spare cells, sections 2 to 4 and
+6 to 8 hold unchanged. Release 2.1's clock tree, latencies, slacks, power
+and drop differ from release 2.0's, and the figures below and in sections
+5 and 9 to 12 are release 2.1's.
+
+Release 2.1 was first built from a clean checkout of commit 9c7b7b0 with an
+empty build folder (build 1), which missed setup at SS. Build 3 is build
+1's checkout and build folder moved on to commit f74c0de, where only the
+fill stage and later ran again. There the post-route repair ahead of the
+fillers first splits slow nets of high fanout (``flow/eco_split.tcl``, the
+plan, section 11.5). On build 1's routed block it split 8 nets with 34
+BUFx6f buffers, and then sized 1 cell, added 3 slew buffers and 92 hold
+buffers and routed 493 nets again with no violation. ``make signoff`` on
+build 3 passed all 28 sign-off checks that apply, and every own check
+passed beside it (run record "three RTL mends, release 2.1", section 3).
+The release 2.1 figures in this datasheet are build 3's, and they compare
+with those of releases 1.2 and 2.0 as follows.
+
+=============================== ============= ============= =============
+Figure                          Release 1.2   Release 2.0   Release 2.1
+=============================== ============= ============= =============
+Standard cells, without fill    98,044        97,454        98,415
 and taps
-Cell area                       14,081.5 um2     14,003.9 um2
-Setup slack, SS, ``func``       +2.5 ps          +7.85 ps
-Hold slack, FF, both modes      +8.15 ps         +7.88 ps
-Power on the workload           82.55 mW         55.03 mW
-Static drop, VDD and VSS        1.27%, 1.16%     1.28%, 1.06%
-=============================== ================ ================
+Cell area                       14,081.5 um2  14,003.9 um2  14,139.3 um2
+Setup slack, SS, ``func``       +2.5 ps       +7.85 ps      +9.5 ps
+Hold slack, FF, both modes      +8.15 ps      +7.88 ps      +6.3 ps
+Power on the workload           82.55 mW      55.03 mW      54.94 mW
+Static drop, VDD and VSS        1.27%, 1.16%  1.28%, 1.06%  1.25%, 1.10%
+=============================== ============= ============= =============
 
-Release 2.1, built from the RTL of commit 9c7b7b0 on the spare-cell base
-of section 2.3, is not signed off: setup at SS misses by 15.6 ps on nine
-input paths, so release 2.0 stays the block to integrate. The interface
-document and the plan describe release 2.1's RTL. Release 2.0 differs from
-it in four cases, each with wrong decision records: with R = 0 it neither
-checks the clean region nor limits block 5 of its last column, a commit
-that waits for a transfer takes writes made after it, and after a core
-reset frames of one or two MBs can pair with candidates four frames away.
+Release 2.1's standard cells include its 1,080 spare cells.
+
+Release 2.0 (tag ``v2.0``) was a respin of the whole block from RTL, with
+the function of release 1.2 (the QP step limit of the plan, section 6.4,
+now in the sources) and a clock gate on each SRAM port, which cut the
+power on the workload from 82.55 to 55.03 mW (the plan, section 14). It was
+built from a clean checkout of commit 3ec58a3 with an empty build folder
+(clone 6) and signed off there (run record "power recovery, release 2.0",
+section 8).
 
 Release 1.2 (tag ``v1.2``) was release 1.1 with the QP step made as an ECO
 on release 1.1's routed database (the plan, section 13), and release 1.1
@@ -251,49 +270,56 @@ clock at the block's registers. For balancing, the chip therefore treats the
 difference between the chip's clock at its own interface registers and the
 block's mean comes out of the port budgets, of setup on one side of each
 interface and of hold on the other. Sign-off allows a port register at most
-30 ps from the mean.
+50 ps (5% of the period) from the mean in ``func``.
 
-The arrivals at the clock pins of release 2.0's final database, routed and
+The arrivals at the clock pins of release 2.1's final database, routed and
 extracted, are given below in ps for each group of sinks (own clock report
-of clone 6, run record "power recovery, release 2.0", section 8). Gated
-sinks take their clock through a stall clock gate, free sinks straight from
-the tree, and each SRAM clock pin through its own clock gate.
+of build 3). Gated sinks take their clock through a stall clock gate, free
+sinks straight from the tree, and each SRAM clock pin through its own clock
+gate.
 
 ====== ====== ========== ====== ========= ====== =======
 Clock  Corner Sinks      Count  Earliest  Mean   Latest
 ====== ====== ========== ====== ========= ====== =======
-clk    SS     free       3,568  333.0     347.8  375.1
-clk    SS     gated      9,216  320.6     343.9  361.3
-clk    SS     SRAM pins  11     331.3     338.0  355.1
-clk    FF     free       3,568  214.4     222.8  246.2
-clk    FF     gated      9,216  204.8     218.9  230.8
-clk    FF     SRAM pins  11     206.2     212.6  227.7
-pclk   SS     free       217    90.1      92.1   94.6
-pclk   FF     free       217    55.5      57.2   59.2
+clk    SS     free       3,568  320.5     332.4  351.0
+clk    SS     gated      9,216  323.3     342.4  371.9
+clk    SS     SRAM pins  11     325.2     333.2  342.1
+clk    FF     free       3,568  203.3     212.8  228.9
+clk    FF     gated      9,216  206.5     217.7  236.7
+clk    FF     SRAM pins  11     204.6     208.3  215.0
+pclk   SS     free       291    89.1      91.5   93.5
+pclk   FF     free       291    54.9      56.8   58.7
 ====== ====== ========== ====== ========= ====== =======
 
-Weighted by count, the mean arrival at the 12,795 ``clk`` sinks is 345.0 ps
-at SS and 220.0 ps at FF.
+Weighted by count, the mean arrival at the 12,795 ``clk`` sinks is 339.6 ps
+at SS and 216.3 ps at FF, against 345.0 and 220.0 ps in release 2.0. The
+``pclk`` tree has 74 more sinks than in release 2.0, the flops of the
+commit's own copy of the software registers.
 
 The project's targets for the tree are a spread of at most 60 ps at every
-corner and an insertion delay of at most 400 ps at SS. Release 2.0 meets
+corner and an insertion delay of at most 400 ps at SS. Release 2.1 meets
 both, as given below in ps. Sign-off's own clock items pass, with every
-port register within 30 ps of the mean. The tree has 3,100 buffers,
-inverters and delay cells on ``clk`` and 49 on ``pclk``.
+port register within 17.3 ps of the mean at SS. The tree has 3,067
+buffers, inverters and delay cells on ``clk`` and 67 on ``pclk``.
 
 ====== ====== ======= =========
 Clock  Corner Spread  Insertion
 ====== ====== ======= =========
-clk    SS     54.5    375.1
-clk    FF     41.4    246.2
-pclk   SS     4.6     94.6
-pclk   FF     3.7     59.2
+clk    SS     51.5    371.9
+clk    FF     33.4    236.7
+pclk   SS     4.4     93.5
+pclk   FF     3.8     58.7
 ====== ====== ======= =========
 
+Release 2.0 read a spread of 54.5 ps and an insertion delay of 375.1 ps for
+``clk`` at SS.
+
 The flow trims the clock after detailed routing, with delay cells in
-front of the early branches (the plan, section 11.5): in this build, 54
-delay cells took the spread at SS from 67.4 ps on the routed database to
-54.5 ps on the final one.
+front of the early branches (the plan, section 11.5). In the route stage
+of build 1, which build 3 keeps, 16 delay cells took the spread at SS from
+63.5 ps on the routed database to 51.7 ps by the trim's own reading, and
+build 3's final database reads 51.5 ps. The trim of release 2.0 put in 54
+delay cells, from 67.4 to 54.5 ps.
 
 Each SRAM clock pin has a clock gate of its own, fed one level above the
 driver of the nearest register leaf (the plan, section 11.4), and the tree
@@ -466,8 +492,8 @@ SDC views (section 13) carry these exceptions.
 9. Scan
 =======
 
-Every flop of the block is a rising-edge scan flop, 13,001 of them in
-release 2.0, on eight chains. No chain mixes clocks, so the block has no
+Every flop of the block is a rising-edge scan flop, 13,075 of them in
+release 2.1, on eight chains. No chain mixes clocks, so the block has no
 lockup latch. The chains are given below.
 
 ======== ====== =============================== ===================================
@@ -475,7 +501,7 @@ Chains   Clock  Ports                           Flops
 ======== ====== =============================== ===================================
 0 to 6   clk    scan_in[0:6], scan_out[0:6]     1,827 on chains 3 and 6 and 1,826
                                                 on the others, 12,784 in all
-7        pclk   scan_in[7], scan_out[7]         217, every ``pclk`` flop
+7        pclk   scan_in[7], scan_out[7]         291, every ``pclk`` flop
 ======== ====== =============================== ===================================
 
 Each of chains 0 to 6 takes one strip of the core, counted from west to
@@ -515,18 +541,21 @@ loss and the 5 ps (the plan, section 11.4). After routing, the post-route
 ECO repairs every endpoint that the block's own extraction holds under 8 ps
 (the plan, section 11.5).
 
-The sign-off of release 2.0 read the slacks below in ps, each the worse of
-``func`` and ``shift``.
+The sign-off of release 2.1 on build 3 read the worst slacks below, each
+the worse of ``func`` and ``shift``.
 
-====== ====== ======
-Check  Corner Slack
-====== ====== ======
-setup  SS     +7.85
-hold   FF     +7.88
-====== ====== ======
+====== ====== ========== ======================================================
+Check  Corner Slack (ps) Path
+====== ====== ========== ======================================================
+setup  SS     +9.485     ``me_valid`` to ``u_me_in.pair[37]``, ``func``
+hold   FF     +6.303     ``u_src_in.buf0_wdata[27]`` to the ``wdata_in[27]``
+                         pin of ``u_src_buf0``, both modes
+====== ====== ========== ======================================================
 
-The block meets the target at FF in both modes, and the chip can expect
-to read +1.9 to +3.9 ps of hold on it.
+The worst hold path ends at an SRAM pin, whose view is typical only, so its
+slack is an estimate. The block meets the target at FF in both modes, and
+the chip can expect to read +0.3 to +2.3 ps of hold on it. Release 2.0 read
++7.85 ps of setup and +7.88 ps of hold.
 
 11. Power
 =========
@@ -539,7 +568,7 @@ figure to each SRAM's own Liberty power on the workload, so that every SRAM
 draws at least the assumed power. Each SRAM port is clocked only in the
 cycles in which it is used (the plan, section 14.2), so the Liberty part is
 small. The figures below are those of the power check's instance list on
-release 2.0.
+release 2.1 (build 3).
 
 =================== ================= ============ ========== ==========
 Macro               Instances         Liberty,     Analysed   Current,
@@ -553,16 +582,17 @@ fakeregfile_128x64  u_pred_buf0, 1    0.87         2.37       3.4
 =================== ================= ============ ========== ==========
 
 The seven SRAMs are analysed at 13.4 mW on the workload, 2.9 mW of it from
-their Liberty views (41.0 and 30.5 mW in release 1.2). The SRAM views are
-typical only, so these figures are estimates.
+their Liberty views, as in release 2.0 (41.0 and 30.5 mW in release 1.2).
+The SRAM views are typical only, so these figures are estimates.
 
 11.2 Block power
 ----------------
 
-Sign-off's power check gives 55.03 mW for the whole block on the workload
-at 1.0 GHz, of which the SRAMs take 13.4 mW, the clock network 22.7 mW, the
-flops 16.2 mW and leakage 1.2 mW. The chip's power budget takes this
-figure. Release 1.2 drew 82.55 mW.
+Sign-off's power check gives 54.94 mW for the whole block on the workload
+at 1.0 GHz, of which the SRAMs take 13.4 mW, the clock network 22.6 mW, the
+flops 16.2 mW and leakage 1.2 mW. The SRAM part is an estimate (section
+11.1). The chip's power budget takes this figure. Release 2.0 drew
+55.03 mW, with 22.7 mW in the clock network, and release 1.2 82.55 mW.
 
 12. Static drop
 ===============
@@ -574,19 +604,23 @@ the levels add, so a chip whose static budget is B per rail keeps its own
 drop, from its supply to the block's M9 pins, within B less 3%.
 
 Sign-off's drop check loads the grid with the power of section 11.2 and
-feeds each rail at the block's M9 pins. On release 2.0 it gives the
-following worst points.
+feeds each rail at the block's M9 pins. On release 2.1 (build 3) it gives
+the following worst points.
 
 ====== ======= ======= ==========================================
 Rail   Drop    Drop    Place
        (%)     (mV)
 ====== ======= ======= ==========================================
-VDD    1.28    8.95    clock buffer at (23.1, 207.6) um
-VSS    1.06    7.42    clock buffer at (26.4, 206.3) um
+VDD    1.25    8.74    clock buffer at (32.3, 138.5) um
+VSS    1.10    7.69    clock buffer at (31.3, 208.4) um
 ====== ======= ======= ==========================================
 
-The worst points lie between the two pairs of west register files, as in
-release 1.2 (1.27% and 1.16%).
+The SRAM power in the load is an estimate (section 11.1), so these drops
+are estimates too. Both worst points lie just east of the west register
+files, the VDD point beside ``u_pred_buf1`` and the VSS point at the
+southeast corner of ``u_src_buf1``. In release 2.0 they lay between the two
+pairs of register files (1.28% and 1.06%), as in release 1.2 (1.27% and
+1.16%).
 
 13. Views and corners
 =====================
@@ -665,19 +699,19 @@ view as its minimum library (in OpenSTA, ``read_liberty -max`` and
 already hold the block's derates, so the chip sets its cell derate on the
 ``mdu`` cell to 1.0, early and late, to avoid derating them twice.
 
-Release 2.0's views, built from the final database of clone 6 of commit
-3ec58a3, pass the same view check (284 items, largest difference 0.001 ps,
-after its self-test), and its LEF has release 1.2's outline and pins. The
-figures that follow, up to the view check's self-test, were read on
-release 1.1's views and were not read again. On the final database of a clean
-checkout of commit 9b229f5, the LEF gives an outline of 135.486 x 266.76 um
-with 602 signal pins. Each of the four Liberty views holds 399 setup arcs,
-397 hold arcs and 161 clock-to-output arcs. At SS the derates add 4.9 to
-35.2 ps to the setup figures, 6.5 to 23.7 ps to the hold figures and 8.6 to
-25.9 ps to the latest clock-to-output. With the derates removed, the
-figures timed again at SS match the tool's model within 0.001 ps. The
-earliest clock-to-output of the 161 outputs is shorter than the latest by
-the amounts below, in ps.
+Release 2.1's views, built from the final database of build 3 (commit
+f74c0de), pass the same view check (284 items, largest difference
+0.001 ps, after its self-test), as release 2.0's did, and their LEF has
+release 2.0's outline and pins. The figures that follow, up to the view
+check's self-test, were read on release 1.1's views and were not read
+again. On the final database of a clean checkout of commit 9b229f5, the
+LEF gives an outline of 135.486 x 266.76 um with 602 signal pins. Each of
+the four Liberty views holds 399 setup arcs, 397 hold arcs and 161
+clock-to-output arcs. At SS the derates add 4.9 to 35.2 ps to the setup
+figures, 6.5 to 23.7 ps to the hold figures and 8.6 to 25.9 ps to the
+latest clock-to-output. With the derates removed, the figures timed again
+at SS match the tool's model within 0.001 ps. The earliest clock-to-output
+of the 161 outputs is shorter than the latest by the amounts below, in ps.
 
 ====== ========================= ========================
 Corner Smallest gap              Largest gap
@@ -714,14 +748,15 @@ derate of section 5.1.
 14. Open items
 ==============
 
-Every sign-off check and every own check passes on release 2.0 (run
-record "power recovery, release 2.0", section 8), as on releases 1.1 and 1.2 (tags ``v1.1`` and ``v1.2``), and
+Every sign-off check and every own check passes on release 2.1 (build 3
+of commit f74c0de, run record "three RTL mends, release 2.1", section 3),
+as on releases 1.1, 1.2 and 2.0 (tags ``v1.1``, ``v1.2`` and ``v2.0``), and
 the items below stay open for the chip team.
 
 =============== ========================================= ================================
 Item            Where                                     State
 =============== ========================================= ================================
-SRAM views      sections 11.1 and 13                      typical only, so SRAM power and
+SRAM views      sections 10 to 13                         typical only, so SRAM power and
                                                           timing are estimates
 Chip drop share section 12                                the chip's budget B is not set
 =============== ========================================= ================================

@@ -812,8 +812,9 @@ crossing track or the tree builder given the channels between the
 predictor buffers as blockages.
 
 The tree's targets are a spread of at most 60 ps between the clock pins of
-one clock at every corner, twice the 30 ps that sign-off allows between a
-port register and the mean, and an insertion delay of at most 400 ps at SS,
+one clock at every corner, twice the 30 ps that the tree leaves between a
+port register and the mean (sign-off allows 50 ps, 5% of the period), and
+an insertion delay of at most 400 ps at SS,
 so that the 5% derate costs each path at most about 40 ps before common
 path credit.
 
@@ -857,16 +858,30 @@ failed: the second pass found 7,735 fewer routed nets to hold than the
 first, and the router stopped on guides that missed the pins of nets that
 neither pass had changed (DRT-0218).
 
-The repair puts its hold buffers in on estimated wires and does not time
-their route again. In release 2.1 this leaves the ``me_valid`` paths into
-the candidate intake's ``pair`` registers 15.6 ps short of setup at SS
-after hold buffers on them, a miss that is open (``signoff/pending``).
-
 In the timing repair, where setup misses 0 ps or hold misses 8 ps,
-timing is repaired once more by sizing and new hold buffers only, and the
-new and resized cells are legalized with every other cell held in place.
-Setup is not rebuffered, because rebuffering stops on a routed block for
-want of a global route to the new pins.
+timing is repaired once more by a load split, sizing and new hold buffers,
+and the new and resized cells are legalized with every other cell held in
+place. The resizer does not rebuffer for setup, because rebuffering stops
+on a routed block for want of a global route to the new pins.
+
+The load split (``flow/eco_split.tcl``) mends wires that sizing cannot.
+The placer's buffer trees leave nets of 40 to 100 loads that the router
+spreads over 100 um or more of M2 to M4. In release 2.1's first build one
+of them, the 86-load select on the ``me_valid`` paths into the candidate
+intake's ``pair`` registers, took 70.7 ps of wire to its slowest load at
+SS and left a 221 ps slew there, and setup missed by 15.6 ps at sign-off.
+Every net of at least 16 loads that lies on a path within 15 ps, and whose
+slowest load is more than 30 ps after its driver, is split. Its loads are
+halved along the longer side of their box until no group holds more than
+24, and each group gets a BUFx6f at its centre, driven by the old driver.
+On release 2.1's routed block this split 8 nets with 34 buffers, and
+sign-off's setup at SS went to +9.5 ps.
+
+The new estimate of a changed net also drops its extracted wire. In
+release 2.1's first build the repair swapped one load of that select to
+SLVT, timed the whole net again on its placement estimate without the 65
+ps of extracted wire, and read the paths as met (+5.8 ps). Splitting the
+net first removes the wire that the estimate leaves out.
 
 The hold margin is the 5 ps that the block leaves to the top plus 3 ps. The
 repair brings each endpoint just to its margin with estimated wires on the

@@ -61,6 +61,7 @@ release 2.1 build 1     9c7b7b0 grt      2     +0.0    0      +15.0    0    not 
 release 2.1 build 1     9c7b7b0 final    2     -15.6   -103   +6.3     0    0 deck    98,381, 14,134.3
 release 2.1 build 2     64b3599 final    2     n/a     n/a    n/a      0    1,300 op  second ECO pass,
                                                                                       stopped
+release 2.1 build 3     f74c0de final    2     +9.5    0      +6.3     0    0 deck    98,415, 14,139.3
 ======================= ======= ======== ===== ======= ====== ======== ==== ========= ====================
 
 The sign-off, check and CI runs on the finished databases are listed
@@ -180,6 +181,18 @@ CI on a clean clone                  687d77c passed, 1,192 s, at 4 and 3 threads
                                              release 2.1's detailed routing
 make signoff --record, 2.1 build 2   64b3599 stopped: slack passes, LVS 1,300 open nets,
                                              parasitics fail
+make signoff --record, 2.1 build 3   f74c0de PASS: 28 passed, setup +9.5, hold +6.3 ps,
+                                             54.94 mW; own checks pass, clock spread 51.5
+                                             ps at SS
+layout compare, 2.1 build 3          f74c0de PASS: 615 items equal to release 2.0's
+                                             floorplan database rebuilt at v2.0
+views and view check, 2.1 build 3    85ec6a0 PASS: 284 items, after its self-test
+CI on a clean clone                  85ec6a0 passed, 878 s, at 5 and 4 threads beside
+                                             build 3's views
+release bars, 2.1 build 3            f74c0de FAIL: 29 passed, faults 9 of 10 (spare
+                                             fault's edit left a spare without dont_touch)
+release bars, 2.1 build 3            94a9117 PASS: 30 passed, faults 10 of 10, record 16
+                                             of 16; release 2.1, tag v2.1
 ==================================== ======= ==================================================
 
 Records:

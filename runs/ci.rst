@@ -178,3 +178,10 @@ A clean clone of commit bcbf340, with the flow of release 2.1's build 1
 and its records, passed in 828 s (13.8 minutes) with an empty ``HOME`` and
 only ``PATH`` and ``PDK_ROOT`` set, run as ``.ci/run`` with the default
 thread counts and no other run on the machine.
+
+A clean clone of commit 85ec6a0, with the load split of release 2.1's
+build 3 and its sign-off record, passed in 878 s (14.6 minutes) with an
+empty ``HOME`` and only ``PATH`` set, run as ``.ci/run NUM_CORES=5
+SIGNOFF_CORES=4`` beside ``make views`` of build 3 at 4 threads. CI does
+not reach the post-route repair, so the split itself is not exercised
+there.

@@ -402,21 +402,51 @@ sign-off targets, scripts of the own checks and views, records), and
 ``make synth`` at 8cc009a gave the same synthesized netlist
 (57d70f10...), so the release 1.1 rows above stand for it.
 
-10. Release 2.1, build 1
-========================
+10. Release 2.1
+===============
 
-Release 2.1 is not signed off (run record "three RTL mends, release 2.1",
-section 3). Its build 1, ``make gds`` on a clean clone of commit 9c7b7b0
-with an empty ``build/``, has these checksums, the GDS as
-``scripts/gds_digest.py`` prints it, with the dates of the stream set to 0:
+Release 2.1's build 1, ``make gds`` on a clean clone of commit 9c7b7b0
+with an empty ``build/``, failed sign-off on setup (run record "three RTL
+mends, release 2.1", section 3), so ``runs/signoff.csv`` kept release
+2.0's figures then. Build 3 is build 1's checkout and ``build/`` moved on
+to commit f74c0de, where the fill stage and later ran again with the load
+split of the post-route repair. It is the signed-off release 2.1. The
+checksums of both builds follow, the GDS as ``scripts/gds_digest.py``
+prints it, with the dates of the stream set to 0.
 
-============================ ================================================================
-File                         SHA-256
-============================ ================================================================
-synth.v                      48b6e33356cb375b92a9231b037104e9004fafcde9b890cf97f47bbf32a5d489
-final.v                      ffc6b9bb13b7f036aca10570268ddee87d760b123cd47ca42aa1e96eee36ff3a
-final.gds, no dates          c46c293a0470fcf2b4c45d78df21f4827aa082f201ca58d83f6d24ebd1cda1d4
-============================ ================================================================
+============================ ================================================================ ========
+File                         SHA-256                                                          Build
+============================ ================================================================ ========
+synth.v                      48b6e33356cb375b92a9231b037104e9004fafcde9b890cf97f47bbf32a5d489 1 and 3
+final.v                      ffc6b9bb13b7f036aca10570268ddee87d760b123cd47ca42aa1e96eee36ff3a 1
+final.gds, no dates          c46c293a0470fcf2b4c45d78df21f4827aa082f201ca58d83f6d24ebd1cda1d4 1
+final.v                      b23bf676d6c1b8761bf091f60f6d5dcbdb44f2a05bda777ee80af7de01cb79af 3
+final.gds, no dates          672f8eaa92be49a7c2e7e1dd17c2a2e212f5515fcf7f8d76945d879b3dc80fbd 3
+============================ ================================================================ ========
 
-Its ``make signoff --record`` failed on setup, so ``runs/signoff.csv``
-keeps release 2.0's figures.
+On build 3, ``make signoff SIGNOFF_FLAGS='--record -j 10'`` at f74c0de gave
+SIGNOFF PASS for ``mdu`` with 28 checks passed, and ``runs/signoff.csv``
+took its figures. ``make views`` and ``make view-check`` passed on 284
+items after the view check's self-test. The release bars followed:
+
+``signoff run signoff/mdu.toml --release -j 12`` first failed on one of
+its ten faults, the new ``spare_input_open`` of release 2.1. Its edit lifts
+``dont_touch`` from a spare to take one input off its tie and left it off,
+so the floorplan check failed ``spare_count`` beside ``spare_inputs`` and
+did not print the expected line:
+
+::
+
+    FAIL  faults       9 of 10 items passed, 656 s
+            fail spare_input_open: the command exited with 2 and did not print 'check_floorplan: 1 failed: spare_inputs'
+
+Commit 94a9117 sets ``dont_touch`` back after the edit, and the release
+bars then passed:
+
+::
+
+    PASS  faults       10 of 10 items passed, 680 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mdu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Release 2.1 is tagged ``v2.1``.

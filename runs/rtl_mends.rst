@@ -134,11 +134,17 @@ The route stage's clock trim and the repair ahead of the fillers printed:
 
 The nine endpoints are the candidate intake's ``pair`` registers, reached
 from ``me_valid`` through its 86-fanout select. The repair ahead of the
-fillers had met setup by its own estimate (+5.8 ps) and then put a hold
-buffer on ``me_valid`` and on several of the ``pair`` inputs, whose route
-it did not time again. Every other check passed, among them power (54.93
-mW), drop (1.25%, 8.74 mV), hold (+6.3 ps at FF), DRC, LVS, gate-level
-simulation of both netlists, equivalence and the bench, and every own
+fillers read them at -6.68 ps and swapped one load of that select
+(``_156126_``, an OA211x2) to SLVT. A changed cell's nets are timed again
+on placement estimates, so the repair then timed the select without its
+extracted wire and counted the paths as met (+5.8 ps). The hold buffers on
+these paths (``hold15410`` on ``me_valid``, ``hold13447`` and others on
+the ``pair`` inputs) were already in the routed database before the
+repair.
+
+Every other check passed, among them power (54.93 mW), drop (1.25%, 8.74
+mV), hold (+6.3 ps at FF), DRC, LVS, gate-level simulation of both
+netlists, equivalence and the bench, and every own
 check passed beside it (clock report: spread 51.4 ps and insertion 372.0
 ps at SS).
 
@@ -149,8 +155,9 @@ again). Commit b4d8da5 sized the cells of paths under 15 ps and routed
 their nets again in the same session. Its new extraction read -17.17 ps,
 and the second route stopped on DRT-0218 (a guide not connected to the
 design), as the clock trim did before it moved to a session of its own.
-Commit 64b3599 kept only swaps to a master of the same width and took the
-rest back, and its sign-off passed slack but failed LVS and parasitics:
+Commit 64b3599 (build 2) kept only swaps to a master of the same width and
+took the rest back, and its sign-off passed slack but failed LVS and
+parasitics:
 
 ::
 
@@ -160,18 +167,76 @@ rest back, and its sign-off passed slack but failed LVS and parasitics:
     FAIL  lvs          6 of 7 items passed, 351 s
             fail opens: 1300 of 97624 nets open: bits_data[14] (hold16398/A on M1 at 132.120 99.558 um does not reach port bits_data[14]), ...
 
-Among the open nets are port nets that the swaps did not touch. The cause was not found in the session, so the run was
-stopped, and the repair is back at the form that built this release.
+Among the open nets are port nets that the swaps did not touch. The cause
+was not found, so that run was stopped and the repair went back to the
+form that built build 1.
+
+The miss lies in the wire, not in the cells. Timed on sign-off's SS
+parasitics, the select ``net10254`` (86 loads, driven by ``place10255``, a
+BUFx6f) runs on 59 um of M3, 39 um of M2 and 22 um of M4 through 330 vias
+for loads inside a box of 15 by 14 um. Its wire took 70.7 ps to the
+slowest load and left a slew of 221 ps there, which made the OA211x2
+behind it take 102 ps. The net ``net10482`` one level up (44 loads) added
+48 ps of its own. Eight nets of this kind lie on paths within 15 ps at the
+repair stage's extraction, each of 44 to 101 loads with 32 to 65 ps of
+wire, all from the placer's buffer trees.
+
+Build 3
+-------
+
+Commit 0946451 makes the repair ahead of the fillers split such nets
+before it sizes (``flow/eco_split.tcl``, plan section 11.5). Build 1's
+checkout and ``build/`` were copied with their dates, moved on to that
+commit and to f74c0de (``signoff/pending`` emptied), and ``make gds``
+ran the fill stage and later again. The inputs of every earlier stage are
+build 1's, byte for byte. The stage printed:
+
+::
+
+    eco: extracted worst setup -6.68 ps, hold 0.23 ps, 17 pins over their slew limit
+    eco: net10254, 86 loads, slack -6.68 ps, slowest load 65.04 ps after the driver: 4 buffers
+    eco: net10482, 44 loads, slack -6.68 ps, slowest load 47.77 ps after the driver: 2 buffers
+    eco: 8 nets split with 34 buffers
+    [INFO RSZ-0032] Inserted 92 hold buffers.
+    5_3_eco: 130 instances new, resized or moved, 493 nets routed again (259 of them beside changed cells), 97136 held
+    5_3_eco: 0 routing violations on the changed nets
+
+``make signoff SIGNOFF_FLAGS='--record -j 10'`` then gave SIGNOFF PASS:
+
+::
+
+    PASS  slack        36 of 36 items passed, 370 s
+    PASS  lvs          7 of 7 items passed, 326 s
+    PASS  power        4 of 4 items passed, 860 s
+    SIGNOFF PASS mdu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================================ ================== ==================
+Figure                           Build 1            Build 3
+================================ ================== ==================
+Setup, SS, ``func``              -15.6 ps, 9 ends   +9.5 ps
+Worst setup endpoint             ``pair[186]``      ``pair[37]``, also
+                                                    from ``me_valid``
+Hold, FF, both modes             +6.3 ps            +6.3 ps
+Power on the workload            54.93 mW           54.94 mW
+Standard cells (no fill, taps)   98,381             98,415
+Cell area                        14,134.3 um2       14,139.3 um2
+Clock spread, insertion, SS      51.4, 372.0 ps     51.5, 371.9 ps
+Sign-off                         FAIL, 27 passed    PASS, 28 passed
+================================ ================== ==================
+
+Every own check passed beside it, and ``make layout-compare`` found the
+615 items of release 2.0's floorplan equal. The worst setup path is still
+a ``me_valid`` path into the candidate intake, now through a split
+buffer.
 
 
 4. Left open
 ============
 
-Release 2.1 is not signed off: setup at SS misses by 15.6 ps on nine
-endpoints (section 3), listed in ``signoff/pending``, so no views were released, the release bars were
-not run and the tag ``v2.1`` is not set. The views of this build were
-written and checked (``make views``, ``make view-check``) but stand for a
-block that misses setup.
+Release 2.1 is signed off on build 3 (section 3). Build 3 was not built
+again from an empty ``build/`` at its own commit. Its stages up to detailed
+routing are build 1's, whose inputs are those of commit f74c0de byte for
+byte, and the fill stage and later ran at that commit.
 
 These were found by reading the mends and in scratch simulations, and are
 not mended:

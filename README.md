@@ -13,13 +13,13 @@ ASAP7 hard macro at 1.0 GHz with seven SRAMs.
 
 ![Placed cells of the final mdu colored by top-level unit: the register files on the west edge beside the stream intakes, the three SRAMs along the south edge, the reconstruction loop in the middle, the spare islands on a grid and the PLL keep-out at the northeast corner](runs/floorplan_units.png)
 
-The picture is the final database of release 2.1's build 1 (a clean clone
-of commit 9c7b7b0, `runs/rtl_mends.rst` section 3), which is not signed
-off, drawn by `make picture` (`scripts/floorplan_picture.tcl` and `.py`):
-each placed cell is colored by the top-level unit it belongs to, the
-macros are dark, the spare islands black and the keep-out hatched. The
-data flow runs from the stream intakes on the west edge through the
-reconstruction loop to the decision and rate logic on the east edge.
+The picture is the final database of release 2.1's build 3 (commit
+f74c0de, `runs/rtl_mends.rst` section 3), drawn by `make picture`
+(`scripts/floorplan_picture.tcl` and `.py`): each placed cell is colored
+by the top-level unit it belongs to, the macros are dark, the spare
+islands black and the keep-out hatched. The data flow runs from the stream
+intakes on the west edge through the reconstruction loop to the decision
+and rate logic on the east edge.
 
 ## Targets and measured results
 
@@ -35,42 +35,45 @@ uniform grid (plan section 11.7), so that a later change can go in by the
 metal and via layers alone. Outline, pins, macro places and the keep-out
 are release 2.0's.
 
-Release 2.1 is **not signed off**. Its build (build 1: `make gds` on a
-clean clone of commit 9c7b7b0 with an empty `build/`, then `make signoff
-SIGNOFF_FLAGS='--record -j 10'` after moving it on to 687d77c, which
-changes no flow input) gave SIGNOFF FAIL with 27 checks passed: setup at
-SS misses by 15.6 ps on nine input paths (`runs/rtl_mends.rst` section 3).
-Every other sign-off check and every own check passed. Release 2.0 stays
-the signed-off release to integrate.
+Release 2.1 is **signed off** on its build 3. Build 1 was `make gds` on a
+clean clone of commit 9c7b7b0 with an empty `build/`. Its sign-off failed
+on setup at SS by 15.6 ps on nine `me_valid` paths, whose 86-load select
+lost 70 ps in its wire. Commit 0946451 makes the post-route repair split
+such nets before it sizes (`flow/eco_split.tcl`, plan section 11.5). Build
+3 is build 1's checkout and `build/` moved on to commit f74c0de, where
+`make gds` ran the fill stage and later again, and every earlier stage's
+inputs are build 1's byte for byte. `make signoff SIGNOFF_FLAGS='--record
+-j 10'` on build 3 gave SIGNOFF PASS for `mdu`, 28 checks passed, and every
+own check passed beside it. Its views and view check passed, and its release bars (`signoff run --release`) gave SIGNOFF PASS with 30 checks passed, faults 10 of 10 and record 16 of 16, at commit 94a9117. It is tagged `v2.1`. `signoff/pending` is
+empty. Every row names its run.
 
 | Target | Specification | Measured, release 2.1 | Run | State |
 |---|---|---|---|---|
 | Function | the requirements' decisions for legal input, with the four faults of release 2.0 mended | each mend's bench phase fails on the RTL before it and passes after; all twelve runs pass with their bound checks | `make sim` on 5505a1b and scratch copies with one RTL file taken back, `runs/rtl_mends.rst` section 2 | closed |
-| Bit-exact decisions | every decision equals the model's or the phase's stated fields | bench 16 of 16 items (12 runs), gate-level simulation of both netlists 24 of 24 | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
-| Throughput | at most 480 cycles per MB (`mb_cycles`) | 480 | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | -15.6 ps at SS in `func`: 9 of 27,401 endpoints miss, by 103 ps in all, all from `me_valid` into `u_me_in.pair` (worst `pair[186]`), after the post-route repair's hold buffers on those paths | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | **open**: sign-off's slack check fails, listed in `signoff/pending`; two repairs tried, neither kept (`runs/rtl_mends.rst` section 3) |
-| Hold at FF | at least 5 ps, both modes | +6.3 ps at FF, worst of both modes | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
-| Power | at most 65 mW on the workload (goal of the locked limits) | 54.93 mW | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed; SRAM figures are estimates from typical-only views |
-| IR drop | 3% static per rail | worst rail 1.25% (8.74 mV) | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed; estimate, as the SRAM power |
-| Clock tree | sign-off: clock pin slew 60 ps at TT; project: spread 60 ps, insertion 400 ps at SS | sign-off's clock items 16 of 16 (clock pin slew 46.7 ps); own clock report: spread 51.4 ps, insertion 372.0 ps at SS (33.4 and 236.7 at FF), after the trim's 16 delay cells | `make signoff --record` and its own checks, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
-| Clock trunks | the tree stage's estimate holds for the routed clock (plan section 11.4) | not met: the extracted spread was 63.5 ps at SS before the route stage's trim, 51.7 ps after its 16 delay cells | route stage of release 2.1 (build 1, clean clone of 9c7b7b0) | open: the trim remains the repair (three global routing changes tried, `runs/spare_cells.rst` sections 4 and 5) |
-| DRC and LVS | kit deck clean, pins on their nets | DRC 3 of 3 items, LVS 7 of 7 | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
-| Electrical, routing | Liberty slew limits, a buffer at every port, signals on M1 to M7 | electrical 13 of 13, routing 6 of 6 | `make signoff --record`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
-| Own checks | floorplan, scan shift, reset X, stall and broadcast nets, clock report, SLVT share | all passed: floorplan check with its self-tests, scan shift, four-state reset (5,292 checks), stall and broadcast net slack, clock report, SLVT share | own checks of `make signoff`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
-| Placed cells | about 50,000 (requirements), beside the locked ceiling of 200,000 | 98,381 placed (no fill or taps), 91,133 synthesized | own checks of `make signoff`, release 2.1 (build 1, clean clone of 9c7b7b0) | missed, for the reason given in plan section 10, and under the locked ceiling |
-| SLVT share | at most 28% of cells | 8.1% (7,969 of 98,381) | own checks of `make signoff`, release 2.1 (build 1, clean clone of 9c7b7b0) | closed |
-| Spare cells | about 1% of the standard cells, the plan's mix (section 11.7) | 1,080 cells in 60 islands (960 spares and 120 ties), 120.7 um2; every row point within 27.8 um of a spare of each kind (goal 28); inputs tied, outputs open, none in a reserved area | floorplan check of the own checks, release 2.1 (build 1, clean clone of 9c7b7b0), and CI on a clean clone of 687d77c | closed |
-| Outline, pins, macros | release 2.0's kept | 615 items (die, core, 604 pins, 7 macros, keep-out) equal to release 2.0's; the comparison fails on a pin moved by one site | `make layout-compare` on release 2.1's final database (build 1, clean clone of 9c7b7b0) against release 2.0's floorplan database, rebuilt at tag `v2.0` (its synthesized netlist equal to the record, f3c1be2d...) | closed |
-| Hand-off views | Liberty with the sign-off derates, earliest and latest arcs | late and early view per corner written; view check 284 items PASS after its self-test | `make views` and `make view-check`, release 2.1 (build 1, clean clone of 9c7b7b0) | open: written for a block that misses setup, so not released |
-| Release 2.1 | `signoff run --release` passes, from a clean checkout | not run, since sign-off fails on setup and the release bars allow nothing open | - | open; tag `v2.1` not set |
-| CI time | aim 20 minutes | 1,192 s (19.9 minutes) on a clean clone of 687d77c at 4 and 3 threads beside detailed routing | CI on a clean clone, `runs/ci.rst` | met on this machine, with little room |
+| Bit-exact decisions | every decision equals the model's or the phase's stated fields | bench 16 of 16 items (12 runs), gate-level simulation of both netlists 24 of 24 | `make signoff --record`, release 2.1 build 3 (f74c0de) | closed |
+| Throughput | at most 480 cycles per MB (`mb_cycles`) | 480 | `make signoff --record`, release 2.1 build 3 (f74c0de) | closed |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +9.5 ps at SS in `func`, worst from `me_valid` into `u_me_in.pair[37]` (build 1: -15.6 ps on nine such paths) | `make signoff --record`, release 2.1 build 3 (f74c0de) | closed |
+| Hold at FF | at least 5 ps, both modes | +6.3 ps at FF, both modes, worst at the SRAM input `u_src_buf0.u_macro/wdata_in[27]` | `make signoff --record`, release 2.1 build 3 (f74c0de) | closed |
+| Power | at most 65 mW on the workload (goal of the locked limits) | 54.94 mW | `make signoff --record`, release 2.1 build 3 (f74c0de) | closed; SRAM figures are estimates from typical-only views |
+| IR drop | 3% static per rail | VDD 1.25% (8.74 mV), VSS 1.10% (7.69 mV) | `make signoff --record`, release 2.1 build 3 (f74c0de) | closed; estimate, as the SRAM power |
+| Clock tree | sign-off: clock pin slew 60 ps at TT; project: spread 60 ps, insertion 400 ps at SS | sign-off's clock items 16 of 16 (clock pin slew 46.7 ps); own clock report: spread 51.5 ps, insertion 371.9 ps at SS (33.4 and 236.7 at FF), after the trim's 16 delay cells | `make signoff --record` and its own checks, release 2.1 build 3 (f74c0de) | closed |
+| Clock trunks | the tree stage's estimate holds for the routed clock (plan section 11.4) | not met: the extracted spread was 63.5 ps at SS before the route stage's trim, 51.7 ps after its 16 delay cells | route stage of release 2.1 build 1 (9c7b7b0), which build 3 keeps | open: the trim remains the repair (three global routing changes tried, `runs/spare_cells.rst` sections 4 and 5) |
+| DRC and LVS | kit deck clean, pins on their nets | DRC 3 of 3 items, LVS 7 of 7 | `make signoff --record`, release 2.1 build 3 (f74c0de) | closed |
+| Electrical, routing | Liberty slew limits, a buffer at every port, signals on M1 to M7 | electrical 13 of 13, routing 6 of 6 | `make signoff --record`, release 2.1 build 3 (f74c0de) | closed |
+| Own checks | floorplan, scan shift, reset X, stall and broadcast nets, clock report, SLVT share | all passed: floorplan check with its self-tests, scan shift, four-state reset (5,292 checks), stall and broadcast net slack, clock report, SLVT share | own checks of `make signoff`, release 2.1 build 3 (f74c0de) | closed |
+| Placed cells | about 50,000 (requirements), beside the locked ceiling of 200,000 | 98,415 placed (no fill or taps), 91,133 synthesized | own checks of `make signoff`, release 2.1 build 3 (f74c0de) | missed, for the reason given in plan section 10, and under the locked ceiling |
+| SLVT share | at most 28% of cells | 8.1% (7,969 of 98,415) | own checks of `make signoff`, release 2.1 build 3 (f74c0de) | closed |
+| Spare cells | about 1% of the standard cells, the plan's mix (section 11.7) | 1,080 cells in 60 islands (960 spares and 120 ties), 120.7 um2; every row point within 27.8 um of a spare of each kind (goal 28); inputs tied, outputs open, none in a reserved area | floorplan check of the own checks, release 2.1 build 3 (f74c0de) | closed |
+| Outline, pins, macros | release 2.0's kept | 615 items (die, core, 604 pins, 7 macros, keep-out) equal to release 2.0's; the comparison fails on a pin moved by one site | `make layout-compare` on release 2.1 build 3's final database (f74c0de) against release 2.0's floorplan database, rebuilt at tag `v2.0` (its synthesized netlist equal to the record, f3c1be2d...) | closed |
+| Hand-off views | Liberty with the sign-off derates, earliest and latest arcs | late and early view per corner written; view check 284 items PASS after its self-test, largest difference 0.001 ps | `make views` and `make view-check`, release 2.1 build 3 (f74c0de) | closed; SRAM arcs from typical-only views |
+| Release 2.1 | `signoff run --release` passes, from a clean checkout | SIGNOFF PASS: 30 passed, faults 10 of 10, record 16 of 16 | release bars, release 2.1 build 3 (94a9117), `runs/release.rst` section 10 | closed; tagged `v2.1`; the first run at f74c0de failed the fault `spare_input_open`, whose edit also took a spare's dont_touch |
+| CI time | aim 20 minutes | 878 s (14.6 minutes) on a clean clone of 85ec6a0 at 5 and 4 threads beside `make views`; 828 s on bcbf340 alone | CI on a clean clone, `runs/ci.rst` | met on this machine |
 
-Open in release 2.1: setup at SS (-15.6 ps), and with it the release
-bars, the released views and the tag `v2.1`; the clock trunk detour, still
-repaired by the route stage's trim; the frame size condition of interface
-section 3.4 and the untested wait for the captured set
-(`runs/rtl_mends.rst` section 4). The items left open in release 2.0 stay
-open.
+Open in release 2.1: the clock trunk detour, still repaired by the route
+stage's trim; the frame size condition of interface section 3.4 and the
+untested wait for the captured set (`runs/rtl_mends.rst` section 4). Build
+3 was not rebuilt from an empty `build/` at its own commit. The items left
+open in release 2.0 stay open.
 
 ### Release 2.0
 
