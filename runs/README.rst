@@ -193,6 +193,8 @@ release bars, 2.1 build 3            f74c0de FAIL: 29 passed, faults 9 of 10 (sp
                                              fault's edit left a spare without dont_touch)
 release bars, 2.1 build 3            94a9117 PASS: 30 passed, faults 10 of 10, record 16
                                              of 16; release 2.1, tag v2.1
+CI on a clean clone                  187dd87 passed, 989 s, at 4 and 3 threads beside
+                                             a clean build's placement
 ==================================== ======= ==================================================
 
 Records:

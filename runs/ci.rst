@@ -185,3 +185,8 @@ empty ``HOME`` and only ``PATH`` set, run as ``.ci/run NUM_CORES=5
 SIGNOFF_CORES=4`` beside ``make views`` of build 3 at 4 threads. CI does
 not reach the post-route repair, so the split itself is not exercised
 there.
+
+A clean clone of commit 187dd87, release 2.1's records and tag ``v2.1``,
+passed in 989 s (16.5 minutes) with an empty ``HOME`` and only ``PATH``
+set, run as ``.ci/run NUM_CORES=4 SIGNOFF_CORES=3`` beside the synthesis
+and placement of a clean build of the same commit.

@@ -44,8 +44,10 @@ such nets before it sizes (`flow/eco_split.tcl`, plan section 11.5). Build
 `make gds` ran the fill stage and later again, and every earlier stage's
 inputs are build 1's byte for byte. `make signoff SIGNOFF_FLAGS='--record
 -j 10'` on build 3 gave SIGNOFF PASS for `mdu`, 28 checks passed, and every
-own check passed beside it. Its views and view check passed, and its release bars (`signoff run --release`) gave SIGNOFF PASS with 30 checks passed, faults 10 of 10 and record 16 of 16, at commit 94a9117. It is tagged `v2.1`. `signoff/pending` is
-empty. Every row names its run.
+own check passed beside it. Its views and view check passed, and its
+release bars (`signoff run --release`) gave SIGNOFF PASS with 30 checks
+passed, faults 10 of 10 and record 16 of 16, at commit 94a9117. It is
+tagged `v2.1`. `signoff/pending` is empty. Every row names its run.
 
 | Target | Specification | Measured, release 2.1 | Run | State |
 |---|---|---|---|---|
@@ -67,7 +69,7 @@ empty. Every row names its run.
 | Outline, pins, macros | release 2.0's kept | 615 items (die, core, 604 pins, 7 macros, keep-out) equal to release 2.0's; the comparison fails on a pin moved by one site | `make layout-compare` on release 2.1 build 3's final database (f74c0de) against release 2.0's floorplan database, rebuilt at tag `v2.0` (its synthesized netlist equal to the record, f3c1be2d...) | closed |
 | Hand-off views | Liberty with the sign-off derates, earliest and latest arcs | late and early view per corner written; view check 284 items PASS after its self-test, largest difference 0.001 ps | `make views` and `make view-check`, release 2.1 build 3 (f74c0de) | closed; SRAM arcs from typical-only views |
 | Release 2.1 | `signoff run --release` passes, from a clean checkout | SIGNOFF PASS: 30 passed, faults 10 of 10, record 16 of 16 | release bars, release 2.1 build 3 (94a9117), `runs/release.rst` section 10 | closed; tagged `v2.1`; the first run at f74c0de failed the fault `spare_input_open`, whose edit also took a spare's dont_touch |
-| CI time | aim 20 minutes | 878 s (14.6 minutes) on a clean clone of 85ec6a0 at 5 and 4 threads beside `make views`; 828 s on bcbf340 alone | CI on a clean clone, `runs/ci.rst` | met on this machine |
+| CI time | aim 20 minutes | 989 s (16.5 minutes) on a clean clone of 187dd87 at 4 and 3 threads beside a clean build's placement; 878 s on 85ec6a0 beside `make views`; 828 s on bcbf340 alone | CI on a clean clone, `runs/ci.rst` | met on this machine |
 
 Open in release 2.1: the clock trunk detour, still repaired by the route
 stage's trim; the frame size condition of interface section 3.4 and the
