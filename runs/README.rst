@@ -195,6 +195,8 @@ release bars, 2.1 build 3            94a9117 PASS: 30 passed, faults 10 of 10, r
                                              of 16; release 2.1, tag v2.1
 CI on a clean clone                  187dd87 passed, 989 s, at 4 and 3 threads beside
                                              a clean build's placement
+make gds, clean clone of tag v2.1    187dd87 synthesized and final netlists and GDS digest
+                                             equal to build 3's, 141 min
 ==================================== ======= ==================================================
 
 Records:

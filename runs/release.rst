@@ -450,3 +450,11 @@ bars then passed:
     SIGNOFF PASS mdu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Release 2.1 is tagged ``v2.1``.
+
+A clean clone of commit 187dd87 (the tag) with an empty ``build/`` then ran
+``make gds`` in 8,485 s (141 minutes, 13 threads in routing), beside CI for
+its first 16 minutes. Its global routing database and guides were build
+1's byte for byte, detailed routing went through 21,975, 2,039, 1,056, 15
+and 0 violations as build 1's did, and the repair split the same 8 nets
+with 34 buffers. Its ``synth.v``, ``final.v`` and GDS digest equal build
+3's three checksums above. It was not signed off again.

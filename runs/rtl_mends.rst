@@ -233,10 +233,10 @@ buffer.
 4. Left open
 ============
 
-Release 2.1 is signed off on build 3 (section 3). Build 3 was not built
-again from an empty ``build/`` at its own commit. Its stages up to detailed
-routing are build 1's, whose inputs are those of commit f74c0de byte for
-byte, and the fill stage and later ran at that commit.
+Release 2.1 is signed off on build 3 (section 3). A clean clone of commit
+187dd87 with an empty ``build/`` rebuilt it by ``make gds`` with the same
+final netlist and GDS digest (run record "release bars", section 10), and
+was not signed off again.
 
 These were found by reading the mends and in scratch simulations, and are
 not mended:

@@ -73,9 +73,15 @@ tagged `v2.1`. `signoff/pending` is empty. Every row names its run.
 
 Open in release 2.1: the clock trunk detour, still repaired by the route
 stage's trim; the frame size condition of interface section 3.4 and the
-untested wait for the captured set (`runs/rtl_mends.rst` section 4). Build
-3 was not rebuilt from an empty `build/` at its own commit. The items left
-open in release 2.0 stay open.
+untested wait for the captured set (`runs/rtl_mends.rst` section 4). The
+items left open in release 2.0 stay open.
+
+A clean clone of commit 187dd87 (tag `v2.1`) with an empty `build/` ran
+`make gds` in 141 minutes (13 threads in routing) and gave build 3's
+synthesized netlist (SHA-256 48b6e333...), final netlist (b23bf676...) and
+GDS digest without dates (672f8eaa...), so `make` rebuilds the signed-off
+release 2.1 from committed files (`runs/release.rst` section 10). It was
+not signed off again.
 
 ### Release 2.0
 
