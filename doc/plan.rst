@@ -877,12 +877,6 @@ halved along the longer side of their box until no group holds more than
 On release 2.1's routed block this split 8 nets with 34 buffers, and
 sign-off's setup at SS went to +9.5 ps.
 
-The new estimate of a changed net also drops its extracted wire. In
-release 2.1's first build the repair swapped one load of that select to
-SLVT, timed the whole net again on its placement estimate without the 65
-ps of extracted wire, and read the paths as met (+5.8 ps). Splitting the
-net first removes the wire that the estimate leaves out.
-
 The hold margin is the 5 ps that the block leaves to the top plus 3 ps. The
 repair brings each endpoint just to its margin with estimated wires on the
 new buffers, and their routed wires come out a little different. Its
@@ -890,9 +884,12 @@ timing starts from placement estimates with the extraction read over them,
 so that each net that the repair changes is timed on a new estimate and
 not on its old extracted wires: a scan input that design repair had split
 off a long net read 44 ps of hold on its old wires and came out at 4.9 ps
-once routed. Where
-nothing is rerouted the stage and sign-off agree: on run "final f10b" the
-stage read 1.16 ps of hold on its own extraction, and sign-off 1.2 ps.
+once routed. The new estimate also leaves out a slow wire. In release
+2.1's first build the repair swapped one load of the 86-load select to
+SLVT, timed that net again without its 65 ps of extracted wire and read the
+paths as met (+5.8 ps), which is why the split comes first. Where nothing
+is rerouted the stage and sign-off agree: on run "final f10b" the stage
+read 1.16 ps of hold on its own extraction, and sign-off 1.2 ps.
 
 The nets on changed cells are routed again, together with every net that
 has a shape over a changed cell on the layers of its pins or the layer

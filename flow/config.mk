@@ -156,8 +156,7 @@ export MDU_ECO_SLEW_MARGIN  = 10
 # Load split ahead of the repair (flow/eco_split.tcl): a net of at least
 # MIN_LOADS loads on a path within SLACK ps whose slowest load is more
 # than WIRE ps after its driver gets a BUFFER for each GROUP loads or
-# fewer. Release 2.1's first build missed setup by 15.6 ps at sign-off on
-# an 86-load net whose wire took 70 ps.
+# fewer.
 export MDU_ECO_SPLIT_SLACK     = 15
 export MDU_ECO_SPLIT_WIRE      = 30
 export MDU_ECO_SPLIT_GROUP     = 24

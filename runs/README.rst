@@ -61,6 +61,8 @@ release 2.1 build 1     9c7b7b0 grt      2     +0.0    0      +15.0    0    not 
 release 2.1 build 1     9c7b7b0 final    2     -15.6   -103   +6.3     0    0 deck    98,381, 14,134.3
 release 2.1 build 2     64b3599 final    2     n/a     n/a    n/a      0    1,300 op  second ECO pass,
                                                                                       stopped
+release 2.1 build 3 try 0946451 fill     2     n/a     n/a    n/a      0    n/a       stopped: Tcl error
+                                                                                      in the split, fixed
 release 2.1 build 3     f74c0de final    2     +9.5    0      +6.3     0    0 deck    98,415, 14,139.3
 ======================= ======= ======== ===== ======= ====== ======== ==== ========= ====================
 
@@ -186,7 +188,7 @@ make signoff --record, 2.1 build 3   f74c0de PASS: 28 passed, setup +9.5, hold +
                                              ps at SS
 layout compare, 2.1 build 3          f74c0de PASS: 615 items equal to release 2.0's
                                              floorplan database rebuilt at v2.0
-views and view check, 2.1 build 3    85ec6a0 PASS: 284 items, after its self-test
+views and view check, 2.1 build 3    f74c0de PASS: 284 items, after its self-test
 CI on a clean clone                  85ec6a0 passed, 878 s, at 5 and 4 threads beside
                                              build 3's views
 release bars, 2.1 build 3            f74c0de FAIL: 29 passed, faults 9 of 10 (spare

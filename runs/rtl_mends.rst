@@ -189,7 +189,11 @@ before it sizes (``flow/eco_split.tcl``, plan section 11.5). Build 1's
 checkout and ``build/`` were copied with their dates, moved on to that
 commit and to f74c0de (``signoff/pending`` emptied), and ``make gds``
 ran the fill stage and later again. The inputs of every earlier stage are
-build 1's, byte for byte. The stage printed:
+build 1's, byte for byte. A first start, before that commit, stopped at
+once in the split on its own error, since the sum for a group's centre was
+built as a string inside ``expr`` (``can't use non-numeric string as
+operand of "/"``), and the committed script sums in a loop. The stage
+then printed:
 
 ::
 
