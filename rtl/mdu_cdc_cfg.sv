@@ -53,6 +53,7 @@ module mdu_cdc_cfg (
   logic        commit_pending;
   logic [73:0] committed;
   logic        copy_in_flight;
+  logic        unsent;
   logic        acknowledge_synced;
   logic        want_synced;
   logic        acknowledge;
@@ -77,19 +78,23 @@ module mdu_cdc_cfg (
   // The held set changes only in IDLE with the acknowledge low, so the core
   // never captures it while it moves. On an APB reset the request is
   // dropped first and the held set returns to its defaults one cycle later,
-  // after the core has seen the request fall.
+  // after the core has seen the request fall. unsent is the flop copy of
+  // commit_pending | copy_in_flight: 1 from a commit until the core has
+  // acknowledged the transfer that carries the last commit.
   always_ff @(posedge pclk) begin
     if (prst) begin
       state          <= IDLE;
       request        <= 1'b0;
       commit_pending <= 1'b0;
       copy_in_flight <= 1'b0;
+      unsent         <= 1'b0;
       if (!request) begin
         held <= HELD_DEFAULT;
       end
     end else begin
       if (commit) begin
         commit_pending <= 1'b1;
+        unsent         <= 1'b1;
       end
       case (state)
         IDLE: begin
@@ -108,6 +113,7 @@ module mdu_cdc_cfg (
           if (acknowledge_synced) begin
             request        <= 1'b0;
             copy_in_flight <= 1'b0;
+            unsent         <= commit_pending | commit;
             state          <= WAIT_DROP;
           end
         end
@@ -127,20 +133,27 @@ module mdu_cdc_cfg (
   // --------------------------------------------------------------------------
 
   logic        request_synced;
+  logic        unsent_synced;
   logic        capture;
   logic [73:0] limited;
 
-  mdu_sync #(.WIDTH(1)) u_sync_to_core (
+  mdu_sync #(.WIDTH(2)) u_sync_to_core (
     .clk (clk),
     .rst (rst),
-    .d   (request),
-    .q   (request_synced)
+    .d   ({unsent, request}),
+    .q   ({unsent_synced, request_synced})
   );
 
   // The acknowledge follows the synchronized request one cycle later, so its
   // rising edge marks the capture.
   assign capture = request_synced & ~acknowledge;
 
+  // After a core reset the set is valid once one has been captured and no
+  // commit is left unsent. A commit made in the reset (its write ended
+  // before rst_n rose) holds unsent at 1 from before the synchronizers
+  // leave their reset, so the core waits for the capture of the set it
+  // carries, and the streams are ordered by that set's frame size
+  // (interface section 3.4). The acknowledge of that capture clears unsent.
   always_ff @(posedge clk) begin
     if (rst) begin
       acknowledge <= 1'b0;
@@ -149,7 +162,9 @@ module mdu_cdc_cfg (
     end else begin
       acknowledge <= request_synced;
       if (capture) begin
-        want      <= 1'b0;
+        want <= 1'b0;
+      end
+      if ((capture || !want) && !unsent_synced) begin
         cfg_valid <= 1'b1;
       end
     end

@@ -88,8 +88,8 @@ reason = "Each raw reset meets only the first stage of its own two-flop synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cdc_cfg.request*", "u_cdc_status.acknowledge*"]
-reason = "Four-phase request of the held configuration and acknowledge of the status word, each into a two-flop synchronizer on clk."
+from   = ["u_cdc_cfg.request*", "u_cdc_cfg.unsent*", "u_cdc_status.acknowledge*"]
+reason = "Four-phase request of the held configuration, the flag of a commit not yet acknowledged, and acknowledge of the status word, each into a two-flop synchronizer on clk."
 
 [[crossing]]
 scheme = "synchroniser"
