@@ -1137,6 +1137,66 @@ module mdu_tb;
     wait_decisions(exp_count);
   endtask
 
+  // Frames of two MBs. The candidate stream stops before the start of frame
+  // 2 (MB 4), and the source fills its four slots with MBs 4 to 7 and waits
+  // on the start of frame 4 (MB 8), so d = 2 with both streams on a start of
+  // frame. Then both resets fall together. The APB reset puts the held set
+  // back to its defaults (240 x 135), and the 2 x 1 set is written and
+  // committed before rst_n rises (integration section 7.2). Both streams
+  // are held inside the map sweep, so the comparison is made as soon as the
+  // core holds a valid set, which must be the committed one: the candidate
+  // stream is the older, drops frames 2 and 3, and source MB 8 pairs with
+  // the candidates of MB 8.
+  task automatic run_pairing_both_resets();
+    logic [31:0] set [5];
+    longint      released, src_from;
+    int          first, count;
+
+    set   = '{32'h0001_0002, 32'h0000_0000, 32'h0000_0001, 32'h0033_0A1C, 32'h0604_012C};
+    first = SYNTH_FIRST + 64;
+    count = 24;
+    if (src_q.size() != 0 || me_q.size() != 0) fail("bench: beats left from the pairing phase");
+    synthetic_stream(first, count, 14'd0);
+    synthetic_case(0, "pairing_both", first, count, 2, 1, 0, set);
+    for (int i = 0; i < count; i++) case_mask[0][i] |= FIELD_TYPE;
+    cycle_budget = cycle_budget + longint'(count) * 1500 + 40000;
+
+    core_reset_assert();
+    for (int i = 0; i < 5; i++) apb_write(set_addr(i), set[i]);
+    commit("pairing set before both resets");
+    core_reset_release(released);
+    wait_commit("pairing set before both resets");
+    src_from = src_beats;
+    expect_case(0, count);
+    push_case(0, 0, count, 0, 1'b1, 1'b0);
+    push_case(0, 0, 4, 0, 1'b0, 1'b1);
+
+    wait_decisions(4);
+    for (int i = 0; i < 2000 && src_beats - src_from < 8 * 16; i++) @(posedge clk);
+    if (src_beats - src_from != 8 * 16)
+      fail($sformatf("bench: the source took %0d beats, not MBs 0 to 7", src_beats - src_from));
+    repeat (50) @(posedge clk);
+    if (src_beats - src_from != 8 * 16) fail("bench: the source took a beat of MB 8");
+
+    @(negedge clk);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    rep_q.delete();
+    do @(posedge clk); while (reset_age <= RESET_SETTLE);
+    synthetic_case(1, "pairing_both", first + 8, count - 8, 2, 1, 8, set);
+    for (int i = 0; i < count - 8; i++) case_mask[1][i] |= FIELD_TYPE;
+    expect_case(1, count - 8);
+    push_case(0, 4, count, 0, 1'b0, 1'b1);
+
+    repeat (8) @(negedge pclk);
+    presetn = 1'b1;
+    for (int i = 0; i < 5; i++) apb_write(set_addr(i), set[i]);
+    commit("pairing set in both resets");
+    core_reset_release(released);
+    wait_commit("pairing set in both resets");
+    wait_decisions(exp_count);
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -1343,6 +1403,7 @@ module mdu_tb;
     core_reset_release(released);
     settle_case(0);
     run_pairing();
+    run_pairing_both_resets();
     finish_run(0);
   endtask
 
