@@ -1140,13 +1140,15 @@ module mdu_tb;
   // Frames of two MBs. The candidate stream stops before the start of frame
   // 2 (MB 4), and the source fills its four slots with MBs 4 to 7 and waits
   // on the start of frame 4 (MB 8), so d = 2 with both streams on a start of
-  // frame. Then both resets fall together. The APB reset puts the held set
-  // back to its defaults (240 x 135), and the 2 x 1 set is written and
-  // committed before rst_n rises (integration section 7.2). Both streams
-  // are held inside the map sweep, so the comparison is made as soon as the
-  // core holds a valid set, which must be the committed one: the candidate
-  // stream is the older, drops frames 2 and 3, and source MB 8 pairs with
-  // the candidates of MB 8.
+  // frame. A 4 x 1 frame is then committed and captured, but no frame
+  // starts with it, since MB 4 has no candidates. Then both resets fall
+  // together. The APB reset puts the held set back to its defaults
+  // (240 x 135), and the 2 x 1 set is written and committed before rst_n
+  // rises (integration section 7.2). Both streams are held inside the map
+  // sweep, so the comparison is made as soon as the core holds a valid set,
+  // which must be the one committed in the reset, not the defaults nor the
+  // 4 x 1 set the core still holds: the candidate stream is the older, drops
+  // frames 2 and 3, and source MB 8 pairs with the candidates of MB 8.
   task automatic run_pairing_both_resets();
     logic [31:0] set [5];
     longint      released, src_from;
@@ -1175,6 +1177,9 @@ module mdu_tb;
     for (int i = 0; i < 2000 && src_beats - src_from < 8 * 16; i++) @(posedge clk);
     if (src_beats - src_from != 8 * 16)
       fail($sformatf("bench: the source took %0d beats, not MBs 0 to 7", src_beats - src_from));
+    apb_write(A_FRAME, 32'h0001_0004);
+    commit("4 x 1 frame before both resets");
+    wait_commit("4 x 1 frame before both resets");
     repeat (50) @(posedge clk);
     if (src_beats - src_from != 8 * 16) fail("bench: the source took a beat of MB 8");
 
