@@ -102,8 +102,13 @@ No.  Failing case                            Severity Fix                       
      ever. With frames of one or two MBs              the same frame's start. With frames   two MBs, the source two
      the source stands two or three                   of two or three MBs a lead of 2       frames ahead at two
      frames ahead and is taken as the                 marks the candidate stream as the     resets, the second
-     older stream                                     older one, and a 1 x 1 frame is taken committing a 1 x 1
-                                                      as 2 x 1                              frame)
+     older stream. A set committed in the             older one, and a 1 x 1 frame is taken committing a 1 x 1
+     reset but captured after the                     as 2 x 1. The streams are compared    frame; then both resets
+     comparison reads a lead of 2 by the              only once no commit is left unsent,   with both streams on a
+     frame size held before it                        so the set committed in the reset     start of frame at d = 2
+                                                      orders them                           and the 2 x 1 set
+                                                                                            committed before
+                                                                                            ``rst_n`` rises)
 17   Reports applied as they arrive make     serious  Reports wait in the intake queue and  test=random, test=stall
      the QP of MB n depend on report                  the report of MB m is applied exactly (random report delays
      timing                                           at the start of MB m + K              against one model)

@@ -422,7 +422,8 @@ The following order gives the first frame a programmed configuration:
 3. ``rst_n`` is released. The core clears both refresh maps in 256 cycles
    with the streams not ready, captures the held configuration and drops
    each stream up to its start of frame (the interface document, section
-   3.4).
+   3.4). The set committed in step 2 orders the streams and codes the
+   first frame.
 
 The first decision leaves at least 740 ``clk`` cycles after the core reset
 ends. The resets may also be released together or in the other order. The
@@ -469,6 +470,8 @@ listed below.
 Signal                          Direction     Taken in by
 =============================== ============= =======================================
 configuration request           pclk to clk   two-flop synchronizer
+commit not yet acknowledged     pclk to clk   two-flop synchronizer, beside the
+                                              configuration request
 status acknowledge              pclk to clk   two-flop synchronizer
 configuration acknowledge and   clk to pclk   two-flop synchronizer
 core request for a set
@@ -482,7 +485,9 @@ status word, dropped reports    clk to pclk   capture on the synchronized reques
 The held configuration and the status word are written on the edge that
 raises their request and are held until the acknowledge falls, so the
 capturing side never reads them while they change. A commit made during a
-transfer waits until that transfer ends.
+transfer waits until that transfer ends. After a core reset the core
+takes a captured set as valid only when the synchronized flag of a commit
+not yet acknowledged is 0 (the interface document, section 3.4).
 
 Every path between the clocks is bounded by one core period in each
 direction, without clock latency, and hold is not checked between them. The

@@ -118,7 +118,7 @@ Bits         Field   Meaning
 
 After a core reset each stream is dropped (accepted and discarded) up to its
 first beat with its start-of-frame flag, and then held with ready low on that
-beat. When both are held and the core holds a captured set, the frame
+beat. When both are held and the core holds a valid set, the frame
 numbers are compared. If they are equal, both streams continue and that
 frame is the first one coded. Otherwise the older stream accepts the held
 beat, drops up to its next start of frame and is held again, and the
@@ -126,7 +126,7 @@ comparison is repeated. A stream that leads by a frame therefore never pairs
 its MBs with those of another frame.
 
 The older stream follows from d = (me_fnum - src_fnum) mod 4 and the
-captured frame size.
+frame size of the valid set.
 
 ================ ================ ===========================
 d                Frame of 4 MBs   Frame of 2 or 3 MBs
@@ -141,9 +141,17 @@ The four source slots and two candidate sets let the source stream stand up
 to four MBs ahead of the candidate stream at the ports, and the candidate
 stream up to two MBs ahead of the source. With frames of two or three MBs
 the source can therefore lead by two frames, and with four MBs or more by
-one. The frame size is that of the set the core captures after the reset,
-so a change of frame size committed in a core reset assumes that the frames
-still to be dropped from either stream already have the new size.
+one.
+
+After a core reset a captured set becomes valid only when no commit is left
+unsent: the APB side keeps a flag from each commit until the core has
+acknowledged the transfer that carries the last one, and the core reads it
+through a two-flop synchronizer. A commit whose ``COMMIT`` write has ended
+before ``rst_n`` rises sets the flag before the core leaves its reset, so the
+set committed in the reset orders the streams, whatever the ratio of
+``pclk`` to ``clk`` and whichever set the core captures first. A change of
+frame size committed in a core reset assumes that the frames still to be
+dropped from either stream already have the new size.
 
 A dropped stream takes one beat every two cycles, from the end of the map
 sweep, 260 ``clk`` cycles after ``rst_n`` rises.
@@ -263,7 +271,8 @@ rst_n asserted              The core clears its MB count, buffers, rate state,
                             unseen in ``STATUS``.
 rst_n released              Both maps are cleared by a 256-cycle sweep with the
                             streams not ready. The core requests the held set
-                            again and starts no MB until it has captured it. Each
+                            again and starts no MB until it holds a valid set,
+                            captured with no commit left unsent. Each
                             stream is dropped up to its start of frame
                             (section 3.4).
 presetn asserted            Software registers and the held set return to their
@@ -304,7 +313,9 @@ Commit and capture               A commit during a transfer, including the
                                  commit wait for the next one. Of several such
                                  commits the last one is sent.
                                  ``STATUS.commit_busy`` stays 1 until the copy
-                                 has been captured.
+                                 has been captured. After a core reset the core
+                                 compares the streams and starts MBs only once
+                                 that copy has been captured (section 3.4).
 Bit report and core reset        Dropped without counting during the reset. After
                                  it, no decision is outstanding, so a late report
                                  from before the reset is dropped and counted

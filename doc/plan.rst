@@ -71,7 +71,8 @@ the following hold:
 * its 16 source beats are in the source buffers, five cycles after the last
   beat's transfer,
 * its candidate set (64 beats) is in a predictor buffer,
-* the core holds a captured configuration,
+* the core holds a valid configuration, captured with no commit left
+  unsent (interface section 3.4),
 * the previous MB has finished,
 * the budget wait of section 6.3 is clear, and the global stall is low.
 
@@ -1071,7 +1072,9 @@ test=apb_reset        APB reset alone in mid-traffic; the core goes on
 test=frame_skew       core reset with the source stream a frame ahead of
                       the candidate stream; frames of two MBs with the
                       source two frames ahead at two core resets, the
-                      second committing a 1 x 1 frame
+                      second committing a 1 x 1 frame; both resets with
+                      both streams on a start of frame at d = 2 and the
+                      2 x 1 set committed before ``rst_n`` rises
 test=config           configuration change in mid-frame, and a core reset
                       between a partial write and its commit; R = 0
                       committed with the column at c = 4, where the
