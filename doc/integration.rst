@@ -419,7 +419,8 @@ The following order gives the first frame a programmed configuration:
    their own clock.
 2. ``presetn`` is released. ``apb_pready`` stays 0 for at most four ``pclk``
    cycles, after which software writes its registers and ``COMMIT``.
-3. ``rst_n`` is released. The core clears both refresh maps in 256 cycles
+3. ``rst_n`` is released, at least one ``pclk`` cycle after the ``COMMIT``
+   write ends. The core clears both refresh maps in 256 cycles
    with the streams not ready, captures the held configuration and drops
    each stream up to its start of frame (the interface document, section
    3.4). The set committed in step 2 orders the streams and codes the

@@ -146,10 +146,13 @@ one.
 After a core reset a captured set becomes valid only when no commit is left
 unsent: the APB side keeps a flag from each commit until the core has
 acknowledged the transfer that carries the last one, and the core reads it
-through a two-flop synchronizer. A commit whose ``COMMIT`` write has ended
-before ``rst_n`` rises sets the flag before the core leaves its reset, so the
-set committed in the reset orders the streams, whatever the ratio of
-``pclk`` to ``clk`` and whichever set the core captures first. A change of
+through a two-flop synchronizer. The flag rises one ``pclk`` cycle after
+the ``COMMIT`` write ends. A commit made in the reset, with ``rst_n``
+rising at least one ``pclk`` cycle after its write ends, has set the flag
+before the core leaves its reset, three ``clk`` cycles after ``rst_n``
+rises. The set committed in the reset then orders the streams, whatever the
+ratio of ``pclk`` to ``clk`` and whichever set the core captures first. A
+change of
 frame size committed in a core reset assumes that the frames still to be
 dropped from either stream already have the new size.
 

@@ -149,10 +149,11 @@ module mdu_cdc_cfg (
   assign capture = request_synced & ~acknowledge;
 
   // After a core reset the set is valid once one has been captured and no
-  // commit is left unsent. A commit made in the reset (its write ended
-  // before rst_n rose) holds unsent at 1 from before the synchronizers
-  // leave their reset, so the core waits for the capture of the set it
-  // carries, and the streams are ordered by that set's frame size
+  // commit is left unsent. unsent rises one pclk cycle after the COMMIT
+  // write, so a commit made in the reset, with rst_n rising at least one
+  // pclk cycle after its write, holds it at 1 from before the synchronizers
+  // leave their reset. The core then waits for the capture of the set that
+  // the commit carries, and the streams are ordered by that set's frame size
   // (interface section 3.4). The acknowledge of that capture clears unsent.
   always_ff @(posedge clk) begin
     if (rst) begin

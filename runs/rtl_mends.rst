@@ -243,17 +243,19 @@ final netlist and GDS digest (run record "release bars", section 10), and
 was not signed off again.
 
 These were found by reading the mends and in scratch simulations, and are
-not mended:
+not mended in release 2.1:
 
-* The frame size that orders the streams after a core reset is the captured
-  set's. If a new frame size is committed in the reset while frames of two
-  or three MBs are still at the ports, a lead of 2 is read by the new size.
+* If a new frame size is committed in a core reset while frames of two or
+  three MBs are still at the ports, a lead of 2 is read by the new size.
   With 2 x 1 frames, the source two frames ahead and 8 x 1 committed in the
   reset, a scratch run paired source MB 1050 with candidate MB 1042. The
   block keeps no frame size across a core reset, so interface section 3.4
   states the condition instead.
-* No run depends on the comparison waiting for the captured set: with the
-  wait taken out all twelve runs pass in a scratch copy.
+* In release 2.1 the first capture after a core reset could take the held
+  set from before a commit made in the reset, and no run depended on the
+  comparison waiting for a captured set. Release 2.2 mends the first and
+  adds a bench phase that fails on both (run record "pairing after a
+  commit in a core reset").
 * A core reset shorter than one ``pclk`` cycle can pass unseen in
   ``STATUS.core_reset`` (interface section 5), and after an APB reset
   ``STATUS.dropped`` can read 0 or an older count for nine ``pclk`` cycles.
