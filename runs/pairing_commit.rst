@@ -1,0 +1,98 @@
+.. ---------------------------------------------------------------------------
+.. pairing_commit.rst  Run record: pairing after a commit in a core reset, release 2.2
+.. ---------------------------------------------------------------------------
+
+=====================================================================
+Run record: pairing after a commit in a core reset, release 2.2
+=====================================================================
+
+1. Fault and mend
+=================
+
+Release 2.1 ordered the streams after a core reset by the frame size of the
+first set that the core captured. During a core reset the core's request
+for a set keeps the APB side in its request state with the held set as it
+was, and a commit made in the reset waits as ``commit_pending`` until that
+transfer is acknowledged. The first capture after ``rst_n`` rose therefore
+took the old held set (after an APB reset, the defaults 240 x 135) and
+raised ``cfg_valid``. Both intakes go from dropping to held as soon as a
+start-of-frame beat waits with ready low, also inside the map sweep, so
+with both streams on a start of frame the scheduler compared the frame
+numbers seven cycles after ``rst_n`` rose, before the committed set
+arrived about 100 cycles later. With 2 x 1 frames and d = 2 it took the
+source as the older stream: the source dropped frames 4 and 5 and paired
+its MB 12 with the candidates of MB 4, for good. The same holds at power-up
+in the order of integration section 7.2, and for a core reset alone whose
+commit moves the frame size between 2 or 3 MBs and 4 or more.
+
+Commit 31b6a07 mends it in ``mdu_cdc_cfg``:
+
+* The APB side keeps ``unsent``, a flop equal to ``commit_pending |
+  copy_in_flight``: set by a commit, and cleared when the core acknowledges
+  the transfer that carries the last commit.
+* The flag crosses to ``clk`` in the request's two-flop synchronizer, which
+  is now two bits wide. Sign-off's crossing list names it beside the
+  request.
+* ``cfg_valid`` rises at a capture, or after one, only while the
+  synchronized flag is 0. The scheduler's comparison and every MB start
+  already wait for ``cfg_valid``.
+
+``COMMIT`` is a registered pulse of the APB side, so the flag rises one
+``pclk`` cycle after the write ends. With ``rst_n`` rising at least one
+``pclk`` cycle after the write, the flag is high before the core's reset
+synchronizer (three flops) lets the core out of reset, and the core's flag
+synchronizer samples it no later than the request's. The order therefore
+does not rest on the ratio of ``pclk`` to ``clk``. Interface section 3.4
+and integration section 7.2 state the rule. The other way tried, holding the intakes only after
+the map sweep, depends on the commit being captured within the sweep,
+which rests on that ratio, and was not taken.
+
+After a core reset with no commit in it the set becomes valid in the cycle
+of the capture, as before. After one with a commit, the core waits for the
+transfer that carries it. The first decision still leaves at least 740
+cycles after the reset (interface section 6).
+
+2. Bench
+========
+
+``test=frame_skew`` ends with a new phase, ``pairing_both`` (commit
+13b09c2), after the pairing phase of release 2.1:
+
+* 2 x 1 frames. The candidate stream stops before the start of frame 2
+  (MB 4); the source fills its four slots with MBs 4 to 7 and waits on the
+  start of frame 4 (MB 8), so d = 2 with both streams on a start of frame.
+* A 4 x 1 frame is committed and captured, and no frame starts with it, so
+  the set that the core holds differs from the one committed later.
+* Both resets fall together. ``presetn`` rises eight ``pclk`` cycles later;
+  the five registers are written with the 2 x 1 set and ``COMMIT`` follows;
+  then ``rst_n`` rises.
+* Records from MB 8 on are checked on place, flags and inter type.
+
+The phase was run on three copies of the RTL (``make sim``, all twelve
+runs each):
+
+============================================ =================================
+RTL                                          frame_skew
+============================================ =================================
+31b6a07                                      passes; all twelve runs pass
+``mdu_cdc_cfg`` of 79498db (before the mend) fails: decision 0 of
+                                             pairing_both has mb_type 1,
+                                             expected 0
+31b6a07 with ``cfg_valid`` taken out of the  fails in the same way, since the
+stream comparison in ``mdu_sched``           comparison reads the 4 x 1 set
+============================================ =================================
+
+Before the 4 x 1 commit was added (commit c788a0d), the phase failed on the
+RTL before the mend and passed on the copy without the comparison's wait,
+since the core then still held the 2 x 1 set. The earlier pairing phases
+pass unchanged on all three copies.
+
+A scratch copy of the bench, not committed, ran the phase with a core
+reset alone in place of both resets, FRAME written with 2 x 1 and
+``COMMIT`` in the reset, so the held set the core captures first is the
+4 x 1 set. It failed in the same way on the RTL before the mend and passed
+on 31b6a07, with all twelve runs.
+
+Sign-off's bench, coverage and mutant checks on commit c788a0d passed
+(bench 16 of 16, coverage 3 of 3, mutants 2 of 2), with the six survivors
+of release 2.0 (plan section 12.2).
