@@ -64,6 +64,10 @@ release 2.1 build 2     64b3599 final    2     n/a     n/a    n/a      0    1,30
 release 2.1 build 3 try 0946451 fill     2     n/a     n/a    n/a      0    n/a       stopped: Tcl error
                                                                                       in the split, fixed
 release 2.1 build 3     f74c0de final    2     +9.5    0      +6.3     0    0 deck    98,415, 14,139.3
+release 2.2 first start 31b6a07 cts      2     n/a     n/a    n/a      n/a  not run   stopped for an RTL
+                                                                                      comment, 38058f4
+release 2.2 build       38058f4 grt      2     +0.9    0      +15.0    0    not run   see record
+release 2.2 build       38058f4 final    2     +9.5    0      +8.5     0    0 deck    98,701, 14,172.5
 ======================= ======= ======== ===== ======= ====== ======== ==== ========= ====================
 
 The sign-off, check and CI runs on the finished databases are listed
@@ -199,6 +203,14 @@ CI on a clean clone                  187dd87 passed, 989 s, at 4 and 3 threads b
                                              a clean build's placement
 make gds, clean clone of tag v2.1    187dd87 synthesized and final netlists and GDS digest
                                              equal to build 3's, 141 min
+CI on a clean clone                  6dcea6f passed, 969 s, at 4 and 3 threads beside
+                                             release 2.2's synthesis and placement
+make signoff --record, 2.2 build     84cb8e5 PASS: 28 passed, setup +9.5, hold +8.5 ps,
+                                             54.95 mW; own checks pass, clock spread 55.3
+                                             ps at SS
+layout compare, 2.2 build            84cb8e5 PASS: 615 items equal to release 2.1's final
+                                             database and to release 2.0's floorplan
+                                             database
 ==================================== ======= ==================================================
 
 Records:
@@ -210,6 +222,8 @@ Records:
   before routing, the clean builds and the sign-off with power by group
   and unit before and after, the clock trim after routing tried on
   clone 4's routed block, and clone 6, the signed-off build of release 2.0.
+* ``pairing_commit.rst``: release 2.2, the stream pairing after a commit
+  in a core reset, its mend, bench phase, build and sign-off.
 * ``spare_cells.rst``: release 2.1, the spare islands and their checks,
   their cost, the clock trunk detour and the trials against it, and
   release 2.0 rebuilt from its tag.

@@ -96,3 +96,74 @@ on 31b6a07, with all twelve runs.
 Sign-off's bench, coverage and mutant checks on commit c788a0d passed
 (bench 16 of 16, coverage 3 of 3, mutants 2 of 2), with the six survivors
 of release 2.0 (plan section 12.2).
+
+3. Build and sign-off
+=====================
+
+A first clean clone of commit 31b6a07 was stopped in the clock tree stage
+when commit 38058f4 changed a comment in ``mdu_cdc_cfg``, so that the
+signed-off build is made from main's RTL as it stands. The build is
+``make gds`` on a clean clone of commit 38058f4 with an empty ``build/``
+(a link to a folder of its own under ``/var/cache``), 133 minutes. The
+clone then moved on to commit 84cb8e5, which adds sections 1 and 2 of this
+record only, so that no stage ran again, and ran ``make signoff
+SIGNOFF_FLAGS='--record -j 10'`` from a checkout beside the lock, with the
+locked limits unchanged. A first start of that sign-off from a folder
+outside the checkouts' parent read the lock as missing and was stopped
+after a minute.
+
+========================= ================================================
+Stage                     Result
+========================= ================================================
+synthesis                 91,507 cells (sign-off's count), 4 min
+global route              no overflow, WNS +0.90 ps after repair, hold
+                          +15.0 ps
+detailed route            22,086, 1,965, 1,019, 36, 5, 5 and 0
+                          violations, 93 min at 13 threads
+clock trim                spread 68.9 ps at SS on the extracted clock,
+                          57.0 ps after 27 delay cells by the trim's own
+                          reading; 80 nets routed again, no violation
+repair before the fillers extracted setup +9.44 ps, hold +7.43 ps, 37 pins
+                          over their slew limit; no net split; 14 slew
+                          buffers and 3 hold buffers, 17 cells, 92 nets
+                          routed again with no violation
+========================= ================================================
+
+``make signoff`` printed:
+
+::
+
+    PASS  crossings    7 of 7 items passed, 129 s
+    PASS  slack        36 of 36 items passed, 326 s
+    PASS  power        4 of 4 items passed, 764 s
+    PASS  mutants      2 of 2 items passed, 1237 s
+    SIGNOFF PASS mdu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The mutant check kept the six survivors of release 2.0 (plan section
+12.2), and no survivor lies in the configuration crossing.
+Every own check passed beside it.
+
+================================ ================== ==================
+Figure                           Release 2.1        Release 2.2
+================================ ================== ==================
+Setup, SS, ``func``              +9.5 ps            +9.5 ps
+Worst setup endpoint             ``pair[37]`` of    ``pred_blk[79]`` of
+                                 ``u_me_in``        ``u_recon.u_i4_pred``
+Hold, FF, both modes             +6.3 ps            +8.5 ps
+Power on the workload            54.94 mW           54.95 mW
+Static drop, VDD and VSS         1.25%, 1.10%       1.29%, 1.18%
+Standard cells (no fill, taps)   98,415             98,701
+Cell area                        14,139.3 um2       14,172.5 um2
+SLVT share                       8.1%               8.6%
+Clock spread, insertion, SS      51.5, 371.9 ps     55.3, 380.2 ps
+Clock spread, insertion, FF      33.4, 236.7 ps     45.0, 252.0 ps
+================================ ================== ==================
+
+The synthesized netlist has 374 cells more than release 2.1's. The mend
+adds two flops and a few gates; the rest comes from synthesis mapping the
+whole design again, and was not looked into further. The
+route stage's trim met the spread limit of 60 ps with 3 ps to spare at SS,
+against 8.5 ps in release 2.1; the trunk detour of plan section 11.4 is
+unchanged. ``make layout-compare`` found the 615 items of outline, pins,
+macros and keep-out equal to release 2.1's final database (build 3) and to
+release 2.0's floorplan database.
