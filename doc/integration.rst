@@ -22,50 +22,56 @@ one flat level. The core clock ``clk`` runs at 1.0 GHz, and the block needs
 ``pclk`` at 100 MHz, asynchronous to ``clk``. Ports, fields and registers
 are given in the interface document, and the function in the plan.
 
-Release 2.1 is the block to integrate. It has the function of release 2.0
-with four mends to the RTL, and it carries the 60 islands of spare cells of
-section 2.3. The interface document and the plan describe its RTL. Release
-2.0 differs from it in four cases, each with wrong decision records: with
-R = 0 it neither checks the clean region nor limits block 5 of its last
-column, a commit that waits for a transfer takes writes made after it, and
-after a core reset frames of one or two MBs can pair with candidates four
-frames away. Release 2.1 takes a frame of 1 x 1 MB as 2 x 1 (the interface
-document, section 4).
+Release 2.2 is the block to integrate. It is release 2.1 with one more
+mend to the RTL: after a core reset the core takes a captured set as valid
+only when no commit is left unsent, so the set committed in the reset
+orders the streams and codes the first frame (the interface document,
+section 3.4). In release 2.1 the first capture after a core reset could
+take the held set from before such a commit, and with frames of two MBs the
+streams then paired MBs four frames apart. The interface document and the
+plan describe the RTL of release 2.2.
 
-The outline, pins, pin order, macro places and PLL keep-out of release 2.1
-are those of release 2.0, which kept release 1.2's. ``make layout-compare``
-finds the 615 items of release 2.0's floorplan database equal in release
-2.1's final database, so, apart from the spare cells, sections 2 to 4 and
-6 to 8 hold unchanged. Release 2.1's clock tree, latencies, slacks, power
-and drop differ from release 2.0's, and the figures below and in sections
-5 and 9 to 12 are release 2.1's.
+Release 2.1 had the function of release 2.0 with four mends to the RTL, and
+it carries the 60 islands of spare cells of section 2.3. Release 2.0
+differs from it in four cases, each with wrong decision records: with R = 0
+it neither checks the clean region nor limits block 5 of its last column,
+a commit that waits for a transfer takes writes made after it, and after a
+core reset frames of one or two MBs can pair with candidates four frames
+away. From release 2.1 a frame of 1 x 1 MB is taken as 2 x 1 (the
+interface document, section 4).
 
-Release 2.1 was first built from a clean checkout of commit 9c7b7b0 with an
-empty build folder (build 1), which missed setup at SS. Build 3 is build
-1's checkout and build folder moved on to commit f74c0de, where only the
-fill stage and later ran again. There the post-route repair ahead of the
-fillers first splits slow nets of high fanout (``flow/eco_split.tcl``, the
-plan, section 11.5). On build 1's routed block it split 8 nets with 34
-BUFx6f buffers, and then sized 1 cell, added 3 slew buffers and 92 hold
-buffers and routed 493 nets again with no violation. ``make signoff`` on
-build 3 passed all 28 sign-off checks that apply, and every own check
-passed beside it (run record "three RTL mends, release 2.1", section 3).
-The release 2.1 figures in this datasheet are build 3's, and they compare
-with those of releases 1.2 and 2.0 as follows.
+The outline, pins, pin order, macro places and PLL keep-out of release 2.2
+are those of release 2.1 and 2.0, which kept release 1.2's. ``make
+layout-compare`` finds the 615 items of release 2.1's final database and of
+release 2.0's floorplan database equal in release 2.2's final database, so,
+apart from the spare cells, sections 2 to 4 and 6 to 8 hold unchanged.
+Release 2.2's clock tree, latencies, slacks, power and drop differ from
+release 2.1's, and the figures below and in sections 5 and 9 to 12 are
+release 2.2's.
 
-=============================== ============= ============= =============
-Figure                          Release 1.2   Release 2.0   Release 2.1
-=============================== ============= ============= =============
-Standard cells, without fill    98,044        97,454        98,415
+Release 2.2 was built from a clean checkout of commit 38058f4 with an empty
+build folder, and ``make signoff`` on that build passed all 28 sign-off
+checks that apply, with every own check passing beside it (run record
+"pairing after a commit in a core reset, release 2.2", section 3). Its
+figures compare with those of the earlier releases as follows.
+
+=============================== ============= ============= ============= =============
+Figure                          Release 1.2   Release 2.0   Release 2.1   Release 2.2
+=============================== ============= ============= ============= =============
+Standard cells, without fill    98,044        97,454        98,415        98,701
 and taps
-Cell area                       14,081.5 um2  14,003.9 um2  14,139.3 um2
-Setup slack, SS, ``func``       +2.5 ps       +7.85 ps      +9.5 ps
-Hold slack, FF, both modes      +8.15 ps      +7.88 ps      +6.3 ps
-Power on the workload           82.55 mW      55.03 mW      54.94 mW
-Static drop, VDD and VSS        1.27%, 1.16%  1.28%, 1.06%  1.25%, 1.10%
-=============================== ============= ============= =============
+Cell area                       14,081.5 um2  14,003.9 um2  14,139.3 um2  14,172.5 um2
+Setup slack, SS, ``func``       +2.5 ps       +7.85 ps      +9.5 ps       +9.5 ps
+Hold slack, FF, both modes      +8.15 ps      +7.88 ps      +6.3 ps       +8.5 ps
+Power on the workload           82.55 mW      55.03 mW      54.94 mW      54.95 mW
+Static drop, VDD and VSS        1.27%, 1.16%  1.28%, 1.06%  1.25%, 1.10%  1.29%, 1.18%
+=============================== ============= ============= ============= =============
 
-Release 2.1's standard cells include its 1,080 spare cells.
+The standard cells of releases 2.1 and 2.2 include their 1,080 spare cells.
+Release 2.1 (tag ``v2.1``) was built from a clean checkout of commit
+9c7b7b0 and signed off on build 3, that build moved on to commit f74c0de,
+where the post-route repair first splits slow nets of high fanout (run
+record "three RTL mends, release 2.1", section 3).
 
 Release 2.0 (tag ``v2.0``) was a respin of the whole block from RTL, with
 the function of release 1.2 (the QP step limit of the plan, section 6.4,
@@ -272,54 +278,55 @@ block's mean comes out of the port budgets, of setup on one side of each
 interface and of hold on the other. Sign-off allows a port register at most
 50 ps (5% of the period) from the mean in ``func``.
 
-The arrivals at the clock pins of release 2.1's final database, routed and
+The arrivals at the clock pins of release 2.2's final database, routed and
 extracted, are given below in ps for each group of sinks (own clock report
-of build 3). Gated sinks take their clock through a stall clock gate, free
+of its build). Gated sinks take their clock through a stall clock gate, free
 sinks straight from the tree, and each SRAM clock pin through its own clock
 gate.
 
 ====== ====== ========== ====== ========= ====== =======
 Clock  Corner Sinks      Count  Earliest  Mean   Latest
 ====== ====== ========== ====== ========= ====== =======
-clk    SS     free       3,568  320.5     332.4  351.0
-clk    SS     gated      9,216  323.3     342.4  371.9
-clk    SS     SRAM pins  11     325.2     333.2  342.1
-clk    FF     free       3,568  203.3     212.8  228.9
-clk    FF     gated      9,216  206.5     217.7  236.7
-clk    FF     SRAM pins  11     204.6     208.3  215.0
-pclk   SS     free       291    89.1      91.5   93.5
-pclk   FF     free       291    54.9      56.8   58.7
+clk    SS     free       3,570  333.8     349.1  380.2
+clk    SS     gated      9,216  324.9     349.7  365.2
+clk    SS     SRAM pins  11     333.3     339.5  352.5
+clk    FF     free       3,570  212.8     223.5  252.0
+clk    FF     gated      9,216  207.0     223.3  237.4
+clk    FF     SRAM pins  11     207.4     213.2  224.3
+pclk   SS     free       292    90.3      91.7   92.9
+pclk   FF     free       292    55.4      56.9   58.2
 ====== ====== ========== ====== ========= ====== =======
 
-Weighted by count, the mean arrival at the 12,795 ``clk`` sinks is 339.6 ps
-at SS and 216.3 ps at FF, against 345.0 and 220.0 ps in release 2.0. The
-``pclk`` tree has 74 more sinks than in release 2.0, the flops of the
-commit's own copy of the software registers.
+Weighted by count, the mean arrival at the 12,797 ``clk`` sinks is 349.5 ps
+at SS and 223.3 ps at FF, against 339.6 and 216.3 ps in release 2.1. The
+``pclk`` tree has 75 more sinks than in release 2.0: from release 2.1 the
+flops of the commit's own copy of the software registers, and from release
+2.2 the flag of a commit not yet acknowledged.
 
 The project's targets for the tree are a spread of at most 60 ps at every
-corner and an insertion delay of at most 400 ps at SS. Release 2.1 meets
+corner and an insertion delay of at most 400 ps at SS. Release 2.2 meets
 both, as given below in ps. Sign-off's own clock items pass, with every
-port register within 17.3 ps of the mean at SS. The tree has 3,067
-buffers, inverters and delay cells on ``clk`` and 67 on ``pclk``.
+port register within 27.6 ps of the mean at SS. The tree has 3,069
+buffers, inverters and delay cells on ``clk`` and 65 on ``pclk``.
 
 ====== ====== ======= =========
 Clock  Corner Spread  Insertion
 ====== ====== ======= =========
-clk    SS     51.5    371.9
-clk    FF     33.4    236.7
-pclk   SS     4.4     93.5
-pclk   FF     3.8     58.7
+clk    SS     55.3    380.2
+clk    FF     45.0    252.0
+pclk   SS     2.6     92.9
+pclk   FF     2.8     58.2
 ====== ====== ======= =========
 
-Release 2.0 read a spread of 54.5 ps and an insertion delay of 375.1 ps for
-``clk`` at SS.
+Release 2.1 read a spread of 51.5 ps and an insertion delay of 371.9 ps for
+``clk`` at SS, and release 2.0 54.5 and 375.1 ps.
 
 The flow trims the clock after detailed routing, with delay cells in
 front of the early branches (the plan, section 11.5). In the route stage
-of build 1, which build 3 keeps, 16 delay cells took the spread at SS from
-63.5 ps on the routed database to 51.7 ps by the trim's own reading, and
-build 3's final database reads 51.5 ps. The trim of release 2.0 put in 54
-delay cells, from 67.4 to 54.5 ps.
+of release 2.2, 27 delay cells took the spread at SS from 68.9 ps on the
+routed database to 57.0 ps by the trim's own reading, and the final
+database reads 55.3 ps. The trim of release 2.1 put in 16 delay cells, from
+63.5 to 51.7 ps, and that of release 2.0 54, from 67.4 to 54.5 ps.
 
 Each SRAM clock pin has a clock gate of its own, fed one level above the
 driver of the nearest register leaf (the plan, section 11.4), and the tree
@@ -498,16 +505,16 @@ SDC views (section 13) carry these exceptions.
 9. Scan
 =======
 
-Every flop of the block is a rising-edge scan flop, 13,075 of them in
-release 2.1, on eight chains. No chain mixes clocks, so the block has no
+Every flop of the block is a rising-edge scan flop, 13,078 of them in
+release 2.2, on eight chains. No chain mixes clocks, so the block has no
 lockup latch. The chains are given below.
 
 ======== ====== =============================== ===================================
 Chains   Clock  Ports                           Flops
 ======== ====== =============================== ===================================
-0 to 6   clk    scan_in[0:6], scan_out[0:6]     1,827 on chains 3 and 6 and 1,826
-                                                on the others, 12,784 in all
-7        pclk   scan_in[7], scan_out[7]         291, every ``pclk`` flop
+0 to 6   clk    scan_in[0:6], scan_out[0:6]     1,827 on chains 1, 3, 5 and 6 and
+                                                1,826 on the others, 12,786 in all
+7        pclk   scan_in[7], scan_out[7]         292, every ``pclk`` flop
 ======== ====== =============================== ===================================
 
 Each of chains 0 to 6 takes one strip of the core, counted from west to
@@ -547,21 +554,22 @@ loss and the 5 ps (the plan, section 11.4). After routing, the post-route
 ECO repairs every endpoint that the block's own extraction holds under 8 ps
 (the plan, section 11.5).
 
-The sign-off of release 2.1 on build 3 read the worst slacks below, each
-the worse of ``func`` and ``shift``.
+The sign-off of release 2.2 read the worst slacks below, each the worse of
+``func`` and ``shift``.
 
 ====== ====== ========== ======================================================
 Check  Corner Slack (ps) Path
 ====== ====== ========== ======================================================
-setup  SS     +9.485     ``me_valid`` to ``u_me_in.pair[37]``, ``func``
-hold   FF     +6.303     ``u_src_in.buf0_wdata[27]`` to the ``wdata_in[27]``
-                         pin of ``u_src_buf0``, both modes
+setup  SS     +9.547     ``u_recon.neighbor_above[9]`` to
+                         ``u_recon.u_i4_pred.pred_blk[79]``, ``func``
+hold   FF     +8.497     ``u_refresh.read_address[6]`` to the ``addr_in[6]``
+                         pin of ``u_map1``, both modes
 ====== ====== ========== ======================================================
 
 The worst hold path ends at an SRAM pin, whose view is typical only, so its
 slack is an estimate. The block meets the target at FF in both modes, and
-the chip can expect to read +0.3 to +2.3 ps of hold on it. Release 2.0 read
-+7.85 ps of setup and +7.88 ps of hold.
+the chip can expect to read +2.5 to +4.5 ps of hold on it. Release 2.1 read
++9.5 ps of setup and +6.3 ps of hold, and release 2.0 +7.85 and +7.88 ps.
 
 11. Power
 =========
@@ -574,7 +582,7 @@ figure to each SRAM's own Liberty power on the workload, so that every SRAM
 draws at least the assumed power. Each SRAM port is clocked only in the
 cycles in which it is used (the plan, section 14.2), so the Liberty part is
 small. The figures below are those of the power check's instance list on
-release 2.1 (build 3).
+release 2.2, equal to release 2.1's at this precision.
 
 =================== ================= ============ ========== ==========
 Macro               Instances         Liberty,     Analysed   Current,
@@ -594,11 +602,12 @@ The SRAM views are typical only, so these figures are estimates.
 11.2 Block power
 ----------------
 
-Sign-off's power check gives 54.94 mW for the whole block on the workload
-at 1.0 GHz, of which the SRAMs take 13.4 mW, the clock network 22.6 mW, the
+Sign-off's power check gives 54.95 mW for the whole block on the workload
+at 1.0 GHz, of which the SRAMs take 13.4 mW, the clock network 22.7 mW, the
 flops 16.2 mW and leakage 1.2 mW. The SRAM part is an estimate (section
-11.1). The chip's power budget takes this figure. Release 2.0 drew
-55.03 mW, with 22.7 mW in the clock network, and release 1.2 82.55 mW.
+11.1). The chip's power budget takes this figure. Release 2.1 drew
+54.94 mW, release 2.0 55.03 mW, with 22.7 mW in the clock network, and
+release 1.2 82.55 mW.
 
 12. Static drop
 ===============
@@ -610,23 +619,24 @@ the levels add, so a chip whose static budget is B per rail keeps its own
 drop, from its supply to the block's M9 pins, within B less 3%.
 
 Sign-off's drop check loads the grid with the power of section 11.2 and
-feeds each rail at the block's M9 pins. On release 2.1 (build 3) it gives
-the following worst points.
+feeds each rail at the block's M9 pins. On release 2.2 it gives the
+following worst points.
 
 ====== ======= ======= ==========================================
 Rail   Drop    Drop    Place
        (%)     (mV)
 ====== ======= ======= ==========================================
-VDD    1.25    8.74    clock buffer at (32.3, 138.5) um
-VSS    1.10    7.69    clock buffer at (31.3, 208.4) um
+VDD    1.29    9.02    clock buffer at (31.8, 150.4) um
+VSS    1.18    8.29    clock delay buffer at (27.8, 42.1) um
 ====== ======= ======= ==========================================
 
 The SRAM power in the load is an estimate (section 11.1), so these drops
-are estimates too. Both worst points lie just east of the west register
-files, the VDD point beside ``u_pred_buf1`` and the VSS point at the
-southeast corner of ``u_src_buf1``. In release 2.0 they lay between the two
-pairs of register files (1.28% and 1.06%), as in release 1.2 (1.27% and
-1.16%).
+are estimates too. The VDD point lies just east of the west register
+files, beside ``u_pred_buf1``, and the VSS point in the channel between
+``u_line_buf`` and ``u_map0`` on the south edge. In release 2.1 both lay
+just east of the west register files (1.25% and 1.10%), and in release 2.0
+between the two pairs of register files (1.28% and 1.06%), as in release
+1.2 (1.27% and 1.16%).
 
 13. Views and corners
 =====================
@@ -705,10 +715,10 @@ view as its minimum library (in OpenSTA, ``read_liberty -max`` and
 already hold the block's derates, so the chip sets its cell derate on the
 ``mdu`` cell to 1.0, early and late, to avoid derating them twice.
 
-Release 2.1's views, built from the final database of build 3 (commit
-f74c0de), pass the same view check (284 items, largest difference
-0.001 ps, after its self-test), as release 2.0's did, and their LEF has
-release 2.0's outline and pins. The figures that follow, up to the view
+Release 2.2's views, built from the final database of its build (commit
+38058f4), pass the same view check (284 items, largest difference
+0.001 ps, after its self-test), as those of releases 2.0 and 2.1 did, and
+their LEF has release 2.0's outline and pins. The figures that follow, up to the view
 check's self-test, were read on release 1.1's views and were not read
 again. On the final database of a clean checkout of commit 9b229f5, the
 LEF gives an outline of 135.486 x 266.76 um with 602 signal pins. Each of
@@ -754,10 +764,11 @@ derate of section 5.1.
 14. Open items
 ==============
 
-Every sign-off check and every own check passes on release 2.1 (build 3
-of commit f74c0de, run record "three RTL mends, release 2.1", section 3),
-as on releases 1.1, 1.2 and 2.0 (tags ``v1.1``, ``v1.2`` and ``v2.0``), and
-the items below stay open for the chip team.
+Every sign-off check and every own check passes on release 2.2 (the build
+of commit 38058f4, run record "pairing after a commit in a core reset,
+release 2.2", section 3), as on releases 1.1, 1.2, 2.0 and 2.1 (tags
+``v1.1``, ``v1.2``, ``v2.0`` and ``v2.1``), and the items below stay open
+for the chip team.
 
 =============== ========================================= ================================
 Item            Where                                     State

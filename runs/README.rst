@@ -211,6 +211,9 @@ make signoff --record, 2.2 build     84cb8e5 PASS: 28 passed, setup +9.5, hold +
 layout compare, 2.2 build            84cb8e5 PASS: 615 items equal to release 2.1's final
                                              database and to release 2.0's floorplan
                                              database
+views and view check, 2.2 build      84cb8e5 PASS: 284 items, after its self-test
+release bars, 2.2 build              60830aa PASS: 30 passed, faults 10 of 10, record 16
+                                             of 16; release 2.2, tag v2.2
 ==================================== ======= ==================================================
 
 Records:

@@ -190,3 +190,11 @@ A clean clone of commit 187dd87, release 2.1's records and tag ``v2.1``,
 passed in 989 s (16.5 minutes) with an empty ``HOME`` and only ``PATH``
 set, run as ``.ci/run NUM_CORES=4 SIGNOFF_CORES=3`` beside the synthesis
 and placement of a clean build of the same commit.
+
+A clean clone of commit 6dcea6f, with release 2.2's mend, its bench phase
+and a comment of ``mdu_cdc_cfg`` that commit 38058f4 then reworded,
+passed in 969 s (16.2 minutes) with an empty ``HOME`` and only ``PATH``
+set, run as ``.ci/run NUM_CORES=4 SIGNOFF_CORES=3`` beside the synthesis
+and placement of release 2.2's build. All twelve bench runs passed,
+among them ``frame_skew`` with its new phase, and sign-off's bench,
+coverage and mutant checks passed.

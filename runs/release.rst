@@ -458,3 +458,37 @@ its first 16 minutes. Its global routing database and guides were build
 and 0 violations as build 1's did, and the repair split the same 8 nets
 with 34 buffers. Its ``synth.v``, ``final.v`` and GDS digest equal build
 3's three checksums above. It was not signed off again.
+
+11. Release 2.2
+===============
+
+Release 2.2 is ``make gds`` on a clean clone of commit 38058f4 with an
+empty ``build/``, moved on to commit 84cb8e5 for ``make signoff
+SIGNOFF_FLAGS='--record -j 10'``, which gave SIGNOFF PASS for ``mdu`` with
+28 checks passed (run record "pairing after a commit in a core reset,
+release 2.2", section 3). ``runs/signoff.csv`` took its figures. The
+checksums follow, the GDS as ``scripts/gds_digest.py`` prints it, with the
+dates of the stream set to 0.
+
+============================ ================================================================
+File                         SHA-256
+============================ ================================================================
+synth.v                      bb81213ba2428789ad56a00cae9297b458ee0627626d794e116b6513929cd33a
+final.v                      a88d5b4e8aff90d2d52e112a125de5cabbacc9cc2f5ab4e6c03c2bb0b388da4c
+final.gds, no dates          a7c1cbecc9baaa1a3af4f06f65b1351ce7f9b1a51b3a194a563921f0d23229db
+============================ ================================================================
+
+``make views`` (started at 84cb8e5) and ``make view-check`` then passed on
+284 items after the view check's self-test, and the release bars, ``signoff run
+signoff/mdu.toml --release -j 12`` on the same build at commit 60830aa
+(``runs/signoff.csv`` with the build's figures), passed:
+
+::
+
+    PASS  faults       10 of 10 items passed, 584 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mdu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Release 2.2 is tagged ``v2.2``. Its build was not made a second time from a
+clean clone of the tag; the build above is already a clean clone with an
+empty ``build/`` of commit 38058f4, and no flow input changed after it.

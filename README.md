@@ -13,8 +13,8 @@ ASAP7 hard macro at 1.0 GHz with seven SRAMs.
 
 ![Placed cells of the final mdu colored by top-level unit: the register files on the west edge beside the stream intakes, the three SRAMs along the south edge, the reconstruction loop in the middle, the spare islands on a grid and the PLL keep-out at the northeast corner](runs/floorplan_units.png)
 
-The picture is the final database of release 2.1's build 3 (commit
-f74c0de, `runs/rtl_mends.rst` section 3), drawn by `make picture`
+The picture is the final database of release 2.2's build (commit
+38058f4, `runs/pairing_commit.rst` section 3), drawn by `make picture`
 (`scripts/floorplan_picture.tcl` and `.py`): each placed cell is colored
 by the top-level unit it belongs to, the macros are dark, the spare
 islands black and the keep-out hatched. The data flow runs from the stream
@@ -22,6 +22,57 @@ intakes on the west edge through the reconstruction loop to the decision
 and rate logic on the east edge.
 
 ## Targets and measured results
+
+**Release 2.2** is release 2.1 with one RTL mend. After a core reset the
+core takes a captured set as valid only when no commit is left unsent, so
+the set committed in the reset orders the streams and codes the first
+frame (interface section 3.4, `runs/pairing_commit.rst`). In release 2.1
+the first capture after the reset could take the held set from before that
+commit, and with frames of two MBs the streams then paired MBs four frames
+apart. The bench phase `pairing_both` of `test=frame_skew` fails on release
+2.1's RTL and passes on release 2.2's. The block was built again from RTL
+on release 2.1's floorplan, spare-cell plan and flow.
+
+Release 2.2 is **signed off**. `make gds` ran on a clean clone of commit
+38058f4 with an empty `build/` (a link to a folder of its own under
+`/var/cache`), and the clone moved on to commit 84cb8e5, which adds a run
+record only, for `make signoff SIGNOFF_FLAGS='--record -j 10'`. That gave
+SIGNOFF PASS for `mdu`, 28 checks passed with the locked limits
+unchanged, and every own check passed beside it. Its views and view check passed (284 items), and its release bars (`signoff run --release`) gave SIGNOFF PASS with 30 checks passed, faults 10 of 10 and record 16 of 16, at commit 60830aa. It is tagged `v2.2`.
+`signoff/pending` is empty. Every row names its run; "build 38058f4" is
+that clone.
+
+| Target | Specification | Measured, release 2.2 | Run | State |
+|---|---|---|---|---|
+| Function | the requirements' decisions for legal input, with release 2.1's pairing after a commit in a core reset mended | the phase `pairing_both` fails on release 2.1's RTL and on the mend with the comparison's wait taken out, and passes on the mend; all twelve runs pass with their bound checks | `make sim` on 13b09c2 and scratch copies, `runs/pairing_commit.rst` section 2 | closed |
+| Bit-exact decisions | every decision equals the model's or the phase's stated fields | bench 16 of 16 items (12 runs), gate-level simulation of both netlists 24 of 24 | `make signoff --record`, build 38058f4 | closed |
+| Throughput | at most 480 cycles per MB (`mb_cycles`) | 480 | `make signoff --record`, build 38058f4 | closed |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +9.5 ps at SS in `func`, worst from `u_recon.neighbor_above[9]` into `u_recon.u_i4_pred.pred_blk[79]` | `make signoff --record`, build 38058f4 | closed |
+| Hold at FF | at least 5 ps, both modes | +8.5 ps at FF, both modes, worst at the SRAM input `u_map1.u_macro/addr_in[6]` | `make signoff --record`, build 38058f4 | closed |
+| Power | at most 65 mW on the workload (goal of the locked limits) | 54.95 mW (clock network 22.68 mW, flops 16.19 mW, SRAMs 13.39 mW) | `make signoff --record`, build 38058f4 | closed; SRAM figures are estimates from typical-only views |
+| IR drop | 3% static per rail | VDD 1.29% (9.02 mV), VSS 1.18% (8.29 mV) | `make signoff --record`, build 38058f4 | closed; estimate, as the SRAM power |
+| Clock tree | sign-off: clock pin slew 60 ps at TT; project: spread 60 ps, insertion 400 ps at SS | sign-off's clock items 16 of 16 (clock pin slew 41.3 ps, port registers within 27.6 ps of the mean at SS); own clock report: spread 55.3 ps, insertion 380.2 ps at SS (45.0 and 252.0 at FF), after the trim's 27 delay cells | `make signoff --record` and its own checks, build 38058f4 | closed |
+| Clock trunks | the tree stage's estimate holds for the routed clock (plan section 11.4) | not met: the extracted spread was 68.9 ps at SS before the route stage's trim, 57.0 ps after its 27 delay cells | route stage, build 38058f4 | open: the trim remains the repair (`runs/spare_cells.rst` sections 4 and 5) |
+| Crossings | every crossing has a listed scheme and its structure | 7 of 7 items, with the unsent-commit flag listed beside the request | `make signoff --record`, build 38058f4 | closed |
+| DRC and LVS | kit deck clean, pins on their nets | DRC 3 of 3 items, LVS 7 of 7 | `make signoff --record`, build 38058f4 | closed |
+| Electrical, routing | Liberty slew limits, a buffer at every port, signals on M1 to M7 | electrical 13 of 13, routing 6 of 6 | `make signoff --record`, build 38058f4 | closed |
+| Own checks | floorplan, scan shift, reset X, stall and broadcast nets, clock report, SLVT share | all passed: floorplan check with its self-tests, scan shift, four-state reset (5,292 checks), stall and broadcast net slack, clock report, SLVT share | own checks of `make signoff`, build 38058f4 | closed |
+| Placed cells | about 50,000 (requirements), beside the locked ceiling of 200,000 | 98,701 placed (no fill or taps), 91,507 synthesized | own checks of `make signoff`, build 38058f4 | missed, for the reason given in plan section 10, and under the locked ceiling |
+| SLVT share | at most 28% of cells | 8.6% (8,488 of 98,701) | own checks of `make signoff`, build 38058f4 | closed |
+| Spare cells | about 1% of the standard cells, the plan's mix (section 11.7) | 1,080 cells in 60 islands (960 spares and 120 ties); every row point within 27.8 um of a spare of each kind (goal 28); inputs tied, outputs open, none in a reserved area | floorplan check of the own checks, build 38058f4 | closed |
+| Outline, pins, macros | release 2.1's kept | 615 items (die, core, 604 pins, 7 macros, keep-out) equal to release 2.1's final database and to release 2.0's floorplan database | `make layout-compare` on build 38058f4's final database | closed |
+| Hand-off views | Liberty with the sign-off derates, earliest and latest arcs | late and early view per corner written; view check 284 items PASS after its self-test, largest difference 0.001 ps | `make views` and `make view-check`, build 38058f4 | closed; SRAM arcs from typical-only views |
+| Release 2.2 | `signoff run --release` passes, from a clean checkout | SIGNOFF PASS: 30 passed, faults 10 of 10, record 16 of 16 | release bars, build 38058f4, `runs/release.rst` section 11 | closed; tagged `v2.2` |
+| CI time | aim 20 minutes | @CI@ | CI on a clean clone, `runs/ci.rst` | met on this machine |
+
+Open in release 2.2: the clock trunk detour, still repaired by the route
+stage's trim; the frame size condition of interface section 3.4 (the
+frames still to be dropped are taken to have the committed size). A commit
+counts as made in the reset only if `rst_n` rises at least one `pclk`
+cycle after its write (interface section 3.4, integration section 7.2).
+The items left open in release 2.0 stay open.
+
+### Release 2.1
 
 **Release 2.1** is release 2.0 with four RTL mends and spare cells in
 the base. The mends make the clean-region check and the block 5 limit hold
@@ -71,10 +122,11 @@ tagged `v2.1`. `signoff/pending` is empty. Every row names its run.
 | Release 2.1 | `signoff run --release` passes, from a clean checkout | SIGNOFF PASS: 30 passed, faults 10 of 10, record 16 of 16 | release bars, release 2.1 build 3 (94a9117), `runs/release.rst` section 10 | closed; tagged `v2.1`; the first run at f74c0de failed the fault `spare_input_open`, whose edit also took a spare's dont_touch |
 | CI time | aim 20 minutes | 989 s (16.5 minutes) on a clean clone of 187dd87 at 4 and 3 threads beside a clean build's placement; 878 s on 85ec6a0 beside `make views`; 828 s on bcbf340 alone | CI on a clean clone, `runs/ci.rst` | met on this machine |
 
-Open in release 2.1: the clock trunk detour, still repaired by the route
-stage's trim; the frame size condition of interface section 3.4 and the
-untested wait for the captured set (`runs/rtl_mends.rst` section 4). The
-items left open in release 2.0 stay open.
+Open in release 2.1 were: the clock trunk detour, still repaired by the
+route stage's trim; the frame size condition of interface section 3.4; the
+first capture after a core reset taking the held set from before a commit
+made in the reset, and the untested wait for the captured set (both mended
+and tested in release 2.2). The items left open in release 2.0 stay open.
 
 A clean clone of commit 187dd87 (tag `v2.1`) with an empty `build/` ran
 `make gds` in 141 minutes (13 threads in routing) and gave build 3's
@@ -296,7 +348,11 @@ builds and signs off release 1.1. From release 2.0 the machine's lock is
 release 2.0's, so at the two older tags `signoff run` fails its lock check;
 `make gds` (and `make eco-build` at `v1.2`) rebuild them, and
 `runs/release.rst` gives the checksums to compare with. At tag `v2.0`,
-`make signoff` builds and signs off release 2.0.
+`make signoff` builds and signs off release 2.0. Tag `v2.1` (commit
+187dd87) rebuilds release 2.1 by `make gds` with the checksums of
+`runs/release.rst` section 10. Tag `v2.2` is release 2.2; its flow inputs
+are those of commit 38058f4, whose clean build was signed off (section
+11).
 
 The tools the project needs are those of the machine image: Verilator,
 Yosys with `read_slang`, OpenROAD-flow-scripts with the ASAP7 platform,
