@@ -18,12 +18,13 @@ took the old held set (after an APB reset, the defaults 240 x 135) and
 raised ``cfg_valid``. Both intakes go from dropping to held as soon as a
 start-of-frame beat waits with ready low, also inside the map sweep, so
 with both streams on a start of frame the scheduler compared the frame
-numbers seven cycles after ``rst_n`` rose, before the committed set
-arrived about 100 cycles later. With 2 x 1 frames and d = 2 it took the
-source as the older stream: the source dropped frames 4 and 5 and paired
-its MB 12 with the candidates of MB 4, for good. The same holds at power-up
-in the order of integration section 7.2, and for a core reset alone whose
-commit moves the frame size between 2 or 3 MBs and 4 or more.
+numbers inside the sweep, before the transfer carrying the committed set
+had ended. With 2 x 1 frames and d = 2 it took the source as the older
+stream, which dropped two more frames, so that every later source MB met
+the candidates of an MB four frames earlier (section 2 shows the first
+such decision). The same holds at power-up in the order of integration
+section 7.2, and for a core reset alone whose commit moves the frame size
+between 2 or 3 MBs and 4 or more.
 
 Commit 31b6a07 mends it in ``mdu_cdc_cfg``:
 
@@ -43,9 +44,9 @@ Commit 31b6a07 mends it in ``mdu_cdc_cfg``:
 synchronizer (three flops) lets the core out of reset, and the core's flag
 synchronizer samples it no later than the request's. The order therefore
 does not rest on the ratio of ``pclk`` to ``clk``. Interface section 3.4
-and integration section 7.2 state the rule. The other way tried, holding the intakes only after
-the map sweep, depends on the commit being captured within the sweep,
-which rests on that ratio, and was not taken.
+and integration section 7.2 state the rule. Holding the intakes only after
+the map sweep would depend on the commit being captured within the sweep,
+which rests on that ratio, so that way was not taken.
 
 After a core reset with no commit in it the set becomes valid in the cycle
 of the capture, as before. After one with a commit, the core waits for the
@@ -107,10 +108,11 @@ signed-off build is made from main's RTL as it stands. The build is
 (a link to a folder of its own under ``/var/cache``), 133 minutes. The
 clone then moved on to commit 84cb8e5, which adds sections 1 and 2 of this
 record only, so that no stage ran again, and ran ``make signoff
-SIGNOFF_FLAGS='--record -j 10'`` from a checkout beside the lock, with the
-locked limits unchanged. A first start of that sign-off from a folder
-outside the checkouts' parent read the lock as missing and was stopped
-after a minute.
+SIGNOFF_FLAGS='--record -j 10'`` from a checkout where ``signoff run``
+finds the lock, with the locked limits unchanged. A first start of that
+sign-off from a folder where it does not found no lock to compare
+(``N/A lock``) and was stopped after a minute; the clone was moved with
+its dates and started again.
 
 ========================= ================================================
 Stage                     Result

@@ -38,8 +38,10 @@ Release 2.2 is **signed off**. `make gds` ran on a clean clone of commit
 `/var/cache`), and the clone moved on to commit 84cb8e5, which adds a run
 record only, for `make signoff SIGNOFF_FLAGS='--record -j 10'`. That gave
 SIGNOFF PASS for `mdu`, 28 checks passed with the locked limits
-unchanged, and every own check passed beside it. Its views and view check passed (284 items), and its release bars (`signoff run --release`) gave SIGNOFF PASS with 30 checks passed, faults 10 of 10 and record 16 of 16, at commit 60830aa. It is tagged `v2.2`.
-`signoff/pending` is empty. Every row names its run; "build 38058f4" is
+unchanged, and every own check passed beside it. Its views and view check
+passed (284 items), and its release bars (`signoff run --release`) gave
+SIGNOFF PASS with 30 checks passed, faults 10 of 10 and record 16 of 16,
+at commit 60830aa. It is tagged `v2.2`. `signoff/pending` is empty. Every row names its run; "build 38058f4" is
 that clone.
 
 | Target | Specification | Measured, release 2.2 | Run | State |
@@ -62,7 +64,7 @@ that clone.
 | Spare cells | about 1% of the standard cells, the plan's mix (section 11.7) | 1,080 cells in 60 islands (960 spares and 120 ties); every row point within 27.8 um of a spare of each kind (goal 28); inputs tied, outputs open, none in a reserved area | floorplan check of the own checks, build 38058f4 | closed |
 | Outline, pins, macros | release 2.1's kept | 615 items (die, core, 604 pins, 7 macros, keep-out) equal to release 2.1's final database and to release 2.0's floorplan database | `make layout-compare` on build 38058f4's final database | closed |
 | Hand-off views | Liberty with the sign-off derates, earliest and latest arcs | late and early view per corner written; view check 284 items PASS after its self-test, largest difference 0.001 ps | `make views` and `make view-check`, build 38058f4 | closed; SRAM arcs from typical-only views |
-| Release 2.2 | `signoff run --release` passes, from a clean checkout | SIGNOFF PASS: 30 passed, faults 10 of 10, record 16 of 16 | release bars, build 38058f4, `runs/release.rst` section 11 | closed; tagged `v2.2` |
+| Release 2.2 | `signoff run --release` passes, from a clean checkout | SIGNOFF PASS: 30 passed, faults 10 of 10, record 16 of 16 | release bars, build 38058f4 (checkout at 60830aa), `runs/release.rst` section 11 | closed; tagged `v2.2` |
 | CI time | aim 20 minutes | 969 s (16.2 minutes) on a clean clone of 6dcea6f at 4 and 3 threads beside the synthesis and placement of release 2.2's build; 989 s on 187dd87 (release 2.1) | CI on a clean clone, `runs/ci.rst` | met on this machine |
 
 Open in release 2.2: the clock trunk detour, still repaired by the route
