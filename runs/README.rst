@@ -214,6 +214,7 @@ layout compare, 2.2 build            84cb8e5 PASS: 615 items equal to release 2.
 views and view check, 2.2 build      84cb8e5 PASS: 284 items, after its self-test
 release bars, 2.2 build              60830aa PASS: 30 passed, faults 10 of 10, record 16
                                              of 16; release 2.2, tag v2.2
+CI on a clean clone                  b0f6227 passed, 827 s, at 4 and 3 threads, alone
 ==================================== ======= ==================================================
 
 Records:

@@ -198,3 +198,8 @@ set, run as ``.ci/run NUM_CORES=4 SIGNOFF_CORES=3`` beside the synthesis
 and placement of release 2.2's build. All twelve bench runs passed,
 among them ``frame_skew`` with its new phase, and sign-off's bench,
 coverage and mutant checks passed.
+
+A clean clone of commit b0f6227, with release 2.2's records and no flow
+input changed after commit 38058f4, passed in 827 s (13.8 minutes) with an
+empty ``HOME`` and only ``PATH`` set, run as ``.ci/run NUM_CORES=4
+SIGNOFF_CORES=3`` with no other run on the machine.

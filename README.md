@@ -65,7 +65,7 @@ that clone.
 | Outline, pins, macros | release 2.1's kept | 615 items (die, core, 604 pins, 7 macros, keep-out) equal to release 2.1's final database and to release 2.0's floorplan database | `make layout-compare` on build 38058f4's final database | closed |
 | Hand-off views | Liberty with the sign-off derates, earliest and latest arcs | late and early view per corner written; view check 284 items PASS after its self-test, largest difference 0.001 ps | `make views` and `make view-check`, build 38058f4 | closed; SRAM arcs from typical-only views |
 | Release 2.2 | `signoff run --release` passes, from a clean checkout | SIGNOFF PASS: 30 passed, faults 10 of 10, record 16 of 16 | release bars, build 38058f4 (checkout at 60830aa), `runs/release.rst` section 11 | closed; tagged `v2.2` |
-| CI time | aim 20 minutes | 969 s (16.2 minutes) on a clean clone of 6dcea6f at 4 and 3 threads beside the synthesis and placement of release 2.2's build; 989 s on 187dd87 (release 2.1) | CI on a clean clone, `runs/ci.rst` | met on this machine |
+| CI time | aim 20 minutes | 827 s (13.8 minutes) on a clean clone of b0f6227 at 4 and 3 threads, alone; 969 s on 6dcea6f beside the synthesis and placement of release 2.2's build | CI on a clean clone, `runs/ci.rst` | met on this machine |
 
 Open in release 2.2: the clock trunk detour, still repaired by the route
 stage's trim; the frame size condition of interface section 3.4 (the
