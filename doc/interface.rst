@@ -152,9 +152,8 @@ rising at least one ``pclk`` cycle after its write ends, has set the flag
 before the core leaves its reset, three ``clk`` cycles after ``rst_n``
 rises. The set committed in the reset then orders the streams, whatever the
 ratio of ``pclk`` to ``clk`` and whichever set the core captures first. A
-change of
-frame size committed in a core reset assumes that the frames still to be
-dropped from either stream already have the new size.
+change of frame size committed in a core reset assumes that the frames
+still to be dropped from either stream already have the new size.
 
 A dropped stream takes one beat every two cycles, from the end of the map
 sweep, 260 ``clk`` cycles after ``rst_n`` rises.
