@@ -163,8 +163,8 @@ Clock spread, insertion, FF      33.4, 236.7 ps     45.0, 252.0 ps
 
 The synthesized netlist has 374 cells more than release 2.1's. The mend
 adds two flops and a few gates; the rest comes from synthesis mapping the
-whole design again, and was not looked into further. The
-route stage's trim met the spread limit of 60 ps with 3 ps to spare at SS,
+whole design again, and was not looked into further. The final database
+meets the spread limit of 60 ps with 4.7 ps to spare at SS (55.3 ps),
 against 8.5 ps in release 2.1; the trunk detour of plan section 11.4 is
 unchanged. ``make layout-compare`` found the 615 items of outline, pins,
 macros and keep-out equal to release 2.1's final database (build 3) and to
