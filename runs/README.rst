@@ -203,8 +203,13 @@ CI on a clean clone                  187dd87 passed, 989 s, at 4 and 3 threads b
                                              a clean build's placement
 make gds, clean clone of tag v2.1    187dd87 synthesized and final netlists and GDS digest
                                              equal to build 3's, 141 min
+make sim, 2.2 mend and scratch       13b09c2 pairing_both fails on the RTL before the mend
+copies                                       and without the comparison's wait, passes on
+                                             the mend; twelve of twelve runs
 CI on a clean clone                  6dcea6f passed, 969 s, at 4 and 3 threads beside
                                              release 2.2's synthesis and placement
+make signoff --record, 2.2 build     84cb8e5 stopped after a minute: started outside the
+                                             lock's reach, lock read N/A
 make signoff --record, 2.2 build     84cb8e5 PASS: 28 passed, setup +9.5, hold +8.5 ps,
                                              54.95 mW; own checks pass, clock spread 55.3
                                              ps at SS

@@ -131,6 +131,21 @@ repair before the fillers extracted setup +9.44 ps, hold +7.43 ps, 37 pins
                           routed again with no violation
 ========================= ================================================
 
+The route stage's clock trim and the repair ahead of the fillers printed:
+
+::
+
+    clock balance: round 0, 12797 sinks, 310.8 to 379.6 ps at SS, spread 68.9 ps, mean 348.2 ps
+    clock balance: round 1, 12797 sinks, 322.6 to 379.6 ps at SS, spread 57.0 ps, mean 348.9 ps
+    5_2_clock_trim: 27 instances new, resized or moved, 80 nets routed again (34 of them beside changed cells), 97712 held
+    5_2_clock_trim: 0 routing violations on the changed nets
+    eco: extracted worst setup 9.44 ps, hold 7.43 ps, 37 pins over their slew limit
+    eco: 0 nets split with 0 buffers
+    [INFO RSZ-0038] Inserted 14 buffers in 11 nets.
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    5_3_eco: 17 instances new, resized or moved, 92 nets routed again (61 of them beside changed cells), 97839 held
+    5_3_eco: 0 routing violations on the changed nets
+
 ``make signoff`` printed:
 
 ::
